@@ -1,0 +1,185 @@
+============================
+Bracer-ECC integration notes
+============================
+
+``bracer_ecc`` is a hard block with one instance per DDR5 channel, placed
+between the channel's PHY and the coherent fabric. It is delivered as a routed
+ASAP7 layout of about 260 x 118 um of core, with its timing, abstract and
+netlist views. The ports and registers are specified in the Bracer-ECC
+interface and the design in the Bracer-ECC specification. These notes give
+what the chip team needs to place, connect, clock, reset and power it.
+
+
+Ports and edges
+===============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 10 40
+
+   * - Edge
+     - Ports
+     - Pins
+     - Neighbour and order
+   * - south
+     - ``dfi_rddata``, ``dfi_rddata_valid``, ``mclk``, ``mrst_n``
+     - 643
+     - the PHY. Data bit 0 at the west end, in bit order to the east. Clock
+       and reset at the middle.
+   * - north
+     - ``rr_valid``, ``rr_data``, ``rr_id``, ``rr_status``, ``rr_ready``
+     - 530
+     - the fabric. ``rr_data[128k +: 128]`` above lane ``k``, from west to
+       east, and the handshake, ID and status at the middle.
+   * - west
+     - ``lk_valid``, ``lk_data``, ``lk_ready``
+     - 34
+     - the channel's scheduler
+   * - east
+     - ``ahb_*``, ``irq``, ``hclk``, ``hrst_n``, ``scan_*``
+     - 122
+     - the configuration bus, interrupt controller and scan controller
+
+Every port has a buffer next to its pin. Signals use M1 to M7 only, and M8 and
+M9 carry the block's power mesh.
+
+The block relies on the environment for these rules:
+
+* The bursts of accepted lookups arrive in lookup order, each captured 8 to
+  64 ``mclk`` cycles after its lookup was accepted, and the two bursts of a
+  lockstep read in consecutive cycles.
+* ``rr_ready`` is the only backpressure. The PHY side is never stalled.
+* ``scan_en`` is 0 in functional operation.
+
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 24 50
+
+   * - Clock
+     - Frequency
+     - Pin
+     - Source
+   * - ``mclk``
+     - 1.0 GHz
+     - south edge, middle
+     - the channel's controller clock, the same clock as the PHY's DFI read
+       data, the scheduler's lookups and the fabric's return port
+   * - ``hclk``
+     - 500 MHz
+     - east edge
+     - the clock of the AHB-Lite configuration bus, asynchronous to ``mclk``
+
+The block has no clock generator, divider or clock multiplexer. Both clocks
+are timed with 30 ps of setup and 8 ps of hold uncertainty, and ``mclk`` at
+SS, 0.63 V and 100 C. In scan shift both run at 100 MHz. The port budgets in
+the interface count from the mean clock arrival at the block's registers, and
+the Liberty views include the block's clock insertion delay, which is known
+only after the clock tree is built.
+
+
+Resets
+======
+
+``mrst_n`` and ``hrst_n`` are active low and must be synchronous to
+``mclk`` and ``hclk`` respectively, within the budgets in the interface. They
+can be asserted in any order, alone or together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 62
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - ``mrst_n``
+     - 64 ``mclk`` cycles
+     - drops every read in flight. ``lk_ready`` stays low after the reset
+       until the history tables are cleared and the configuration is
+       reloaded.
+   * - ``hrst_n``
+     - 8 ``hclk`` cycles
+     - resets the register block and must also reset the AHB bus.
+       Decoding continues.
+
+The derivation of both lengths is in the specification, section Resets.
+
+
+Power
+=====
+
+The block has one supply, VDD, and ground, VSS. Their pins are on M9, on the
+top layer of the block's M8 and M9 mesh. Static IR drop in the block is limited
+to 2% of the supply on each net, judged at the typical corner (0.70 V, 14 mV),
+with 1.5 mW for each of the ten ``fakeregfile_64x64`` and 1.2 mW for each of
+the eight ``fakeram7_256x32`` macros, 24.6 mW in all, and the standard cells at
+the power of the sustained workload.
+
+The analysis assumes that the chip feeds the block through bumps at a 50 um
+pitch over it. The VDD bumps are taken at (25 + 50i, 25 + 50j) um and the VSS
+bumps at (50 + 50i, 50 + 50j) um from the lower-left corner of the core, for
+every i and j that falls inside it, so each net has a bump every 50 um in both
+directions. Each bump is taken as a single point on the nearest M9 strap of its
+net, which is pessimistic against a pad that spans several straps. If the
+chip's bump map differs, the block's drop must be analysed again with the real
+points.
+
+The 2% is the block's own limit, judged alone. In the chip the drop of the
+parent's grid down to these M9 pins adds to it, so the chip's budget must be
+shared between the two levels.
+
+
+Hand-off views
+==============
+
+The Makefile builds these views from the final routed database:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - View
+     - Content
+   * - GDS
+     - the final layout, merged with the kit's cell layouts. The kit has no
+       layout for the memory macros, so the 18 macros are empty cells there,
+       to be replaced by the real memories.
+   * - LEF
+     - abstract of the block: outline, signal pins, supply pins on M9 and
+       obstructions
+   * - Liberty
+     - a timing model of the block for each corner: SS (0.63 V, 100 C), TT
+       (0.70 V, 25 C) and FF (0.77 V, 0 C). Each is written in a session of
+       its own from constraints without driving cells, so the parent's
+       drivers are not counted twice.
+   * - netlist
+     - the final Verilog netlist, with the scan chains
+   * - SPEF
+     - parasitics extracted from the final layout
+   * - SDC
+     - the block's constraints for ``func`` and ``shift``
+
+Together with the views the block hands over the idle-power figure and the
+result of the macro-list check, which shows that no netlist or database
+contains the withdrawn ``fakeram7_64x256``.
+
+
+Estimates
+=========
+
+The memory macros are the kit's abstract ``fakeram7_256x32`` and
+``fakeregfile_64x64`` models. They have LEF and Liberty views at the typical
+corner only, and no layout. At the slow and fast corners their typical tables
+are used with a 10% derate. Every figure that rests on them is therefore an
+estimate: the timing of paths into and out of the macros, the macros' power in
+the power and IR figures (1.5 mW and 1.2 mW are assumed values), and the
+layout's DRC and LVS inside the macros. The bump positions above are an
+assumption as well. The memories that replace the models must be checked
+against these views before tape-out.
+
+The measured figures of the block (timing, power, IR drop, area) are recorded
+with each run in ``runs/`` and summarized in the README. None has been
+measured yet.

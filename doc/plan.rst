@@ -1,0 +1,1006 @@
+========================
+Bracer-ECC specification
+========================
+
+Bracer-ECC is the chipkill read-data decoder of one DDR5 channel. It sits
+between the PHY and the coherent fabric, takes each BL16 read burst as the PHY
+delivers it, corrects it with a Reed-Solomon code over GF(2^8) and returns
+64-byte lines with an ID and a status. The server processor has twelve
+channels and one instance per channel.
+
+The block is ``bracer_ecc``, on ASAP7 at 1.0 GHz, with an estimated 50,000
+placed instances and 18 SRAM macros. It is implemented flat and signed off as
+one level. At this size the router and the clock tree builder do better with
+the whole die than with four hardened lanes, and the floorplan keeps each
+lane's wires local anyway.
+
+The ports, registers and every outcome seen at them are specified in the
+Bracer-ECC interface. This document gives the code, the architecture and the
+physical plan behind them.
+
+
+Code and data layout
+====================
+
+A symbol is 8 bits: the two 4-bit nibbles that one x4 device drives over two
+beats, the later beat in the upper nibble. Burst bit
+``dfi_rddata[40*b + 4*d + j]`` is beat ``b`` (0 to 15), device ``d`` (0 to 9)
+and DQ ``j`` (0 to 3). The symbol of device ``d`` in beat pair ``p`` (0 to 7)
+is therefore::
+
+    {dfi_rddata[40*(2p+1) + 4d +: 4], dfi_rddata[40*(2p) + 4d +: 4]}
+
+Devices 0 to 7 carry data and devices 8 and 9 the check symbols. The field
+polynomial is x^8 + x^4 + x^3 + x^2 + 1 (0x11D) and alpha is 0x02. Position
+``i`` of a codeword has the locator alpha^i. The generator roots are alpha^0
+upwards, so a codeword has every syndrome S_j = sum over i of c_i alpha^(ij),
+j = 0 to n-k-1, equal to zero.
+
+.. list-table:: Codes
+   :header-rows: 1
+   :widths: 12 14 44 14 16
+
+   * - Mode
+     - Code
+     - Codeword ``p``
+     - Check positions
+     - Per burst
+   * - normal
+     - RS(10,8)
+     - beat pair ``p`` of one subchannel burst, position = device
+     - 8, 9
+     - 8 codewords, 64 B
+   * - lockstep
+     - RS(20,16)
+     - beat pair ``p`` of subchannel 0 (positions 0 to 9) and of subchannel 1
+       (positions 10 to 19)
+     - 8, 9, 18, 19
+     - 8 codewords over two bursts, 128 B
+
+A unit is one quarter of a burst, beats 4q to 4q+3 (``dfi_rddata[160q +:
+160]``), which holds beat pairs 2q and 2q+1. In normal mode a unit is two
+RS(10,8) codewords. In lockstep mode a unit is one RS(20,16) codeword, one beat
+pair from each subchannel's burst. Each decode lane takes one unit per cycle.
+
+In normal mode a read returns once, and ``rr_data[64p + 8d +: 8]`` is data
+symbol ``d`` of codeword ``p``. In lockstep mode a read returns twice with the
+same ``rr_id``. Return ``h`` (0 first, then 1) carries codeword ``p = 2k + h``
+in slice ``k`` (``rr_data[128k +: 128]``), so the first return holds beat pairs
+0, 2, 4 and 6 and the second 1, 3, 5 and 7. Within slice ``k``,
+``rr_data[128k + 8d +: 8]`` is subchannel 0's data symbol ``d`` (position
+``d``) and ``rr_data[128k + 64 + 8d +: 8]`` is subchannel 1's (position
+``10 + d``).
+
+
+Decoding
+========
+
+Bounded-distance rule
+---------------------
+
+Every codeword is decoded by exact bounded-distance errors-and-erasures
+decoding. With ``f`` erasures and ``r = n - k`` check symbols, the decoder
+returns the unique codeword that differs from the received word in the erased
+positions and in at most ``e`` further positions, where 2e + f <= r. Where no
+such codeword exists the codeword fails. It also fails when:
+
+* an erasure lies outside the codeword, or two erasures are equal,
+* an error position found lies outside the codeword or on an erasure,
+* the number of roots found differs from the degree of the error locator,
+* two erasures are given in normal mode, where they would leave no check
+  symbol to detect a further error.
+
+The reference model implements exactly this rule, so that the model and the
+RTL agree on every input, miscorrections beyond the code's capability
+included.
+
+.. list-table:: Codeword status
+   :header-rows: 1
+   :widths: 10 26 64
+
+   * - Code
+     - Status
+     - Condition
+   * - 0
+     - clean
+     - every syndrome is zero. Nothing is changed, even with erasures.
+   * - 1
+     - corrected
+     - decoded with no erasures
+   * - 2
+     - corrected with erasure
+     - decoded with one or more erasures
+   * - 3
+     - poisoned
+     - the codeword failed, and its data symbols pass through uncorrected
+
+A return's status is the highest code among its codewords. The codes are those
+of ``rr_status``.
+
+Erasures on the first pass
+--------------------------
+
+The history tables and marks are indexed by table ``t = 4 * subchannel +
+rank``, taken from the lookup. Software marks (spares) at most one device per
+table. A mark whose device number is above 9 counts as no mark.
+
+In normal mode the first-pass erasure set of a burst is the mark of its table,
+if there is one. In lockstep mode the lookup's rank ``r`` selects tables ``r``
+and ``4 + r``, and the set holds the mark of table ``r`` at position ``d`` and
+that of table ``4 + r`` at position ``10 + d``, so it has zero, one or two
+members.
+
+Retry
+-----
+
+A burst, or in lockstep a half, that fails its first pass can be decoded again
+from the retry buffer with the region's suspect device added as an erasure.
+The suspect comes from the history word that was copied when the lookup was
+accepted. A table's word gives no candidate when its confidence is below the
+configured minimum (CTRL ``conf_min``), when its confidence is 0, when its
+device number is above 9, or when its device is the valid mark of that table.
+
+In normal mode a failed first pass is handled as follows:
+
+#. If the rank has a mark, the burst is poisoned at once. A mark and a suspect
+   would use both check symbols, and any failure would then decode as a
+   correction.
+#. Otherwise, if table ``t`` gives a candidate, the burst is retried with the
+   suspect as its only erasure.
+#. Otherwise the burst is poisoned.
+
+In lockstep mode a retry is possible when at most one of the two marks is
+valid and at least one of tables ``r`` and ``4 + r`` gives a candidate. The
+candidate with the higher confidence is taken, subchannel 0 on a tie, and the
+retry set is the first-pass marks plus that position. Because a marked suspect
+gives no candidate, a retry set never repeats a first-pass set. Whether a
+retry is possible depends only on the read, so it is the same for both halves.
+
+.. list-table:: Lockstep half verdicts
+   :header-rows: 1
+   :widths: 30 70
+
+   * - First pass
+     - Outcome
+   * - both halves pass
+     - both leave at once, first half first
+   * - first half fails, retry possible
+     - the second half is held back, and both are retried. The failed half
+       uses the retry set. A second half that passed is decoded with its
+       first-pass erasures, and one that failed uses the retry set.
+   * - first half fails, no retry
+     - the first half leaves poisoned at once, then the second leaves with its
+       own verdict
+   * - only the second half fails
+     - the first half leaves at once, and the second is retried alone if a
+       retry is possible, else it leaves poisoned
+
+The retry pass's verdict is final, and a half or burst whose retry fails is
+poisoned. A read is retried at most once, and its returns never leave twice or
+out of order.
+
+Note that a retry adds correction power only in lockstep mode with exactly one
+mark. With ``f`` erasures the code corrects up to f + floor((r - f) / 2)
+symbols, and one more erasure raises that only when r - f is odd. In normal
+mode without a mark (r = 2) and in lockstep mode without a mark (r = 4), a
+retry therefore never corrects a codeword that the first pass failed, and the
+burst or half that failed ends poisoned. Such retries still cost their
+latency, and their failed outcome lowers the suspect's confidence in the
+history table.
+
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Unit
+     - Instance
+     - Contents
+   * - ingress
+     - ``u_ingress``
+     - DFI input register, pairing of bursts with the lookup order, regroup
+       into symbols, lockstep pairing flops, issue point, retry-buffer write
+   * - decode lane
+     - ``u_lane[k]``
+     - partial syndromes, full and modified syndromes, erasure-aware key
+       equation, Chien search over 20 positions, Forney magnitudes,
+       correction and codeword verdict
+   * - error history
+     - ``u_history``
+     - eight history tables, lookup register, update queue
+   * - retry buffer
+     - ``u_retry``
+     - ten retry macros, slot table, slot allocation, retry and backlog reads
+   * - egress
+     - ``u_egress``
+     - burst and half verdicts, retry decisions, skid buffer, read-return
+       register, history changes
+   * - registers
+     - ``u_regs``
+     - AHB-Lite slave on ``hclk``, configuration, error log, counters,
+       interrupt, clock-domain crossings
+
+Lane ``k`` always takes quarter ``k`` and fills ``rr_data[128k +: 128]``, so
+the issue point's multiplexers reduce to wires and no wire crosses between
+lanes. The lanes carry no tags. A tag pipeline beside them carries slot, half,
+pass and erasure set, and advances exactly when they do.
+
+
+Pipeline and latency
+====================
+
+Latency is counted from the ``mclk`` edge that captures a read's last burst in
+the DFI input register (edge 0) to the edge that loads its last return into
+the read-return register. It is measured without contention, that is with
+``rr_ready`` high and no other read waiting for the lanes or the retry buffer.
+At the ports, if ``dfi_rddata_valid`` is high for the last burst in cycle
+``c`` and ``rr_valid`` first shows the last return in cycle ``c'``, the latency
+is ``c' - c - 1``. The specification's bounds are 10 cycles on the first pass
+and 24 with a retry.
+
+.. list-table:: First pass
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Stage
+   * - 0
+     - DFI input register. The burst takes the oldest open lookup.
+   * - 1
+     - lane input register, with the partial syndromes S0 to S3 of each
+       10-symbol half, which are linear and computed on the way in. Erasure
+       positions attached. Retry-buffer write.
+   * - 2
+     - full and modified syndromes, erasure locator
+   * - 3
+     - key equation, first half
+   * - 4
+     - key equation, second half (one GF inversion)
+   * - 5
+     - errata locator and evaluator, Chien search over 20 positions
+   * - 6
+     - Forney magnitudes: three positions in lockstep, one per RS(10,8)
+       codeword in normal mode
+   * - 7
+     - correction and codeword verdict (lane output register)
+   * - 8
+     - burst status, read-return register
+
+In lockstep mode the full syndrome is S_j = P0_j + alpha^(10j) P1_j, where P0
+and P1 are the partial syndromes of the two halves over local locators alpha^0
+to alpha^9.
+
+The bounds follow from the table:
+
+* A normal read returns at edge 8.
+* In lockstep, subchannel 0's burst is captured one cycle before subchannel
+  1's and held in flops. At edge 0 subchannel 1's burst is captured. The even
+  beat pairs of both enter the lanes at edge 1, and the odd beat pairs, held in
+  flops, at edge 2. The returns load at edges 8 and 9, one edge inside the
+  bound of 10. The retry macros are never on the first-pass path, because a
+  macro can only be read after the edge that writes it and that would cost a
+  cycle.
+* A failed verdict leaves the lanes at edge 7 and the retry is requested at
+  edge 8. The retry macros are read at edge 9 and the burst re-enters at the
+  lane input register at edge 10, so a normal retried return loads at edge 17.
+* A lockstep retry reads its two slots at edges 9 and 10 and uses the same
+  pairing, so its returns load at edges 18 and 19. When only the second half
+  failed, its verdict comes an edge later, its slots are read at edges 10 and
+  11 and the return again loads at edge 19.
+
+The worst retried return loads at edge 19, five edges inside the bound of 24.
+The testbench measures both bounds.
+
+
+Throughput and lane count
+=========================
+
+A DDR5-5600 channel has two subchannels of 32 data bits at 5600 MT/s, which
+gives 2 x 4 B x 5.6 G/s = 44.8 GB/s. One BL16 burst of a subchannel carries 64
+B of data, so the channel delivers on average at most 0.7 bursts per ns.
+
+With four lanes the block takes one burst (four units of 16 data bytes) per
+``mclk`` cycle in normal mode and one lockstep pair (eight units) every two
+cycles, which is 64 B per cycle or 64 GB/s at 1.0 GHz in either mode. That is
+1.43 times the channel rate, and leaves room to drain backlog after the fabric
+has held ``rr_ready`` low. The specification's goal is at least 48 GB/s in the
+testbench's sustained workload.
+
+Three lanes would give 48 B per cycle, only 7% above the channel, and only if
+the issue point rotates units over the lanes and packs them across bursts and
+lockstep pairs so that no lane idles. That scheduler, its cross-lane wires and
+the reassembly in the egress cost area and wiring in the most crowded part of
+the die, and an uncontended lockstep pair would then need edges 1 to 3 to
+enter, putting its last return on edge 10 with no margin. ``LANES = 4`` is
+therefore built. The top keeps the parameter ``LANES``, but ``LANES = 3`` is
+not implemented and must not be used. The specification's cell limit
+(100,000, twice the estimate) leaves the area of the fourth lane to be
+confirmed by the first synthesis.
+
+
+Flow control and ordering
+=========================
+
+Lookups and slots
+-----------------
+
+The retry buffer has 64 slots of one burst each. A normal lookup takes one
+slot and a lockstep lookup two consecutive slots, allocated in order by a
+circular pointer. The slot table records each read's ID, table, region, mode
+and history copy at its first slot. A slot is freed when the last return of its
+read is accepted (``rr_valid`` and ``rr_ready``).
+
+DFI bursts arrive in lookup order, one for each normal lookup and two for each
+lockstep lookup (subchannel 0, then subchannel 1 in the next cycle). Every
+burst is captured 8 to 64 cycles after its lookup was accepted. A burst takes
+the oldest open lookup. A burst with no open lookup is dropped and logged.
+
+A slot is held from its lookup to the acceptance of its last return, which is
+the arrival time plus about 10 cycles when uncontended. At the channel's 0.7
+bursts per ns and the longest arrival time of 64 cycles that is 0.7 x 74, or
+about 52 slots in use, so 64 slots cover the channel with about 20% to spare.
+At one burst every cycle, as the sustained testbench workload drives it, 64
+slots sustain arrival times up to about 54 cycles.
+
+Issue
+-----
+
+Every burst is written to its slot at edge 1. In each cycle the issue point
+feeds the lanes with the first of these that is ready:
+
+#. a retry,
+#. the oldest backlog burst,
+#. the new burst.
+
+A new burst goes straight into the lanes when nothing older waits and the
+lanes are not held. Otherwise it waits in its slot as backlog. A read from the
+retry buffer counts only when the lane input register loads it, so a read that
+the hold cuts off is made again. Lockstep retry and backlog reads take the two
+slots in consecutive cycles and pair them as on the first pass.
+
+Hold
+----
+
+The hold is a register. It is raised when the egress skid buffer could not take
+what is already past the hold point (``rr_ready`` low), and when the history
+update queue runs low. It stops the issue point and every lane stage through
+their clock gates. The skid buffer is deep enough for everything in flight when
+the hold rises, so nothing is lost. New bursts keep arriving and are written as
+backlog, so the DFI is never stalled.
+
+Return order
+------------
+
+Apart from retries, returns leave in the order in which their reads' last
+bursts arrived. A retried read returns late and may be overtaken by later
+reads. The two returns of a lockstep read leave in order, and other reads'
+returns come between them only when a retry is involved.
+
+Configuration changes
+---------------------
+
+The ``mclk`` domain owns the applied configuration (mode, marks and
+``conf_min``). A write to CTRL or a MARK register crosses to it by a request
+and acknowledge handshake with held data. On a request the ``mclk`` side
+drains: ``lk_ready`` falls, and the new values are applied only after
+``lk_ready`` has been low for a whole cycle and every slot is free. No lookup
+is therefore accepted in the cycle of a change, and mode and marks are
+constant while any read is in flight.
+
+
+Error history
+=============
+
+There are eight history tables, one ``fakeram7_256x32`` each, one per
+subchannel and rank, addressed by the lookup's 8-bit region. Each word holds a
+suspect device and a saturating confidence count. The word format and the
+rules for changing it are given in the Bracer-ECC interface, section History
+word.
+
+The table is read one cycle after a lookup is accepted, and a lockstep lookup
+reads both subchannel tables of its rank. The copy is kept in the slot table
+with the read and is the only history that its retry decision uses.
+
+A verdict that corrected or failed queues a change of one word (table, region,
+device, outcome), never a whole word, because the copy taken at lookup may be
+stale. The queue has eight entries and merges a change into a queued entry of
+the same table, region, device and outcome by counting it. Each entry is
+applied as a read-modify-write in cycles in which its table has no lookup
+read. A lookup whose region has a queued or in-progress change waits until the
+change is written, and ``lk_ready`` is low meanwhile, so the lookup sees every
+change queued before it. A verdict whose copy already shows its device at confidence 15
+queues nothing, so a failed device stops loading the table once its regions
+saturate.
+
+A read-modify-write needs two cycles of the single-port table, so a change per
+cycle fills the queue, and bursts of lookups that were accepted up to 64 cycles
+earlier keep arriving after ``lk_ready`` falls. The queue therefore raises
+``queue_low`` once four of its eight entries are occupied. ``queue_low`` drops
+``lk_ready`` and also raises the lane hold. The egress registers the hold, and
+verdicts already past the lane outputs keep coming, so up to four changes can
+still arrive after ``queue_low`` rises, and the four free entries take them.
+No change is lost. The reserve must grow if stages are added between the lane
+outputs and the change interface.
+
+The macros' contents are random at power-up and after a reset. After every
+reset of ``mclk`` all 256 words of all eight tables are cleared in parallel,
+which takes 256 cycles, and ``lk_ready`` stays low until the clear is done. A
+confidence of 0 means no suspect.
+
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 8 22 32
+
+   * - Use
+     - Macro
+     - Count
+     - Wrapper
+     - Organisation
+   * - error history
+     - ``fakeram7_256x32``, single port
+     - 8
+     - ``bracer_history_ram``
+     - one per subchannel and rank, addressed by region
+   * - retry buffer
+     - ``fakeregfile_64x64``, one read and one write port
+     - 10
+     - ``bracer_retry_ram``
+     - 64 slots of 640 bits. Macro ``m`` holds burst bits 64m+63 to 64m.
+
+The memory release withdrew the 64-word by 256-bit macro that the retry buffer
+was first drawn with. The installed kit still carries its views, so the flow
+builds its macro list from the kit's views by script and leaves that shape
+out, and a check fails on any netlist or database that contains a
+``fakeram7_64x256``.
+
+The retry buffer keeps its capacity of 64 bursts of 640 bits. Its depth is set
+by the arrival window (see Lookups and slots), and its width is one burst. Ten
+``fakeregfile_64x64`` macros give exactly 64 x 640 bits with no unused
+columns, where the withdrawn single-port shape would have needed three macros
+and left 128 of the 768 bits of each slot unused. Their separate read and write ports let
+a new burst be written in the same cycle as a retry or backlog read, so the
+retry path keeps the latency derived above and the 24-cycle bound holds. Each
+macro holds one 64-bit slice of the burst and is placed under the lanes that
+read that slice.
+
+The kit's Verilog models are not used: the 64x64's has the wrong ports and the
+256x32's ORs each write into the stored word. The project has its own model of
+each, written from the Liberty pins with plain write semantics. Both macros
+are synchronous, with address and enable sampled at the clock edge and read
+data valid after it. Both have typical views only, so their timing, and every
+figure that rests on them, is an estimate.
+
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Clock
+     - Frequency
+     - Use
+   * - ``mclk``
+     - 1.0 GHz
+     - read path: DFI, lookup, read return, lanes, history and retry buffer.
+       Timed at SS, 0.63 V, 100 C.
+   * - ``hclk``
+     - 500 MHz
+     - AHB-Lite slave, register shadow, read side of the error log.
+       Asynchronous to ``mclk``.
+
+Both clocks have 30 ps of setup and 8 ps of hold uncertainty. Every crossing
+goes through ``bracer_sync``, two flops in the receiving domain.
+
+.. list-table:: Crossings
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - Signal
+     - Direction
+     - Scheme
+   * - configuration request and acknowledge
+     - both ways
+     - synchronized handshake, with the configuration held stable while a
+       request is pending
+   * - applied values read back after an ``hclk`` reset
+     - ``mclk`` to ``hclk``
+     - the same handshake
+   * - error log pointers
+     - both ways
+     - Gray-coded pointers through synchronizers. The entries are held data,
+       qualified by the pointers.
+   * - event counters
+     - ``mclk`` to ``hclk``
+     - Gray-coded counts, which move by at most one per ``mclk`` cycle
+   * - internal resets
+     - both ways
+     - each domain sees the other's reset through a synchronizer
+   * - applied mode and ready status
+     - ``mclk`` to ``hclk``
+     - synchronized levels
+
+The constraints bound every crossing with a maximum delay that ignores clock
+latency, and remove its hold check, each with a written reason.
+
+
+Resets
+======
+
+``mrst_n`` and ``hrst_n`` are active low and synchronous to their own clocks.
+The top registers each once, and every unit takes that register as its reset,
+so a reset reaches the logic one edge after the port is sampled low. Only
+control registers (valids, pointers, state, configuration, counters) are
+reset. Every clock-gate enable is forced on while its domain's reset is
+active, so every reset register gets the edges it needs even when the hold has
+shut the lanes.
+
+A reset of ``mclk`` alone drops every read in flight. Bursts that arrive during
+the reset are ignored. The history tables are then cleared and the
+configuration is reloaded from the register block, and ``lk_ready`` stays low
+until both are done. The event counters restart from 0. The ``hclk`` side
+keeps its register values, and the error log is emptied on both sides.
+
+A reset of ``hclk`` alone leaves decoding as it was. The register block reads
+the applied values back from the ``mclk`` domain into its shadow before it
+completes any AHB transfer. The error log is emptied on both sides, and log
+entries formed during the reset are lost. What each reset does at every port
+is listed in the Bracer-ECC interface, section Resets.
+
+mrst_n length
+-------------
+
+Let edge 0 be the first ``mclk`` edge that samples ``mrst_n`` low. ``lk_ready``
+is low in every cycle after it, so the last lookup that can be accepted is
+accepted at edge 0, and its last burst is captured no later than edge 64. With
+``mrst_n`` low for L cycles the internal reset is active at edges 1 to L, and
+the DFI input register ignores every burst captured at those edges (a burst
+captured at edge 0 is flushed at edge 1). No burst of a read from before the
+reset can reach the logic after it when L >= 64. Without this a burst of an
+old read could take a new lookup and every later read would return under the
+wrong ID.
+
+The other paths the reset must clear are shorter:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Path
+     - Cycles of ``mclk``
+   * - pipeline, skid buffer, slot table and update queue, with the clock
+       gates forced open
+     - 1
+   * - round trip through the error log: reset register (1), into ``hclk``
+       through two stages with up to a cycle of phase (3 ``hclk``, 6 ns), the
+       read pointer cleared (1 ``hclk``, 2 ns), back through two ``mclk``
+       stages with phase (3)
+     - 12
+   * - configuration handshake synchronizers in ``mclk``
+     - 3
+   * - DFI arrival window, as derived above
+     - 64
+
+The history clear and the configuration reload follow the reset and are
+covered by ``lk_ready``, not by the reset length. The minimum length of
+``mrst_n`` is therefore 64 ``mclk`` cycles, and the testbench applies exactly
+that.
+
+hrst_n length
+-------------
+
+The ``hclk`` domain holds no read traffic, so its reset length is set by the
+crossings. The synchronizers themselves are not reset, so they must be
+refilled with settled values from the other side before the reset ends. The
+longest such path is the error log, which both sides must empty:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Step
+     - Time
+   * - ``hclk`` reset register
+     - 1 ``hclk``, 2 ns
+   * - into ``mclk`` through two stages, with up to a cycle of phase
+     - 3 ``mclk``, 3 ns
+   * - ``mclk`` side clears its write pointer
+     - 1 ``mclk``, 1 ns
+   * - back into ``hclk`` through two stages, with up to a cycle of phase
+     - 3 ``hclk``, 6 ns
+   * - total
+     - 12 ns, 6 ``hclk`` cycles
+
+The AHB slave and the shadow registers clear at the first edge of the internal
+reset. The minimum length of ``hrst_n`` is set at 8 ``hclk`` cycles (16 ns),
+which leaves two cycles of margin over the crossing, and the testbench applies
+exactly that.
+
+
+Modes
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Mode
+     - Conditions
+   * - ``func``
+     - ``scan_en`` is 0, ``mclk`` at 1.0 GHz and ``hclk`` at 500 MHz
+   * - ``shift``
+     - ``scan_en`` is 1, both clocks at 100 MHz. Every clock gate is open
+       through its test enable, and the chains shift.
+
+Both modes are timed at the slow corner with maximum RC and the fast corner
+with minimum RC.
+
+
+Clock gating and power
+======================
+
+Every register bank sits behind ``bracer_clock_gate``, a wrapper around the
+kit's ``ICGx2_ASAP7_75t_L``. Its test enable is ``scan_en``, and its enable is
+the bank's functional enable or'ed with its domain's reset. Each lane has one
+gate near the clock root, enabled in the cycle before any unit is due in the
+lane or while any stage holds a valid unit, with stage gates below it. That
+root enable is driven from registers through a few gates, so it settles early,
+as the little ungated tree near the root requires.
+
+At least 90% of flops must be behind clock gates. Idle means refresh only: no
+bursts, lookups or AHB transfers, with both clocks running. Idle standard-cell
+power must stay at or below 15% of full load, because the socket's idle budget
+keeps all twelve channels powered. LVT is the main flavour and RVT is allowed.
+SLVT is used only where a path needs it, and at most 32% of instances may be
+SLVT.
+
+
+Scan
+====
+
+The design has full scan with 16 chains. Flops are swapped to scan flops after
+the floorplan and stitched by location after the first global placement, with
+chains balanced within each clock domain. No chain crosses between ``mclk``
+and ``hclk``. The chains are divided between the two domains in proportion to
+their flop counts, with at least one for each, and the split follows from
+synthesis. A chain never ends on a synchronizer's first stage, because that
+flop may drive only the second stage. ``scan_en`` has its own buffer tree and
+drives the test enable of every clock gate. The scan ports are in the RTL with
+``scan_out`` tied low, and the flow rewires them.
+
+
+Floorplan
+=========
+
+Size
+----
+
+The outline is landscape at about 2.2 to 1, sized for 46% starting utilization
+of standard cells and macros, and fixed at RTL freeze. The macro areas are from
+the kit's LEF:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 26 30
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Area (um2)
+   * - ``fakeregfile_64x64``
+     - 10
+     - 8.36 x 28.0
+     - 2,341
+   * - ``fakeram7_256x32``
+     - 8
+     - 8.36 x 42.0
+     - 2,809
+   * - total
+     -
+     -
+     - 5,150
+
+The planning estimate of standard cells is 9,000 um2, which includes the slot
+table and the lockstep hold flops. The core area is then (9,000 + 5,150) /
+0.46 = 30,760 um2. At 2.2 to 1 the core is sqrt(30,760 / 2.2) = 118 um high
+and 2.2 x 118 = 260 um wide. The first synthesis replaces the cell estimate,
+and the floorplan script computes the outline from the synthesized area in the
+same way.
+
+Arrangement
+-----------
+
+::
+
+                north: rr_data slice k above lane k, other rr_* at the middle
+       +---------+-----------------------------------------------------------+---------+
+       | history |  egress band                                              |         |
+       | 2 x 4   +--------------+--------------+--------------+--------------+ regs    |
+       | macros  |  lane 0      |  lane 1      |  lane 2      |  lane 3      | AHB     |
+     W | lookup  |              |              |              |              | log     |  E
+       | slot    +--------------+--------------+--------------+--------------+ FIFO    |
+       | table   |  R0 R1     R2 R3     R4 R5     R6 R7     R8 R9   (retry)  |         |
+       | queue   |  ingress band: DFI input register, regroup, slot write    |         |
+       +---------+-----------------------------------------------------------+---------+
+                south: dfi_rddata bit 0 at the west, mclk and mrst_n at the middle
+
+Data flows from south to north. The DFI pins enter in bit order from west to
+east, so quarter ``k`` enters under lane ``k``, and the ingress band along the
+south edge holds the DFI input register, the regroup and the slot write. The
+band is at least 14 um tall, because the kit's rows shorter than that beside a
+macro get no taps.
+
+The ten retry macros stand above the ingress band in bit order, each under the
+lanes that read its slice. Ten slices do not divide into four lanes: R2 holds
+bits 128 to 191 and feeds lanes 0 and 1, and R7 holds bits 448 to 511 and
+feeds lanes 2 and 3. The macros therefore stand in back-to-back pairs whose
+pins face the channels between pairs, and R2 and R7 face the channels at the
+lane 0/1 and 2/3 boundaries. The same channels carry each lane's path up from
+the ingress band. With 28 um of macros and the 14 um band, about 76 um of
+height remain for the lanes and the egress band, which sits under the north
+pins.
+
+The west column, about 70 um wide, holds the eight history macros in two rows
+of four beside the lookup pins, with the lookup register, the slot table and
+the update queue next to them. The column is 70 um x 118 um = 8,260 um2, of
+which the macros take 2,809 um2. A 40 um column left only about 880 um2 free
+after the macros and their halos, against about 1,300 um2 of slot-table flops.
+The extra 30 um add about 3,500 um2. The register block and the error log sit
+in a column at the east edge beside the AHB pins.
+
+Halos on each macro's pin side leave room for hold buffers. Every macro input
+is expected to need about 50 ps of hold at each corner, or about five small
+buffers. A
+retry macro has 78 driven inputs (the write mask is tied), so its pin side
+needs room for about 390 buffers of 0.058 um2, or 23 um2, about 1.8 um of depth
+along its 28 um edge at 46% utilization. Every macro lies on the manufacturing
+grid.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 12 28
+
+   * - Edge
+     - Ports
+     - Pins
+     - Order
+   * - south
+     - ``dfi_rddata``, ``dfi_rddata_valid``, ``mclk``, ``mrst_n``
+     - 643
+     - bit order west to east, clock and reset at the middle
+   * - north
+     - ``rr_valid``, ``rr_data``, ``rr_id``, ``rr_status``, ``rr_ready``
+     - 530
+     - slice ``k`` above lane ``k``, the rest at the middle
+   * - west
+     - ``lk_valid``, ``lk_data``, ``lk_ready``
+     - 34
+     - beside the history column
+   * - east
+     - ``ahb_*``, ``irq``, ``hclk``, ``hrst_n``, ``scan_*``
+     - 122
+     - grouped by interface
+
+The south edge has about 0.40 um per pin over 260 um, or eight tracks of M5 at
+its 0.048 um pitch, and the north edge slightly more.
+
+
+Power grid
+==========
+
+Signals use M1 to M7, and power uses M8 and M9. Rails run on M1 and M2 along
+the rows. Straps on M5 and M6 reach the macros' supply pins on M4, and a mesh
+on M8 and M9 carries the current. The block's supply pins are on M9.
+
+Static IR drop must stay within 2% of the supply on each rail (VDD and VSS).
+At the typical corner used for IR analysis (0.70 V) that is 14 mV. For the
+analysis each ``fakeregfile_64x64`` counts 1.5 mW and each ``fakeram7_256x32``
+1.2 mW, 24.6 mW for the 18 macros. Standard-cell power comes from the
+sustained workload and is not known until the first routed run. The block is
+signed off alone and takes the whole 2%. Placed inside a parent's grid, the
+drops of the two levels add, so the limit would have to be shared between
+them. The feed points assumed are given in the Bracer-ECC integration notes.
+
+
+Verification
+============
+
+Reference model
+---------------
+
+A Python reference model comes before the RTL. It does the GF(2^8) arithmetic,
+encodes both codes, packs bursts as above, injects device, symbol and bit
+errors, decodes by the bounded-distance rule with erasures, and applies the
+erasure, retry, half-verdict and history rules of this document and the
+interface. Its own tests check round trips, every single error and erasure,
+and the bounded-distance property at random, and must be seen to fail once on
+a bad input. Its generator writes the testbench's directed cases into
+``tests/cases/`` and is named in them.
+
+Testbench
+---------
+
+The self-checking testbench ``bracer_ecc_tb`` is written from this
+specification and the interface by an author other than the RTL's. It has at
+most twelve runs, all of them under 40 seconds together, each with a watchdog
+and ending with ``BENCH PASS`` or ``BENCH FAIL``. It checks every field of
+every return, and in every cycle checks that ``rr_*`` stay stable while a
+return waits, that ``lk_ready`` is low during a reset, that no return comes
+for a read that is not open, and that every open read returns once (twice in
+lockstep).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Run group
+     - Checks
+   * - sustained workload, normal
+     - full DFI rate with light random errors. Prints ``FIGURE read_gbps``
+       over a steady window, and gives the activity for power.
+   * - sustained workload, lockstep
+     - back-to-back pairs, as above
+   * - latency
+     - uncontended reads with and without retries in both modes. Prints
+       ``FIGURE first_pass_cycles`` and ``FIGURE retry_cycles`` (worst cases).
+   * - random errors
+     - the reference model's cases, every field of each return
+   * - backpressure
+     - ``rr_ready`` toggling during retries and backlog, ending with every
+       read returned once and every slot free
+   * - configuration
+     - mode and sparing changes through AHB with a lookup offered every cycle
+   * - resets
+     - each reset alone in mid-traffic and both together at their minimum
+       lengths, from a random start, in each cycle of a transfer between the
+       clocks, with an access in the first cycle after each reset, the DFI
+       arrival time at 64 cycles across an ``mclk`` reset, and ``mrst_n``
+       with full lanes and ``rr_ready`` low throughout
+   * - registers
+     - every register, the error log's three entry kinds, counters and
+       interrupt
+   * - review findings
+     - one directed case for each finding of the design review
+
+The runs fail on any bound: ``read_gbps`` below 48, ``first_pass_cycles``
+above 10 or ``retry_cycles`` above 24.
+
+Protocol models
+---------------
+
+The read protocol and the history pipeline are model-checked in Murphi at the
+smallest size at which requests collide. ``make model`` runs them outside CI,
+and each must finish within five minutes.
+
+* The read-protocol model has lookups, DFI bursts in lookup order, slots,
+  first pass, lockstep half verdicts, retry, backlog, hold, returns,
+  configuration drain and ``mclk`` reset as messages. A message that a state
+  does not expect is an error. It checks that a slot has one owner, that a
+  return carries its read's data and ID, that the two returns of a lockstep
+  read leave in order and never twice, and that every accepted read returns
+  and frees its slots.
+* The history model follows the lookup read and the update pipeline cycle by
+  cycle, with the update queue, merging, the lookup wait, the single-port
+  table and ``queue_low`` with the hold. It checks that no change is lost,
+  that a lookup sees every earlier verdict, and that nothing deadlocks.
+
+Their findings, what each model leaves out, and the testbench case made from
+each counterexample are not yet recorded here.
+
+Mutants, coverage and netlists
+------------------------------
+
+The testbench must catch 26 of 30 random mutants over all modules and 14 of 20
+in control logic, and from RTL freeze all runs together must reach 90% of the
+RTL's lines and branches. Every run must also pass on the synthesized and the
+final netlists, from random start states and from all ones. The macros'
+contents start random there, which the history clear after reset must
+withstand.
+
+Own checks
+----------
+
+The project's own scripts cover what the sign-off command does not measure:
+
+* a scan shift simulation through every chain,
+* a short four-state simulation in which no control output is unknown after
+  reset,
+* the idle power figure against the full-load figure,
+* the share of flops behind clock gates and the share of SLVT instances,
+* the macro-list check for the withdrawn shape,
+* the floorplan and scan check of the placed design and the flow's settings
+  (utilization, keep-outs, pin sides, macro orientation, chains and their
+  domains, routing layers).
+
+Each is seen to fail once on a bad input. The block is flat, so no timing
+across a hierarchy is needed.
+
+
+Sign-off
+========
+
+The installed sign-off command is configured in ``signoff/bracer_ecc.toml``,
+which includes the specification's locked limits in
+``signoff/bracer_ecc.limits.toml``. No target is relaxed, and every timing
+exception has a written reason.
+
+CI runs on every landing and aims at 20 minutes. It runs the lock, design and
+bench checks, mutants from the first landing whose testbench passes, and
+coverage from RTL freeze. It runs the flow through global placement, which
+fails on an unconstrained endpoint, a constraint that matches nothing, an
+illegal macro or an unconnected supply, and it proves the last netlist of that
+flow equal to the RTL. It runs the early sign-off on the placed design and the
+floorplan and scan check.
+
+``make signoff`` rebuilds everything from a clean checkout to GDS, runs the
+sign-off command and the own checks, and runs outside CI. The design is signed
+off when one such run gives ``SIGNOFF PASS`` and the own checks pass. Until
+then each miss stands in ``signoff/pending`` with its figure. Every run that
+decides something is recorded in ``runs/``.
+
+.. list-table:: Targets
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - Target
+     - Limit
+     - Judged by
+   * - setup
+     - met in every mode at SS with 5% OCV
+     - sign-off timing
+   * - hold
+     - met at SS and FF
+     - sign-off timing
+   * - port budgets
+     - as in the interface's port table
+     - sign-off timing
+   * - throughput
+     - at least 48 GB/s
+     - ``read_gbps``
+   * - first-pass latency
+     - at most 10 cycles
+     - ``first_pass_cycles``
+   * - retry latency
+     - at most 24 cycles
+     - ``retry_cycles``
+   * - idle power
+     - at most 15% of full load
+     - own check
+   * - gated flops
+     - at least 90%
+     - own check
+   * - SLVT
+     - at most 32% of instances
+     - own check
+   * - outline
+     - about 2.2 to 1, 46% starting utilization
+     - floorplan check
+   * - static IR drop
+     - 2% per rail
+     - sign-off layout
+   * - layers
+     - signals M1 to M7, power M8 and M9
+     - sign-off layout
+   * - size
+     - synthesized cells at most 1.5 times the locked 100,000
+     - sign-off logic
+   * - withdrawn macro
+     - no ``fakeram7_64x256`` in any netlist or database
+     - macro-list check
+   * - DRC and LVS
+     - no class of error beyond a stock ASAP7 block's
+     - sign-off decks
+
+No figure has been measured yet. Measured figures stand in ``runs/`` and in the
+README.
