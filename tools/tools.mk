@@ -1,0 +1,43 @@
+# synthesis: gatesyn, layout: laypnr, simulation: poppy, equivalence: eqcheck
+
+SYNTH_TOOL := gatesyn
+LAYOUT_TOOL := laypnr
+EQUIV_TOOL := eqcheck
+
+FLOW_THREADS ?= 6
+SYNTH_EFFORT ?= medium
+EQUIV_WALL_S ?= 1800
+
+# the synthesis script reads its settings from the environment
+export FLOW_THREADS SYNTH_EFFORT
+
+# lvt is the main flavour, so leakage gets no price in synthesis; the mix is trimmed by
+# slack in layout
+SYNTH_LEAK_PRICE ?= 0
+SYNTH_SCRIPTS := tools/synth.tcl
+RUN_SYNTH = SYNTH_RTL_LIST=$(FLOW_DIR)/rtl.f SYNTH_SDC=$(FLOW_SDC) SYNTH_NETLIST=$@ \
+	SYNTH_CELL_LIBS="$(FLOW_CELL_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" SYNTH_MACRO_LEFS="$(MACRO_LEFS)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
+	SYNTH_STAGES=$(FLOW_DIR)/stages SYNTH_REPORTS=$(FLOW_REPORTS) \
+	$(SYNTH_TOOL) tools/synth.tcl
+# laypnr runs OpenROAD's Tcl; each stage writes its own log
+RUN_LAYOUT = $(LAYOUT_TOOL) -no_init -no_splash -threads $(FLOW_THREADS) -exit -log $(FLOW_LOGS)/$(notdir $(basename $@)).log
+# the same for a check, followed by its log and script
+RUN_LAYOUT_CHECK = $(LAYOUT_TOOL) -no_init -no_splash -threads $(FLOW_THREADS) -exit -log
+
+# log lines that fail a check: an object that is not found, a constraint left with nothing,
+# an unconstrained endpoint
+LAYOUT_FAULT_LINES := 'STA-036[3-9]|STA-0473|unconstrained endpoints'
+
+# equivalence of the last netlist of the layout flow against the RTL
+# eqcheck refuses inputs in its working folder and paths through links, so it runs
+# in the real folder with its inputs one folder below.
+# The scan outputs are taken off both designs, and scan_en is held at 0.
+EQUIV_DIR = $(FLOW_DIR)/equiv
+EQUIV_REF = $(SYNTH_TOOL) ref --top $(DESIGN_TOP) $(addprefix --lib ,$(FLOW_CELL_LIBS) $(MACRO_LIBS)) \
+	--ignore-assertions --remove-port scan_out --threads $(FLOW_THREADS) -o $(EQUIV_DIR)/in/reference.v $(RTL_FILES)
+EQUIV_NETLIST = FLOW_INPUT=$(PLACED) EQUIV_OUTPUT=$(EQUIV_DIR)/in/netlist.v \
+	$(LAYOUT_TOOL) -no_init -no_splash -exit -log $(EQUIV_DIR)/netlist.log tools/equiv_netlist.tcl
+EQUIV_JOB = sed -e 's|DESIGN_TOP|$(DESIGN_TOP)|g' -e 's|LIBERTY_FILES|$(subst $(eval) ,$(comma) ,$(FLOW_CELL_LIBS) $(MACRO_LIBS))|' \
+	-e 's|WALL_S|$(EQUIV_WALL_S)|' -e 's|THREADS|$(FLOW_THREADS)|' tools/equiv_job.yaml.in > $(EQUIV_DIR)/job.yaml
+RUN_EQUIV = cd "$$(realpath $(EQUIV_DIR))" && $(EQUIV_TOOL) --config job.yaml
