@@ -1,5 +1,5 @@
 module bracer_ecc #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic         mclk,
   input  logic         hclk,
@@ -86,7 +86,6 @@ module bracer_ecc #(
   logic         rd_sub;
   logic         rd_retry;
   logic         rd_even;
-  logic         rd_odd;
   logic         rd_odd_suspect;
   logic         rd_resolved;
   logic [4:0]   rd_suspect_pos;
@@ -99,14 +98,17 @@ module bracer_ecc #(
 
   // lane inputs and outputs
   logic                 hold;
-  logic                 lane_valid;
+  logic [LANES-1:0]     lane_valid;
   logic [160*LANES-1:0] lane_sym;
-  logic [1:0]           lane_era_valid;
-  logic [9:0]           lane_era_pos;
+  logic [2*LANES-1:0]   lane_era_valid;
+  logic [10*LANES-1:0]  lane_era_pos;
   logic [128*LANES-1:0] lane_data;
   logic [4*LANES-1:0]   lane_status;
   logic [20*LANES-1:0]  lane_fix;
   logic [LANES-1:0]     lane_out_valid;
+  logic [2*LANES-1:0]   issue_slice;
+  logic                 issue_done;
+  logic [1:0]           issue_done_lane;
   logic [5:0]           issue_slot;
   logic                 issue_half;
   logic                 issue_retry;
@@ -123,7 +125,6 @@ module bracer_ecc #(
   logic        retry_push;
   logic [5:0]  retry_slot;
   logic        retry_even;
-  logic        retry_odd;
   logic        retry_resolved;
   logic [4:0]  retry_pos;
   logic        retry_resolve;
@@ -177,7 +178,6 @@ module bracer_ecc #(
     .rd_sub              (rd_sub),
     .rd_retry            (rd_retry),
     .rd_even             (rd_even),
-    .rd_odd              (rd_odd),
     .rd_odd_suspect      (rd_odd_suspect),
     .rd_resolved         (rd_resolved),
     .rd_suspect_pos      (rd_suspect_pos),
@@ -191,6 +191,9 @@ module bracer_ecc #(
     .lane_sym            (lane_sym),
     .lane_era_valid      (lane_era_valid),
     .lane_era_pos        (lane_era_pos),
+    .issue_slice         (issue_slice),
+    .issue_done          (issue_done),
+    .issue_done_lane     (issue_done_lane),
     .issue_slot          (issue_slot),
     .issue_half          (issue_half),
     .issue_retry         (issue_retry),
@@ -223,7 +226,6 @@ module bracer_ecc #(
     .rd_sub         (rd_sub),
     .rd_retry       (rd_retry),
     .rd_even        (rd_even),
-    .rd_odd         (rd_odd),
     .rd_odd_suspect (rd_odd_suspect),
     .rd_resolved    (rd_resolved),
     .rd_suspect_pos (rd_suspect_pos),
@@ -236,7 +238,6 @@ module bracer_ecc #(
     .retry_push     (retry_push),
     .retry_slot     (retry_slot),
     .retry_even     (retry_even),
-    .retry_odd      (retry_odd),
     .retry_resolved (retry_resolved),
     .retry_pos      (retry_pos),
     .retry_resolve  (retry_resolve),
@@ -252,7 +253,7 @@ module bracer_ecc #(
     .free_pair      (free_pair)
   );
 
-  // lane k takes quarter k of every burst
+  // lane k takes unit k of each cycle's issue
   for (genvar k = 0; k < LANES; k++) begin : u_lane
     bracer_lane u_lane (
       .clk          (mclk),
@@ -260,10 +261,10 @@ module bracer_ecc #(
       .scan_en      (scan_en),
       .hold         (hold),
       .lockstep     (cfg_lockstep),
-      .in_valid     (lane_valid),
+      .in_valid     (lane_valid[k]),
       .in_sym       (lane_sym[160*k +: 160]),
-      .in_era_valid (lane_era_valid),
-      .in_era_pos   (lane_era_pos),
+      .in_era_valid (lane_era_valid[2*k +: 2]),
+      .in_era_pos   (lane_era_pos[10*k +: 10]),
       .out_valid    (lane_out_valid[k]),
       .out_data     (lane_data[128*k +: 128]),
       .out_status   (lane_status[4*k +: 4]),
@@ -284,6 +285,9 @@ module bracer_ecc #(
     .queue_low           (queue_low),
     .hold                (hold),
     .issue_valid         (lane_valid),
+    .issue_slice         (issue_slice),
+    .issue_done          (issue_done),
+    .issue_done_lane     (issue_done_lane),
     .issue_slot          (issue_slot),
     .issue_half          (issue_half),
     .issue_retry         (issue_retry),
@@ -301,7 +305,6 @@ module bracer_ecc #(
     .retry_push          (retry_push),
     .retry_slot          (retry_slot),
     .retry_even          (retry_even),
-    .retry_odd           (retry_odd),
     .retry_resolved      (retry_resolved),
     .retry_pos           (retry_pos),
     .retry_resolve       (retry_resolve),

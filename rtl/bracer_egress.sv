@@ -1,5 +1,5 @@
 module bracer_egress #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -11,7 +11,10 @@ module bracer_egress #(
   input  logic                 queue_low,
   output logic                 hold,
 
-  input  logic                 issue_valid,
+  input  logic [LANES-1:0]     issue_valid,
+  input  logic [2*LANES-1:0]   issue_slice,
+  input  logic                 issue_done,
+  input  logic [1:0]           issue_done_lane,
   input  logic [5:0]           issue_slot,
   input  logic                 issue_half,
   input  logic                 issue_retry,
@@ -32,7 +35,6 @@ module bracer_egress #(
   output logic                 retry_push,
   output logic [5:0]           retry_slot,
   output logic                 retry_even,
-  output logic                 retry_odd,
   output logic                 retry_resolved,
   output logic [4:0]           retry_pos,
   output logic                 retry_resolve,
@@ -44,7 +46,7 @@ module bracer_egress #(
   output logic                 free_pair,
 
   output logic                 rr_valid,
-  output logic [128*LANES-1:0] rr_data,
+  output logic [511:0]         rr_data,
   output logic [13:0]          rr_id,
   output logic [1:0]           rr_status,
   input  logic                 rr_ready,
@@ -64,33 +66,47 @@ module bracer_egress #(
   output logic [19:0]          vlog_fix
 );
 
-  // tag pipeline, in step with the lane stages
-  logic [7:1]  stage_valid;
-  logic [5:0]  stage_slot    [1:6];
-  logic        stage_half    [1:6];
-  logic        stage_retry   [1:6];
-  logic        stage_suspect [1:6];
-  logic [4:0]  stage_pos     [1:6];
-  logic        tag_clk;
+  // tag pipeline, in step with the lane stages: the units of each cycle and the return that completes
+  logic [LANES-1:0]   stage_unit    [1:7];
+  logic [2*LANES-1:0] stage_slice   [1:7];
+  logic [7:1]         stage_done;
+  logic [1:0]         stage_lane    [1:7];
+  logic [7:1]         stage_any;
+  logic [5:0]         stage_slot    [1:6];
+  logic               stage_half    [1:6];
+  logic               stage_retry   [1:6];
+  logic               stage_suspect [1:6];
+  logic [4:0]         stage_pos     [1:6];
+  logic               tag_clk;
 
   bracer_clock_gate u_gate_tag (
     .clk     (clk),
-    .en      ((!hold & (issue_valid | (|stage_valid))) | !rst_n),
+    .en      ((!hold & ((|issue_valid) | (|stage_any))) | !rst_n),
     .test_en (scan_en),
     .gclk    (tag_clk)
   );
 
   always_ff @(posedge tag_clk) begin
     if (!rst_n) begin
-      stage_valid <= '0;
+      stage_any <= '0;
+      stage_done <= '0;
     end else begin
-      stage_valid <= {stage_valid[6:1], issue_valid};
+      stage_any <= {stage_any[6:1], |issue_valid};
+      stage_done <= {stage_done[6:1], issue_done};
     end
+    stage_unit[1] <= issue_valid;
+    stage_slice[1] <= issue_slice;
+    stage_lane[1] <= issue_done_lane;
     stage_slot[1] <= issue_slot;
     stage_half[1] <= issue_half;
     stage_retry[1] <= issue_retry;
     stage_suspect[1] <= issue_suspect_valid;
     stage_pos[1] <= issue_suspect_pos;
+    for (int i = 2; i <= 7; i++) begin
+      stage_unit[i] <= stage_unit[i-1];
+      stage_slice[i] <= stage_slice[i-1];
+      stage_lane[i] <= stage_lane[i-1];
+    end
     for (int i = 2; i <= 6; i++) begin
       stage_slot[i] <= stage_slot[i-1];
       stage_half[i] <= stage_half[i-1];
@@ -193,6 +209,135 @@ module bracer_egress #(
     last_marked <= marked;
   end
 
+  // return assembly: units up to the one with slice 3 complete the return, later ones start the next
+  logic [LANES-1:0] member;
+  logic [LANES-1:0] keep;
+  logic [511:0]     return_data;
+  logic             acc_high;
+  logic             acc_low;
+  logic             acc_poisoned;
+  logic [19:0]      acc_fix;
+  logic             any_high;
+  logic             any_low;
+  logic             any_poisoned;
+  logic [19:0]      position_fix;
+
+  for (genvar j = 0; j < LANES; j++) begin : g_member
+    assign member[j] = stage_unit[7][j] & stage_done[7] & (int'(stage_lane[7]) >= j);
+    assign keep[j] = stage_unit[7][j] & !member[j];
+  end
+
+  // worst codeword status, 3 over 2 over 1 over 0
+  always_comb begin
+    any_high = acc_high;
+    any_low = acc_low;
+    any_poisoned = acc_poisoned;
+    position_fix = acc_fix;
+    for (int j = 0; j < LANES; j++) begin
+      if (member[j]) begin
+        for (int f = 2*j; f < 2*j + 2; f++) begin
+          any_high = any_high | lane_status[2*f+1];
+          any_low = any_low | lane_status[2*f];
+          any_poisoned = any_poisoned | (lane_status[2*f +: 2] == 2'd3);
+        end
+        position_fix = position_fix | lane_fix[20*j +: 20];
+      end
+    end
+  end
+
+  if (LANES == 4) begin : g_fixed
+    assign return_data = lane_data;
+    assign acc_high = 1'b0;
+    assign acc_low = 1'b0;
+    assign acc_poisoned = 1'b0;
+    assign acc_fix = '0;
+  end else begin : g_packed
+    logic [127:0] part_data [3];
+    logic         acc_clk;
+    logic         fresh;
+    logic         keep_high;
+    logic         keep_low;
+    logic         keep_poisoned;
+    logic [19:0]  keep_fix;
+
+    // slice k sits 3 - k lanes before the unit with slice 3, or else in the part kept from earlier cycles
+    always_comb begin
+      for (int k = 0; k < 4; k++) begin
+        return_data[128*k +: 128] = (k < 3) ? part_data[k % 3] : lane_data[127:0];
+        for (int j = 0; j < LANES; j++) begin
+          if (int'(stage_lane[7]) == j + 3 - k) begin
+            return_data[128*k +: 128] = lane_data[128*j +: 128];
+          end
+        end
+      end
+    end
+
+    for (genvar k = 0; k < 3; k++) begin : g_part
+      logic         part_clk;
+      logic         part_load;
+      logic [127:0] part_next;
+      logic [127:0] part;
+
+      always_comb begin
+        part_load = 1'b0;
+        part_next = lane_data[127:0];
+        for (int j = 0; j < LANES; j++) begin
+          if (keep[j] && stage_slice[7][2*j +: 2] == 2'(k)) begin
+            part_load = 1'b1;
+            part_next = lane_data[128*j +: 128];
+          end
+        end
+      end
+
+      bracer_clock_gate u_gate_part (
+        .clk     (clk),
+        .en      ((!hold & part_load) | !rst_n),
+        .test_en (scan_en),
+        .gclk    (part_clk)
+      );
+
+      always_ff @(posedge part_clk) begin
+        part <= part_next;
+      end
+
+      assign part_data[k] = part;
+    end
+
+    // status of the kept units, restarted by the first unit of a return
+    always_comb begin
+      fresh = 1'b0;
+      keep_high = 1'b0;
+      keep_low = 1'b0;
+      keep_poisoned = 1'b0;
+      keep_fix = '0;
+      for (int j = 0; j < LANES; j++) begin
+        if (keep[j]) begin
+          fresh = fresh | (stage_slice[7][2*j +: 2] == 2'd0);
+          for (int f = 2*j; f < 2*j + 2; f++) begin
+            keep_high = keep_high | lane_status[2*f+1];
+            keep_low = keep_low | lane_status[2*f];
+            keep_poisoned = keep_poisoned | (lane_status[2*f +: 2] == 2'd3);
+          end
+          keep_fix = keep_fix | lane_fix[20*j +: 20];
+        end
+      end
+    end
+
+    bracer_clock_gate u_gate_acc (
+      .clk     (clk),
+      .en      ((!hold & (|keep)) | !rst_n),
+      .test_en (scan_en),
+      .gclk    (acc_clk)
+    );
+
+    always_ff @(posedge acc_clk) begin
+      acc_high <= keep_high | (acc_high & !fresh);
+      acc_low <= keep_low | (acc_low & !fresh);
+      acc_poisoned <= keep_poisoned | (acc_poisoned & !fresh);
+      acc_fix <= keep_fix | (acc_fix & {20{!fresh}});
+    end
+  end
+
   // verdict
   logic       consume;
   logic [1:0] worst;
@@ -201,25 +346,9 @@ module bracer_egress #(
   logic       discard_next;
   logic       return_now;
 
-  // worst codeword status, 3 over 2 over 1 over 0
-  logic any_high;
-  logic any_low;
-  logic any_poisoned;
-
-  always_comb begin
-    any_high = 1'b0;
-    any_low = 1'b0;
-    any_poisoned = 1'b0;
-    for (int f = 0; f < 2*LANES; f++) begin
-      any_high = any_high | lane_status[2*f+1];
-      any_low = any_low | lane_status[2*f];
-      any_poisoned = any_poisoned | (lane_status[2*f +: 2] == 2'd3);
-    end
-  end
-
   assign worst = {any_high, any_high ? any_poisoned : any_low};
 
-  assign consume = stage_valid[7] & !hold;
+  assign consume = stage_done[7] & !hold;
   assign fail = worst == 2'd3;
   assign want_retry = !last_retry & fail & last_plan & !discard_next;
   assign return_now = consume & !want_retry & !discard_next;
@@ -228,7 +357,6 @@ module bracer_egress #(
   assign retry_push = consume & want_retry;
   assign retry_slot = last_slot;
   assign retry_even = !last_half;
-  assign retry_odd = lockstep;
   assign retry_resolved = !lockstep | last_half;
   assign retry_pos = last_plan_pos;
   assign retry_resolve = consume & discard_next;
@@ -248,7 +376,6 @@ module bracer_egress #(
 
   // history change and log entry of the return
   logic [9:0]  device_fix;
-  logic [19:0] position_fix;
   logic [19:0] fix_word;
   logic [19:0] candidates;
   logic [4:0]  lowest;
@@ -265,10 +392,6 @@ module bracer_egress #(
   logic        log_clk;
 
   always_comb begin
-    position_fix = '0;
-    for (int k = 0; k < LANES; k++) begin
-      position_fix = position_fix | lane_fix[20*k +: 20];
-    end
     device_fix = position_fix[9:0] | position_fix[19:10];
     fix_word = lockstep ? position_fix : {10'd0, device_fix};
     candidates = fix_word & ~last_marked;
@@ -350,7 +473,7 @@ module bracer_egress #(
   logic                 skid_valid;
   logic                 skid_valid_next;
   logic                 skid_load;
-  logic [128*LANES-1:0] skid_data;
+  logic [511:0]         skid_data;
   logic [13:0]          skid_id;
   logic [1:0]           skid_status;
   logic [5:0]           skid_slot;
@@ -378,7 +501,7 @@ module bracer_egress #(
       rr_slot <= skid_slot;
       rr_last <= skid_last;
     end else begin
-      rr_data <= lane_data;
+      rr_data <= return_data;
       rr_id <= last_id;
       rr_status <= worst;
       rr_slot <= last_slot;
@@ -395,7 +518,7 @@ module bracer_egress #(
   );
 
   always_ff @(posedge skid_clk) begin
-    skid_data <= lane_data;
+    skid_data <= return_data;
     skid_id <= last_id;
     skid_status <= worst;
     skid_slot <= last_slot;

@@ -1,50 +1,67 @@
 module bracer_ingress #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
-  input  logic               clk,
-  input  logic               rst_n,
-  input  logic               scan_en,
-  input  logic [639:0]       dfi_rddata,
-  input  logic               dfi_rddata_valid,
-  input  logic               lockstep,
-  input  logic [7:0]         mark_valid,
-  input  logic [31:0]        mark_dev,
-  input  logic               hold,
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 scan_en,
+  input  logic [639:0]         dfi_rddata,
+  input  logic                 dfi_rddata_valid,
+  input  logic                 lockstep,
+  input  logic [7:0]           mark_valid,
+  input  logic [31:0]          mark_dev,
+  input  logic                 hold,
 
-  output logic               burst_valid,
-  output logic [639:0]       burst_data,
-  output logic               drop_event,
-  input  logic               burst_open,
-  input  logic               burst_half,
-  input  logic [5:0]         burst_slot,
-  input  logic [2:0]         burst_table,
-  input  logic               direct_clear,
+  output logic                 burst_valid,
+  output logic [639:0]         burst_data,
+  output logic                 drop_event,
+  input  logic                 burst_open,
+  input  logic                 burst_half,
+  input  logic [5:0]           burst_slot,
+  input  logic [2:0]           burst_table,
+  input  logic                 direct_clear,
 
-  input  logic               rd_valid,
-  input  logic               rd_sub,
-  input  logic               rd_retry,
-  input  logic               rd_even,
-  input  logic               rd_odd,
-  input  logic               rd_odd_suspect,
-  input  logic               rd_resolved,
-  input  logic [4:0]         rd_suspect_pos,
-  input  logic [5:0]         rd_slot,
-  input  logic [2:0]         rd_table,
-  input  logic [639:0]       rd_data,
-  input  logic               pair_busy,
-  output logic               rd_take,
-  output logic               direct_take,
+  input  logic                 rd_valid,
+  input  logic                 rd_sub,
+  input  logic                 rd_retry,
+  input  logic                 rd_even,
+  input  logic                 rd_odd_suspect,
+  input  logic                 rd_resolved,
+  input  logic [4:0]           rd_suspect_pos,
+  input  logic [5:0]           rd_slot,
+  input  logic [2:0]           rd_table,
+  input  logic [639:0]         rd_data,
+  input  logic                 pair_busy,
+  output logic                 rd_take,
+  output logic                 direct_take,
 
-  output logic               lane_valid,
+  output logic [LANES-1:0]     lane_valid,
   output logic [160*LANES-1:0] lane_sym,
-  output logic [1:0]         lane_era_valid,
-  output logic [9:0]         lane_era_pos,
-  output logic [5:0]         issue_slot,
-  output logic               issue_half,
-  output logic               issue_retry,
-  output logic               issue_suspect_valid,
-  output logic [4:0]         issue_suspect_pos
+  output logic [2*LANES-1:0]   lane_era_valid,
+  output logic [10*LANES-1:0]  lane_era_pos,
+  output logic [2*LANES-1:0]   issue_slice,
+  output logic                 issue_done,
+  output logic [1:0]           issue_done_lane,
+  output logic [5:0]           issue_slot,
+  output logic                 issue_half,
+  output logic                 issue_retry,
+  output logic                 issue_suspect_valid,
+  output logic [4:0]           issue_suspect_pos
 );
+
+  typedef struct packed {
+    logic [5:0] slot;
+    logic       retry;
+    logic       half;
+    logic       suspect;
+    logic [4:0] pos;
+    logic [1:0] slice;
+    logic [1:0] era_valid;
+    logic [9:0] era_pos;
+  } unit_tag_t;
+
+  // units left over from earlier groups; with four lanes only a pair's odd half is left
+  localparam int CARRY = (LANES == 4) ? 4 : 7;
+  localparam int STEP = (LANES == 4) ? 4 : 1;
 
   // dfi input register, open only while a lookup waits for its bursts
   logic dfi_clk;
@@ -117,67 +134,52 @@ module bracer_ingress #(
     end
   end
 
-  // issue choice: pending odd half, then retry-buffer data, then the new burst
-  logic odd_valid;
-  logic pair_ram;
-  logic pair_direct;
-  logic normal_direct;
-  logic offer;
-  logic load;
-  logic pair_even;
-  logic pair_odd;
-  logic odd_load;
+  // group offered this cycle: a retry-buffer read, else the new burst or pair
+  logic [2:0] carry_count;
+  logic       pair_ram;
+  logic       pair_direct;
+  logic       normal_direct;
+  logic       offer;
+  logic       take;
+  logic       odd_only;
+  logic [3:0] group_units;
 
   assign pair_ram = rd_valid & rd_sub & rd_resolved;
   assign pair_direct = !rd_valid & arrive & burst_half & hold0_direct & direct_clear;
   assign normal_direct = !rd_valid & arrive & direct_clear;
-  assign pair_even = !pair_ram | rd_even;
-  assign pair_odd = !pair_ram | rd_odd;
+  assign offer = lockstep ? (pair_ram | pair_direct) : (rd_valid | normal_direct);
+  assign take = offer & !hold & (carry_count < 3'(LANES));
+  assign rd_take = take & rd_valid;
+  assign direct_take = take & !rd_valid;
 
-  always_comb begin
-    if (lockstep) begin
-      offer = odd_valid | pair_ram | pair_direct;
-      load = offer & !hold;
-      rd_take = load & !odd_valid & pair_ram;
-      direct_take = load & !odd_valid & pair_direct;
-    end else begin
-      offer = rd_valid | normal_direct;
-      load = offer & !hold;
-      rd_take = load & rd_valid;
-      direct_take = load & normal_direct;
-    end
-  end
+  // a lockstep retry of the second half alone brings only the odd beat pairs
+  assign odd_only = lockstep & rd_valid & !rd_even;
+  assign group_units = (lockstep & !odd_only) ? 4'd8 : 4'd4;
 
-  assign odd_load = lockstep & !odd_valid & load & pair_even & pair_odd;
-
-  // unit fields
+  // erasures of the even and odd halves
   logic       unit_retry;
-  logic       unit_half;
-  logic       unit_suspect;
   logic       odd_suspect;
   logic [5:0] unit_slot;
   logic [2:0] unit_table;
-  logic [1:0] unit_era_valid;
-  logic [9:0] unit_era_pos;
-  logic [1:0] next_era_valid;
-  logic [9:0] next_era_pos;
+  logic [1:0] even_era_valid;
+  logic [9:0] even_era_pos;
+  logic [1:0] odd_era_valid;
+  logic [9:0] odd_era_pos;
 
   assign unit_retry = rd_valid & rd_retry;
   assign unit_slot = rd_valid ? rd_slot : burst_slot;
   assign unit_table = rd_valid ? rd_table : burst_table;
-  assign unit_half = lockstep & !pair_even;
   assign odd_suspect = unit_retry & rd_odd_suspect;
-  assign unit_suspect = unit_half ? odd_suspect : unit_retry;
 
-  bracer_ingress_erasure u_erasure_unit (
+  bracer_ingress_erasure u_erasure_even (
     .lockstep      (lockstep),
     .mark_valid    (mark_valid),
     .mark_dev      (mark_dev),
     .table_index   (unit_table),
-    .suspect_valid (unit_suspect),
+    .suspect_valid (unit_retry),
     .suspect_pos   (rd_suspect_pos),
-    .era_valid     (unit_era_valid),
-    .era_pos       (unit_era_pos)
+    .era_valid     (even_era_valid),
+    .era_pos       (even_era_pos)
   );
 
   bracer_ingress_erasure u_erasure_odd (
@@ -187,78 +189,153 @@ module bracer_ingress #(
     .table_index   (unit_table),
     .suspect_valid (odd_suspect),
     .suspect_pos   (rd_suspect_pos),
-    .era_valid     (next_era_valid),
-    .era_pos       (next_era_pos)
+    .era_valid     (odd_era_valid),
+    .era_pos       (odd_era_pos)
   );
 
-  // odd beat pairs of a lockstep pair wait one cycle
-  logic [160*LANES-1:0] odd_sym;
-  logic [160*LANES-1:0] pair_sym;
-  logic [160*LANES-1:0] next_odd_sym;
-  logic [160*LANES-1:0] normal_sym;
-  logic [5:0]           odd_slot;
-  logic                 odd_retry;
-  logic                 odd_suspect_valid;
-  logic [4:0]           odd_suspect_pos;
-  logic [1:0]           odd_era_valid;
-  logic [9:0]           odd_era_pos;
-  logic                 odd_clk;
+  // units of the group in issue order: normal quarters 0 to 3, lockstep beat pairs 0, 2, 4, 6, 1, 3, 5, 7
+  logic [159:0] group_sym [8];
+  unit_tag_t    group_tag [8];
 
-  for (genvar k = 0; k < LANES; k++) begin : g_lane
-    assign normal_sym[160*k +: 160] = {source_pair[2*k+1], source_pair[2*k]};
-    assign next_odd_sym[160*k +: 160] = {source_pair[2*k+1], hold0_pair[2*k+1]};
-    assign pair_sym[160*k +: 160] = pair_even ? {source_pair[2*k], hold0_pair[2*k]} : next_odd_sym[160*k +: 160];
-  end
+  for (genvar k = 0; k < 8; k++) begin : g_group
+    logic half;
 
-  bracer_clock_gate u_gate_odd (
-    .clk     (clk),
-    .en      (odd_load | !rst_n),
-    .test_en (scan_en),
-    .gclk    (odd_clk)
-  );
+    if (k < 4) begin : g_first
+      logic [159:0] pair_unit;
 
-  always_ff @(posedge odd_clk) begin
-    odd_sym <= next_odd_sym;
-    odd_slot <= unit_slot;
-    odd_retry <= unit_retry;
-    odd_suspect_valid <= odd_suspect;
-    odd_suspect_pos <= rd_suspect_pos;
-    odd_era_valid <= next_era_valid;
-    odd_era_pos <= next_era_pos;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      odd_valid <= 1'b0;
-    end else if (odd_valid) begin
-      odd_valid <= hold;
-    end else begin
-      odd_valid <= odd_load;
+      assign pair_unit = odd_only ? {source_pair[2*k+1], hold0_pair[2*k+1]} : {source_pair[2*k], hold0_pair[2*k]};
+      assign group_sym[k] = lockstep ? pair_unit : {source_pair[2*k+1], source_pair[2*k]};
+      assign half = odd_only;
+    end else begin : g_second
+      assign group_sym[k] = {source_pair[2*k-7], hold0_pair[2*k-7]};
+      assign half = 1'b1;
     end
+
+    assign group_tag[k].slot = unit_slot;
+    assign group_tag[k].retry = unit_retry;
+    assign group_tag[k].half = half;
+    assign group_tag[k].suspect = half ? odd_suspect : unit_retry;
+    assign group_tag[k].pos = rd_suspect_pos;
+    assign group_tag[k].slice = 2'(k);
+    assign group_tag[k].era_valid = half ? odd_era_valid : even_era_valid;
+    assign group_tag[k].era_pos = half ? odd_era_pos : even_era_pos;
   end
 
-  // lane inputs and issue tag
+  // lane i takes unit i of the stream: carried units first, then the group
+  logic [159:0] carry_sym [CARRY];
+  unit_tag_t    carry_tag [CARRY];
+  logic [159:0] unit_sym  [LANES];
+  unit_tag_t    unit_tag  [LANES];
+
   always_comb begin
-    lane_valid = load;
-    if (odd_valid) begin
-      lane_sym = odd_sym;
-      lane_era_valid = odd_era_valid;
-      lane_era_pos = odd_era_pos;
-      issue_slot = odd_slot;
-      issue_half = 1'b1;
-      issue_retry = odd_retry;
-      issue_suspect_valid = odd_suspect_valid;
-      issue_suspect_pos = odd_suspect_pos;
-    end else begin
-      lane_sym = lockstep ? pair_sym : normal_sym;
-      lane_era_valid = unit_era_valid;
-      lane_era_pos = unit_era_pos;
-      issue_slot = unit_slot;
-      issue_half = unit_half;
-      issue_retry = unit_retry;
-      issue_suspect_valid = unit_suspect;
-      issue_suspect_pos = rd_suspect_pos;
+    for (int i = 0; i < LANES; i++) begin
+      unit_sym[i] = group_sym[i];
+      unit_tag[i] = group_tag[i];
+      for (int v = STEP; v <= i; v += STEP) begin
+        if (carry_count == 3'(v)) begin
+          unit_sym[i] = group_sym[i-v];
+          unit_tag[i] = group_tag[i-v];
+        end
+      end
+      if (3'(i) < carry_count) begin
+        unit_sym[i] = carry_sym[i];
+        unit_tag[i] = carry_tag[i];
+      end
     end
+  end
+
+  for (genvar i = 0; i < LANES; i++) begin : g_lane
+    assign lane_valid[i] = !hold & ((3'(i) < carry_count) | take);
+    assign lane_sym[160*i +: 160] = unit_sym[i];
+    assign lane_era_valid[2*i +: 2] = unit_tag[i].era_valid;
+    assign lane_era_pos[10*i +: 10] = unit_tag[i].era_pos;
+    assign issue_slice[2*i +: 2] = unit_tag[i].slice;
+  end
+
+  // at most one return completes per cycle, at the unit with slice 3
+  always_comb begin
+    issue_done = 1'b0;
+    issue_done_lane = 2'd0;
+    issue_slot = unit_tag[0].slot;
+    issue_half = unit_tag[0].half;
+    issue_retry = unit_tag[0].retry;
+    issue_suspect_valid = unit_tag[0].suspect;
+    issue_suspect_pos = unit_tag[0].pos;
+    for (int i = 0; i < LANES; i++) begin
+      if (lane_valid[i] && unit_tag[i].slice == 2'd3) begin
+        issue_done = 1'b1;
+        issue_done_lane = 2'(i);
+        issue_slot = unit_tag[i].slot;
+        issue_half = unit_tag[i].half;
+        issue_retry = unit_tag[i].retry;
+        issue_suspect_valid = unit_tag[i].suspect;
+        issue_suspect_pos = unit_tag[i].pos;
+      end
+    end
+  end
+
+  // units left after this cycle move to the front of the carry
+  logic [3:0] stream_units;
+  logic [2:0] carry_next;
+  logic       count_clk;
+
+  assign stream_units = {1'b0, carry_count} + (take ? group_units : 4'd0);
+  assign carry_next = (stream_units > 4'(LANES)) ? 3'(stream_units - 4'(LANES)) : 3'd0;
+
+  bracer_clock_gate u_gate_count (
+    .clk     (clk),
+    .en      ((!hold & (take | (carry_count != 3'd0))) | !rst_n),
+    .test_en (scan_en),
+    .gclk    (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    if (!rst_n) begin
+      carry_count <= '0;
+    end else begin
+      carry_count <= carry_next;
+    end
+  end
+
+  for (genvar j = 0; j < CARRY; j++) begin : g_carry
+    logic [159:0] next_sym;
+    unit_tag_t    next_tag;
+    logic [159:0] sym;
+    unit_tag_t    tag;
+    logic         slot_clk;
+
+    // smallest carry count at which this slot still takes a unit of the group
+    localparam int FIRST = (j + LANES > 7) ? j + LANES - 7 : 0;
+
+    always_comb begin
+      next_sym = group_sym[j + LANES - FIRST];
+      next_tag = group_tag[j + LANES - FIRST];
+      for (int v = FIRST + STEP; v < LANES; v += STEP) begin
+        if (carry_count == 3'(v)) begin
+          next_sym = group_sym[j + LANES - v];
+          next_tag = group_tag[j + LANES - v];
+        end
+      end
+      if (j + LANES < CARRY && 3'(j + LANES) < carry_count) begin
+        next_sym = carry_sym[(j + LANES) % CARRY];
+        next_tag = carry_tag[(j + LANES) % CARRY];
+      end
+    end
+
+    bracer_clock_gate u_gate_slot (
+      .clk     (clk),
+      .en      ((!hold & (3'(j) < carry_next)) | !rst_n),
+      .test_en (scan_en),
+      .gclk    (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      sym <= next_sym;
+      tag <= next_tag;
+    end
+
+    assign carry_sym[j] = sym;
+    assign carry_tag[j] = tag;
   end
 
 endmodule

@@ -26,7 +26,6 @@ module bracer_retry (
   output logic         rd_sub,
   output logic         rd_retry,
   output logic         rd_even,
-  output logic         rd_odd,
   output logic         rd_odd_suspect,
   output logic         rd_resolved,
   output logic [4:0]   rd_suspect_pos,
@@ -40,7 +39,6 @@ module bracer_retry (
   input  logic         retry_push,
   input  logic [5:0]   retry_slot,
   input  logic         retry_even,
-  input  logic         retry_odd,
   input  logic         retry_resolved,
   input  logic [4:0]   retry_pos,
   input  logic         retry_resolve,
@@ -231,7 +229,6 @@ module bracer_retry (
   // retry queue
   logic [5:0] queue_slot     [DEPTH];
   logic       queue_even     [DEPTH];
-  logic       queue_odd      [DEPTH];
   logic       queue_odd_sus  [DEPTH];
   logic       queue_resolved [DEPTH];
   logic [4:0] queue_pos      [DEPTH];
@@ -248,7 +245,6 @@ module bracer_retry (
     logic       entry_clk;
     logic [5:0] slot;
     logic       even;
-    logic       odd;
     logic       odd_sus;
     logic       resolved;
     logic [4:0] pos;
@@ -265,7 +261,6 @@ module bracer_retry (
       if (retry_push) begin
         slot <= retry_slot;
         even <= retry_even;
-        odd <= retry_odd;
         odd_sus <= 1'b1;
         resolved <= retry_resolved;
         pos <= retry_pos;
@@ -277,7 +272,6 @@ module bracer_retry (
 
     assign queue_slot[e] = slot;
     assign queue_even[e] = even;
-    assign queue_odd[e] = odd;
     assign queue_odd_sus[e] = odd_sus;
     assign queue_resolved[e] = resolved;
     assign queue_pos[e] = pos;
@@ -386,7 +380,6 @@ module bracer_retry (
     rd_retry <= read_retry;
     rd_slot <= read_slot;
     rd_even <= !read_retry || queue_even[head];
-    rd_odd <= !read_retry || queue_odd[head];
     rd_odd_suspect <= read_retry && queue_odd_sus[head];
     rd_resolved <= !read_retry || queue_resolved[head];
     rd_suspect_pos <= queue_pos[head];
