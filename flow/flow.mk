@@ -43,13 +43,28 @@ export FLOW_WITHDRAWN_MACROS := $(WITHDRAWN_MACROS)
 
 .PHONY: synth floorplan place picture ci-flow floorplan-check ci-equiv
 
+# Stages are redone when the content of their inputs changes, not their dates. Each stage
+# depends on a digest of its inputs that is rewritten only when a checksum differs.
+FLOW_DIGESTS = $(FLOW_DIR)/digests
+digest_of = $(FLOW_DIGESTS)/$(1).sha256
+define digest
+$(FLOW_DIGESTS)/$(1).sha256: $(2) FORCE
+	@mkdir -p $$(dir $$@)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+.PHONY: FORCE
+FORCE:
+
 # synthesis
 SYNTH_NETLIST = $(FLOW_DIR)/synth.v
 synth: $(SYNTH_NETLIST)
-$(FLOW_DIR)/rtl.f: $(RTL_FILES)
+$(FLOW_DIR)/rtl.f: $(call digest_of,rtl)
 	@mkdir -p $(dir $@)
 	printf '%s\n' $(abspath $(RTL_FILES)) > $@
-$(SYNTH_NETLIST): $(FLOW_DIR)/rtl.f $(FLOW_DIR)/macros.mk $(FLOW_SDC) flow/flow.mk $(SYNTH_SCRIPTS)
+$(eval $(call digest,rtl,$(RTL_FILES)))
+$(eval $(call digest,synth,$(FLOW_DIR)/rtl.f $(FLOW_DIR)/macros.mk $(FLOW_SDC) flow/flow.mk $(SYNTH_SCRIPTS) tools/tools.mk))
+$(SYNTH_NETLIST): $(call digest_of,synth)
 	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS) $(FLOW_DIR)/stages
 	$(RUN_SYNTH) > $(FLOW_LOGS)/1_synth.log 2>&1 || { tail -30 $(FLOW_LOGS)/1_synth.log; exit 1; }
 	tclsh scripts/check_macros.tcl $(WITHDRAWN_MACROS) -- $@
@@ -58,21 +73,20 @@ $(SYNTH_NETLIST): $(FLOW_DIR)/rtl.f $(FLOW_DIR)/macros.mk $(FLOW_SDC) flow/flow.
 FLOW_SCRIPTS := flow/scripts
 LAYOUT_COMMON := $(FLOW_SCRIPTS)/load.tcl flow/settings.tcl $(FLOW_SDC) $(LAYOUT_SDC)
 define stage
-$(FLOW_DIR)/$(1).odb: $(FLOW_SCRIPTS)/$(2).tcl $(3) $(LAYOUT_COMMON)
+$$(eval $$(call digest,$(1),$(FLOW_SCRIPTS)/$(2).tcl $(3) $(LAYOUT_COMMON) $(4)))
+$(FLOW_DIR)/$(1).odb: $$(call digest_of,$(1))
 	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
 	FLOW_STAGE=$(1) FLOW_INPUT=$(3) $$(RUN_LAYOUT) $(FLOW_SCRIPTS)/$(2).tcl
 endef
-$(eval $(call stage,2_1_floorplan,floorplan,$(SYNTH_NETLIST)))
+$(eval $(call stage,2_1_floorplan,floorplan,$(SYNTH_NETLIST),$(FLOW_SCRIPTS)/pins.tcl))
 $(eval $(call stage,2_2_macros,macros,$(FLOW_DIR)/2_1_floorplan.odb))
 $(eval $(call stage,2_3_taps,taps,$(FLOW_DIR)/2_2_macros.odb))
 $(eval $(call stage,2_4_pdn,pdn,$(FLOW_DIR)/2_3_taps.odb))
 $(eval $(call stage,2_5_scan_swap,scan_swap,$(FLOW_DIR)/2_4_pdn.odb))
 $(eval $(call stage,3_1_global_place,global_place,$(FLOW_DIR)/2_5_scan_swap.odb))
-$(eval $(call stage,3_2_scan_stitch,scan_stitch,$(FLOW_DIR)/3_1_global_place.odb))
+$(eval $(call stage,3_2_scan_stitch,scan_stitch,$(FLOW_DIR)/3_1_global_place.odb,$(FLOW_SCRIPTS)/scan_lib.tcl))
 $(eval $(call stage,3_3_detail_place,detail_place,$(FLOW_DIR)/3_2_scan_stitch.odb))
 
-$(FLOW_DIR)/2_1_floorplan.odb: $(FLOW_SCRIPTS)/pins.tcl
-$(FLOW_DIR)/3_2_scan_stitch.odb: $(FLOW_SCRIPTS)/scan_lib.tcl
 
 floorplan: $(FLOW_DIR)/2_5_scan_swap.odb
 place: $(FLOW_DIR)/3_3_detail_place.odb picture

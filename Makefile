@@ -1,0 +1,54 @@
+TOP     := bracer_ecc
+CONFIG  := signoff/$(TOP).toml
+BUILD   := build
+JOBS    ?= 8
+
+
+.PHONY: all test ci model cases model-test lock function early signoff clean
+
+all: place
+
+test: ci
+
+include flow/flow.mk
+
+# reference model and protocol models
+
+cases:
+	python3 model/gen_cases.py
+
+model-test:
+	python3 model/test_model.py
+
+model: model-test
+	mkdir -p $(BUILD)/model/murphi
+	for m in read_protocol history_pipeline; do \
+	  rumur --threads 2 model/murphi/$$m.m -o $(BUILD)/model/murphi/$$m.c && \
+	  cc -O2 -mcx16 -o $(BUILD)/model/murphi/$$m $(BUILD)/model/murphi/$$m.c -lpthread && \
+	  $(BUILD)/model/murphi/$$m > $(BUILD)/model/murphi/$$m.log \
+	  || { tail -40 $(BUILD)/model/murphi/$$m.log; exit 1; }; \
+	done
+
+# sign-off runs
+
+lock:
+	signoff lock
+
+function:
+	signoff run $(CONFIG) --only $(FUNCTION_CHECKS) -j $(JOBS) --out $(BUILD)/signoff/function
+
+FUNCTION_CHECKS ?= lock,design,bench
+
+early: $(PLACED_DEF)
+	signoff run $(CONFIG) --early $(PLACED_DEF) -j $(JOBS) --out $(BUILD)/signoff/early
+
+signoff: $(SIGNOFF_FILES)
+	signoff run $(CONFIG) -j $(JOBS)
+
+# continuous integration: function checks, the flow through global placement,
+# equivalence of its netlist, early constraint checks and the floorplan check
+
+ci: model-test lock function ci-flow ci-equiv early floorplan-check
+
+clean:
+	rm -rf $(BUILD)/*
