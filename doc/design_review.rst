@@ -10,9 +10,19 @@ case (DR-1 to DR-13). A second review of the same kind, by reading alone,
 found five more cases (R2-1 to R2-5). Every case held for the plan, and the
 specification now contains each fix.
 
+Later findings come from three sources. Writing the protocol models and the
+reference model gave F1 to F3 and RM-1. A reading of the RTL across its unit
+boundaries, at four lanes (commit 9e42571), gave M1 to M3. The three-lane
+scheduler that DR-11 called for was built after both reviews (commit 4fa4633)
+and has not yet had a review of its own.
+
+Runs named ``+test=...`` are the testbench's runs, selected by that plusarg.
+Model tests are those of the reference model, and the Murphi models run under
+``make model``.
+
 .. list-table::
    :header-rows: 1
-   :widths: 7 33 9 29 22
+   :widths: 7 33 9 27 24
 
    * - ID
      - Failing case
@@ -25,10 +35,10 @@ specification now contains each fix.
        at 1, not 4, and a lookup made while a write waited read the old word.
      - serious
      - Queue changes, not words, merged by region and applied as
-       read-modify-writes. A lookup to a region with a queued change waits
-       for it.
-     - bench run for DR-1 (reads streamed to one region, confidence checked
-       after each verdict through the log), history Murphi model
+       read-modify-writes. A lookup waits for the changes to its region
+       queued before it.
+     - ``+test=review_history`` (DR-1 stream, confidence checked after each
+       verdict through the log), history model
    * - DR-2
      - A clean first lockstep half left before the read's verdict. When the
        second half then failed, the retry returned the first half again, so
@@ -37,18 +47,18 @@ specification now contains each fix.
      - serious
      - A verdict per half. A failed first half holds back the second and both
        are retried. A failed second half is retried alone.
-     - bench run for DR-2 (each half failing, count and order per ID),
-       read-protocol Murphi model
+     - ``+test=review_retry`` (each half failing, count and order per ID),
+       ``+test=backpressure``, read-protocol model
    * - DR-3
      - ``rr_ready`` fell as the issue point read backlog burst X. The hold
        stopped the lane input register after the pointer had passed X, so X
        never returned, its slot stayed taken, and after 64 lookups
        ``lk_ready`` stayed low for good.
      - serious
-     - A retry-buffer read counts only when the lane input register loads
-       it, and is repeated after a hold.
-     - bench backpressure run (ends with every slot free), read-protocol
-       Murphi model
+     - A retry-buffer read counts only when its data is loaded into the issue
+       stage, and is repeated after a hold.
+     - ``+test=backpressure`` (ends with all 64 slots free), read-protocol
+       model
    * - DR-4
      - With a failed unmarked device and every read to one rank, the
        single-port table took a lookup read every cycle, the queue filled,
@@ -56,20 +66,24 @@ specification now contains each fix.
      - minor
      - Merging queue, no change once a region shows the device at confidence
        15, ``lk_ready`` low while the queue is low (see R2-4).
-     - bench run for DR-4 (full rate to one rank, no change lost, throughput
-       recorded)
+     - ``+test=review_history`` (DR-4 stream, no change lost). Its throughput
+       is not printed yet.
    * - DR-5
      - The kit's 256x32 model ORs each write into the word, so changing the
        suspect from device 4 to 3 stored 7.
      - minor
      - Own models of both macros from their Liberty pins, with plain writes.
-     - bench case overwriting a history word with one that clears bits
+     - ``+test=review_history`` (overwrite of a history word with one that
+       clears bits)
    * - DR-6
      - Ten retry macros do not divide into four lanes. R2 feeds lanes 0 and
        1, and R7 lanes 2 and 3.
      - minor
-     - R2 and R7 face the channels at the lane 0/1 and 2/3 boundaries.
-     - floorplan run: congestion map and layout picture at those channels
+     - With three lanes every lane reads every quarter. The macros stand in
+       back-to-back pairs over the DFI bits they store, with their pins on
+       the channels between pairs.
+     - floorplan check and placed layout picture. Congestion at the
+       channels is not checked yet (no routed run).
    * - DR-7
      - With a DFI latency of 40 cycles and ``mrst_n`` low for 16, bursts of
        reads from before the reset took new lookups, and every later read
@@ -77,8 +91,8 @@ specification now contains each fix.
      - serious
      - Bursts arrive 8 to 64 cycles after their lookup, ``mrst_n`` lasts at
        least 64 cycles, and bursts during reset are ignored.
-     - bench reset run (``mclk`` reset in mid-traffic at 64-cycle DFI
-       latency, access in the first cycle after)
+     - ``+test=resets`` (``mclk`` reset in mid-traffic at 64-cycle DFI
+       latency, access in the first cycle after), read-protocol model
    * - DR-8
      - The retry erasure set had no bound: a suspect equal to the mark
        repeated an erasure, a mark and a suspect in normal mode left no check
@@ -87,47 +101,50 @@ specification now contains each fix.
      - Marks plus at most one suspect, never repeated, at most two. Lockstep
        takes the suspect of higher confidence. Normal mode with a mark
        poisons instead of retrying.
-     - model and bench cases for each of the three
+     - ``+test=review_retry`` (one case for each of the three), model tests
+       ``test_normal_retry_rules`` and ``test_lockstep_mark_suspect_retry``
    * - DR-9
      - A lookup accepted in the cycle a mode change took effect was decoded
        in the new mode, because the registered ``lk_ready`` was still high.
      - serious
      - A change takes effect only after ``lk_ready`` has been low a whole
        cycle and every slot is free.
-     - bench configuration run (a lookup offered every cycle), read-protocol
-       Murphi model
+     - ``+test=config`` (a lookup offered every cycle), read-protocol model
    * - DR-10
      - Subchannel 0's burst lived only in its retry macro, which can be read
-       only after the write, so back-to-back lockstep pairs returned at edge
+       only after the write, so back-to-back lockstep bursts returned at edge
        11.
      - serious
-     - The ingress holds subchannel 0's burst and the odd beat pairs in
-       flops. The retry macros are off the first-pass path.
-     - bench latency run in lockstep, ``first_pass_cycles``
+     - The ingress holds subchannel 0's burst in flops. The retry macros are
+       off the first-pass path.
+     - ``+test=latency`` (lockstep reads, ``first_pass_cycles``)
    * - DR-11
      - With three lanes a pair issued as 3, 3 and 2 units, returning at edge
        11, and 42.7 GB/s fell below the channel's 44.8.
      - serious
      - Partial syndromes before the lane input register (first pass in 8
-       edges). Four lanes are built, and three are not.
-     - placed timing of the lane input path. Latency and throughput runs at
-       three lanes are not needed while three are not built.
+       edges), and units packed across bursts and pairs by the in-order
+       scheduler. Three lanes are built: the second lockstep return loads at
+       edge 10 and the lanes take 48 B per cycle.
+     - ``+test=latency`` (``first_pass_cycles``), ``+test=workload_normal``
+       and ``+test=workload_lockstep`` (``read_gbps``), placed timing of run
+       lanes-3
    * - DR-12
      - The Forney stage had three positions, and a normal-mode retry with a
        mark (mark 4, suspect 7 in both codewords of a lane) needed four.
      - serious
      - That retry is removed (DR-8). Three positions in lockstep, one per
        RS(10,8) codeword.
-     - model and bench cases: normal mode with a mark and one more error is
+     - ``+test=review_retry`` (normal mode with a mark and one more error is
        poisoned, lockstep with a mark, the suspect and one more error is
-       corrected on retry
+       corrected on retry), model test ``test_lockstep_mark_suspect_retry``
    * - DR-13
      - Two rows of four 256x32 macros in a 40 um west column left about 880
        um2 against 1,300 um2 of slot-table flops.
      - minor
-     - The column is about 70 um wide, with halos sized for pin access and
-       hold buffers.
-     - floorplan check of utilization and keep-outs, placed layout picture
+     - The column is 70 um wide, with 1 um halos and a 5 um keep-out on each
+       macro's pin side.
+     - floorplan check and placed layout picture
    * - R2-1
      - The history tables start random. A stored suspect 12 was erased on a
        retry, a two-error codeword with S1 = alpha^12 S0 then passed its one
@@ -137,8 +154,9 @@ specification now contains each fix.
      - All tables are cleared after every ``mclk`` reset while ``lk_ready``
        is low. Confidence 0 means no suspect. A device above 9 is never
        erased.
-     - gate-level runs from random memory contents, model case with a stored
-       suspect above 9, bench reset run
+     - ``+test=review_history`` (no stale suspect after an ``mclk`` reset),
+       model test ``test_normal_retry_rules`` (stored suspect 12). The
+       gate-level runs from random memory contents are not run yet.
    * - R2-2
      - In lockstep with device 3 of subchannel 0 marked, the history still
        named device 3 at full confidence and won the suspect choice, so the
@@ -147,7 +165,8 @@ specification now contains each fix.
      - serious
      - No history change for marked devices. A marked suspect counts as
        empty before the two tables are compared.
-     - model case and bench run for R2-2
+     - ``+test=review_retry`` (R2-2), model test
+       ``test_lockstep_mark_suspect_retry``
    * - R2-3
      - In lockstep with no mark, the first half failed and the second was
        corrected with two errors. Both were retried with the suspect erased,
@@ -155,16 +174,18 @@ specification now contains each fix.
      - serious
      - On a retry a half that passed its first pass keeps its first-pass
        erasures. Only a failed half gets the suspect.
-     - model case and bench run for R2-3
+     - ``+test=review_retry`` (R2-3), model test
+       ``test_lockstep_second_half_keeps_erasures``
    * - R2-4
      - 64 lookups to different regions of one rank, each read with one
        corrected symbol, queued a change per cycle against one write every two
        cycles. Dropping ``lk_ready`` at three free entries could not stop the
        reads already accepted, and the queue overflowed.
      - serious
-     - The low-queue signal also raises the lane hold, and entries are kept
-       free for every change that can still arrive after it.
-     - bench run for R2-4 (64 lookups, no change lost), history Murphi model
+     - The low-queue signal also raises the lane hold, and four entries are
+       kept free for the changes that can still arrive after it.
+     - ``+test=review_history`` (64 corrections, then 64 retries that need
+       every change), history model
    * - R2-5
      - With ``rr_ready`` low the hold had shut every lane stage's clock gate.
        During ``mrst_n`` the stage valids got no edge and kept their units,
@@ -172,5 +193,76 @@ specification now contains each fix.
      - serious
      - Every clock-gate enable is forced on while its domain's reset is
        active.
-     - bench reset run with full lanes and ``rr_ready`` low throughout the
-       reset
+     - ``+test=resets`` (``mclk`` reset with full lanes and ``rr_ready`` low
+       throughout)
+   * - F1
+     - Read-protocol model: a lane verdict failed while the read's history
+       copy had not yet arrived, so the egress could not choose between retry
+       and poison.
+     - serious
+     - The copy must be in the slot table before the egress fetches it, one
+       edge before the lane output that gives the verdict. The RTL meets this
+       by timing alone, with a worst-case margin of zero at four lanes and one
+       cycle at three (see M1).
+     - not covered yet. No run loads the update queue and then makes a
+       lookup that needs its suspect at the shortest DFI latency.
+   * - F2
+     - History model: a lookup that waited for every change to its region
+       kept waiting while new changes to the region arrived, and its copy
+       came after the bound.
+     - serious
+     - A lookup waits only for the changes queued before it was accepted,
+       and those are written first. The copy comes at most 13 cycles after
+       acceptance.
+     - history model (reduced size, copy bound checked),
+       ``+test=review_history`` (back-to-back lookups to one region). The
+       13-cycle bound at full size is not checked yet.
+   * - F3
+     - Reference model: from the word (2, 2), the changes corrected 5, failed
+       2, corrected 5 give (5, 1) one at a time and (2, 0) after merging.
+     - minor
+     - None. The stored word after overlapping changes of different kinds to
+       one region is left to the merge order, and the interface says so. No
+       change is lost.
+     - model test ``test_apply_rule_merges`` (merges of one kind). The
+       testbench compares history words only for reads of a region that do
+       not overlap.
+   * - RM-1
+     - Reference model: with exact bounded-distance decoding, a retry in
+       normal mode, or in lockstep without a mark, never corrects a codeword
+       that its first pass failed, so every such retry ends poisoned.
+     - minor
+     - None. The requirements ask for these retries, and they cost only
+       latency and a lower suspect confidence. Only a lockstep retry with
+       exactly one mark can correct.
+     - model test ``test_retry_needs_lockstep_and_one_mark``,
+       ``+test=latency`` and ``+test=review_history`` (normal retries end
+       poisoned), ``+test=review_retry`` (lockstep retries with one mark are
+       corrected)
+   * - M1
+     - The copy of a lookup that waited for five changes is written at edge
+       A + 13 after acceptance edge A. With a burst at the shortest DFI
+       latency issued directly, the egress fetches it at edge A + 14, so a
+       single cycle more on either side would use a stale copy. The slot
+       table has no copy-valid bit.
+     - minor
+     - None yet. The specification states the margin as a known weakness. A
+       copy-valid bit checked at the fetch, or a fetch one stage later, would
+       remove it.
+     - not covered yet
+   * - M2
+     - One lookup per cycle, clean data, ``rr_ready`` low for one cycle.
+       Every later read went through the backlog and took 10 cycles instead
+       of 8 until the stream ended, because the direct path opens only when
+       the issue point has caught up with the newest burst.
+     - minor
+     - None. No bound applies under contention. The specification states that
+       the extra latency lasts until the DFI stream pauses.
+     - not covered yet
+   * - M3
+     - ``ahb_hreadyout`` falls in the cycle after the edge that samples
+       ``hrst_n`` low, but ``irq`` is a register and falls one cycle later.
+       The interface showed ``irq`` as simply low during the reset.
+     - minor
+     - The interface now gives the extra cycle.
+     - not covered yet

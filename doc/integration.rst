@@ -4,8 +4,9 @@ Bracer-ECC integration notes
 
 ``bracer_ecc`` is a hard block with one instance per DDR5 channel, placed
 between the channel's PHY and the coherent fabric. It is delivered as a routed
-ASAP7 layout of about 260 x 118 um of core, with its timing, abstract and
-netlist views. The ports and registers are specified in the Bracer-ECC
+ASAP7 layout with its timing, abstract and netlist views. The die is 258.98 x
+120.15 um around a core of 254.66 x 115.83 um (run lanes-3 in
+``runs/lanes.rst``). The ports and registers are specified in the Bracer-ECC
 interface and the design in the Bracer-ECC specification. These notes give
 what the chip team needs to place, connect, clock, reset and power it.
 
@@ -29,8 +30,9 @@ Ports and edges
    * - north
      - ``rr_valid``, ``rr_data``, ``rr_id``, ``rr_status``, ``rr_ready``
      - 530
-     - the fabric. ``rr_data[128k +: 128]`` above lane ``k``, from west to
-       east, and the handshake, ID and status at the middle.
+     - the fabric. ``rr_data[128k +: 128]`` over quarter ``k`` of the lane
+       band, from west to east, and the handshake, ID and status at the
+       middle.
    * - west
      - ``lk_valid``, ``lk_data``, ``lk_ready``
      - 34
@@ -40,8 +42,11 @@ Ports and edges
      - 122
      - the configuration bus, interrupt controller and scan controller
 
-Every port has a buffer next to its pin. Signals use M1 to M7 only, and M8 and
-M9 carry the block's power mesh.
+The DFI and read-return pins span the lane band, which runs from 70 um east of
+the core's west edge to 20 um short of its east edge. North and south pins are
+on M5 and east and west pins on M4. Every port has a buffer next to its pin.
+Signals are routed on M2 to M7, and M7 also carries sparse power straps. M8
+and M9 carry the block's power mesh only.
 
 The block relies on the environment for these rules:
 
@@ -75,10 +80,20 @@ Clocks
 
 The block has no clock generator, divider or clock multiplexer. Both clocks
 are timed with 30 ps of setup and 8 ps of hold uncertainty, and ``mclk`` at
-SS, 0.63 V and 100 C. In scan shift both run at 100 MHz. The port budgets in
-the interface count from the mean clock arrival at the block's registers, and
-the Liberty views include the block's clock insertion delay, which is known
-only after the clock tree is built.
+SS, 0.63 V and 100 C. The port budgets in the interface count from the mean
+clock arrival at the block's registers, and the Liberty views include the
+block's clock insertion delay, which is known only after the clock tree is
+built.
+
+
+Scan
+====
+
+The block has 16 scan chains with ``scan_in[k]`` and ``scan_out[k]`` on the
+east edge. Chains 0 to 14 hold the ``mclk`` flops and chain 15 the ``hclk``
+flops, so the tester must shift each chain with its own clock. In scan shift
+both clocks run at 100 MHz and every port has 4 ns of the 10 ns period outside
+the block. ``scan_en`` opens every clock gate in the block.
 
 
 Resets
@@ -111,12 +126,13 @@ The derivation of both lengths is in the specification, section Resets.
 Power
 =====
 
-The block has one supply, VDD, and ground, VSS. Their pins are on M9, on the
-top layer of the block's M8 and M9 mesh. Static IR drop in the block is limited
-to 2% of the supply on each net, judged at the typical corner (0.70 V, 14 mV),
-with 1.5 mW for each of the ten ``fakeregfile_64x64`` and 1.2 mW for each of
-the eight ``fakeram7_256x32`` macros, 24.6 mW in all, and the standard cells at
-the power of the sustained workload.
+The block has one supply, VDD, and ground, VSS. Their pins are on the M9
+straps of the block's M8 and M9 mesh, 1.6 um wide at a pitch of 21.6 um.
+Static IR drop in the block is limited to 2% of the supply on each net,
+judged at the typical corner (0.70 V, 14 mV), with 1.5 mW for each of the
+ten ``fakeregfile_64x64`` and 1.2 mW for each of the eight
+``fakeram7_256x32`` macros, 24.6 mW in all, and the standard cells at the
+power of the sustained workload.
 
 The analysis assumes that the chip feeds the block through bumps at a 50 um
 pitch over it. The VDD bumps are taken at (25 + 50i, 25 + 50j) um and the VSS
@@ -181,5 +197,6 @@ assumption as well. The memories that replace the models must be checked
 against these views before tape-out.
 
 The measured figures of the block (timing, power, IR drop, area) are recorded
-with each run in ``runs/`` and summarized in the README. None has been
-measured yet.
+with each run in ``runs/`` and summarized in the README. So far the block has
+been taken through detailed placement only, so no routed, power or IR figure
+exists yet.

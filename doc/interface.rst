@@ -15,11 +15,10 @@ Ports
 =====
 
 The ports are listed in the order of the module header. Budgets are the
-outside delay at the port, counted from the mean clock arrival at the block's
-registers, with a minimum of 0 in every case. In ``shift`` mode the scan ports
-have 40% of the 10 ns shift period, and every other port keeps the same
-fraction of its clock's period as in ``func`` (for example 55% for
-``dfi_*``).
+outside delay at the port in ``func``, counted from the mean clock arrival at
+the block's registers, with a minimum of 0 in every case. In ``shift`` mode
+every port has an outside delay of 0 to 4 ns, 40% of the 10 ns shift
+period.
 
 .. list-table::
    :header-rows: 1
@@ -53,7 +52,7 @@ fraction of its clock's period as in ``func`` (for example 55% for
      - in
      - 1
      - ``hclk``
-     - in 800 ps
+     - in 1000 ps
      - synchronous reset of the ``hclk`` domain and of the AHB bus, active low
    * - ``dfi_rddata``
      - in
@@ -184,26 +183,30 @@ fraction of its clock's period as in ``func`` (for example 55% for
    * - ``scan_en``
      - in
      - 1
-     - both
-     - shift only
+     - ``mclk``
+     - in 500 ps
      - 0 in ``func``, 1 in ``shift``. Opens every clock gate and selects the
        scan path.
    * - ``scan_in``
      - in
      - 16
      - chain's
-     - shift only
+     - in 500 ps, [15] in 1000 ps
      - scan chain inputs
    * - ``scan_out``
      - out
      - 16
      - chain's
-     - shift only
+     - out 500 ps, [15] out 800 ps
      - scan chain outputs, low in the RTL
 
-Each scan chain lies in one clock domain, and its ``scan_in`` and ``scan_out``
-bits take that domain's clock. The AHB budgets are 40% of the ``hclk``
-period, and the reset budget of ``mrst_n`` is half the ``mclk`` period.
+Chains 0 to 14 hold the ``mclk`` flops and chain 15 the ``hclk`` flops, and
+each chain's ``scan_in`` and ``scan_out`` bits take its clock. The reset
+budgets and the ``scan_in`` budgets are half their clock's period. The AHB
+budgets, ``irq`` and ``scan_out[15]`` have 40% of the ``hclk`` period, and
+``scan_out[0]`` to ``scan_out[14]`` half the ``mclk`` period. ``scan_en`` is
+held at 0 in ``func``, and its paths into ``hclk`` flops are timed as
+crossings.
 
 
 Read path
@@ -250,7 +253,8 @@ The read is decoded in the mode applied when its lookup was accepted.
 * while the retry-buffer slots that a lookup in the applied mode needs are not
   free,
 * while the history update queue is low,
-* while an accepted lookup waits for a queued change to its region.
+* while an accepted lookup waits for the changes to its region that were
+  queued when it was accepted (see Where requests meet).
 
 The fabric must not rely on ``lk_ready`` being high in any cycle.
 
@@ -316,10 +320,17 @@ Where requests meet
      - Outcome
    * - a lookup and a queued history change on one region
      - The lookup is accepted, then waits with ``lk_ready`` low until the
-       change is written, and its copy includes the change. A lookup
+       changes queued for its table and region at its acceptance are
+       written, and its copy includes them. A change queued after the
+       acceptance is not waited for and is not in the copy. The copy
+       reaches the read at most 13 cycles after acceptance. A lookup
        accepted two or more cycles after a return was first offered on
        ``rr_valid`` sees that return's change. For a lookup accepted earlier
        the order is free, and it may or may not see it.
+   * - several reads of one region in flight, with changes of different
+       devices or outcomes
+     - Every change is applied, but the order of changes of different kinds
+       is free, so the stored word is not specified (see History word).
    * - a retry, backlog and a new burst in one cycle
      - The retry goes into the lanes first, then the oldest backlog burst,
        then the new burst. Each waits in its slot meanwhile, and none is
@@ -349,9 +360,11 @@ Where requests meet
        IRQ_STATUS[3] is set. Open reads are not affected.
    * - a burst during a reset of ``mclk``
      - Ignored, and nothing is logged (see Resets).
-   * - two log sources in one ``mclk`` cycle
-     - Written in the order history write, read verdict, protocol event. An
-       entry that cannot be written is lost and sets IRQ_STATUS[4].
+   * - two or more log entries in one ``mclk`` cycle
+     - The entry waiting from the cycle before goes first, then a history
+       write, a read verdict, a dropped burst and a lookup with reserved
+       bits. The first is written, the second waits one cycle in a holding
+       register, and any further entry is lost and sets IRQ_STATUS[4].
    * - an AHB access during either reset, or an access in the first cycle
        after either reset
      - See Resets.
@@ -466,8 +479,8 @@ lockstep read can count twice.
 IRQ_STATUS[1] is set when CNT_CE, as ``hclk`` sees it, moves from below
 CE_THRESH to at or above it. IRQ_STATUS[2] and [3] are set when ``hclk`` sees
 CNT_UE and CNT_DROP advance. IRQ_STATUS[4] is set when a log entry is lost.
-``irq`` is the OR of IRQ_STATUS and IRQ_ENABLE, bit by bit, registered, so it
-follows a change one ``hclk`` cycle later.
+``irq`` is high when any IRQ_STATUS bit is set together with its IRQ_ENABLE
+bit. It is a register, so it follows a change one ``hclk`` cycle later.
 
 
 Error log
@@ -535,9 +548,10 @@ the order written. The kind is in word 0, bits 31:30, and unlisted bits are 0.
 
 A read-verdict entry is written for every return whose status is not 0. A
 history-write entry is written for every applied change, even when the word
-does not change. The log does not stall the read path: an entry is lost when
-the log is full or when it loses a collision with another source, and
-IRQ_STATUS[4] tells software so. The counters are exact in either case.
+does not change. The log does not stall the read path. Every entry offered
+while the log is full is lost, the waiting one included, and so is a third
+entry offered in one cycle (see Where requests meet). A lost entry sets
+IRQ_STATUS[4]. The counters are exact in either case.
 
 
 History word
@@ -615,9 +629,14 @@ that is not yet being applied is merged into it by raising its count ``n``
      - unchanged
 
 The conditions are tried from the top. A merged entry gives the same word as
-its changes applied one at a time. Where changes for different devices of one
-region are interleaved, merging can reorder them, so the word after them
-depends on the queue's timing and only its format is specified.
+its changes applied one at a time. Changes of different kinds (device or
+outcome) to one region do not commute, and a later change that merges into an
+older entry moves ahead of a different change queued between them. For
+example, from the word (2, 2) the changes corrected 5, failed 2 and corrected
+5 give (5, 1) one at a time, but (2, 0) when the two corrected changes merge
+and are applied first. The word after overlapping changes of different kinds
+to one region therefore depends on the queue's timing, and only its format is
+specified. No change is lost.
 
 
 Resets
@@ -661,7 +680,9 @@ lengths, 64 ``mclk`` cycles for ``mrst_n`` and 8 ``hclk`` cycles for
    * - ``irq``
      - follows IRQ_STATUS, whose bit 0 clears with the log while the
        other bits keep their values
-     - low (IRQ_STATUS and IRQ_ENABLE reset)
+     - low from the cycle after edge R + 1, one cycle after
+       ``ahb_hreadyout`` falls, because ``irq`` is a register. It stays low
+       until enabled again (IRQ_STATUS and IRQ_ENABLE reset).
    * - CTRL, MARK
      - keep their values, which are applied again after the reset
      - read back from the applied values, so a write that was pending at

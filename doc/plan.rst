@@ -8,11 +8,11 @@ delivers it, corrects it with a Reed-Solomon code over GF(2^8) and returns
 64-byte lines with an ID and a status. The server processor has twelve
 channels and one instance per channel.
 
-The block is ``bracer_ecc``, on ASAP7 at 1.0 GHz, with an estimated 50,000
-placed instances and 18 SRAM macros. It is implemented flat and signed off as
-one level. At this size the router and the clock tree builder do better with
-the whole die than with four hardened lanes, and the floorplan keeps each
-lane's wires local anyway.
+The block is ``bracer_ecc``, on ASAP7 at 1.0 GHz, with three decode lanes and
+18 SRAM macros. It places at 66,294 instances (run lanes-3, recorded in
+``runs/lanes.rst``), against the original estimate of 50,000. It is implemented
+flat and signed off as one level. At this size the router and the clock tree
+builder do better with the whole die than with hardened lanes.
 
 The ports, registers and every outcome seen at them are specified in the
 Bracer-ECC interface. This document gives the code, the architecture and the
@@ -179,14 +179,18 @@ The retry pass's verdict is final, and a half or burst whose retry fails is
 poisoned. A read is retried at most once, and its returns never leave twice or
 out of order.
 
-Note that a retry adds correction power only in lockstep mode with exactly one
-mark. With ``f`` erasures the code corrects up to f + floor((r - f) / 2)
-symbols, and one more erasure raises that only when r - f is odd. In normal
-mode without a mark (r = 2) and in lockstep mode without a mark (r = 4), a
-retry therefore never corrects a codeword that the first pass failed, and the
-burst or half that failed ends poisoned. Such retries still cost their
-latency, and their failed outcome lowers the suspect's confidence in the
-history table.
+Note that, with exact bounded-distance decoding, a retry can correct a read
+only in lockstep mode with exactly one valid mark. There the first pass has
+f = 1 and corrects one further error, and the retry has f = 2 and still
+corrects one, so a codeword with the mark, the suspect and one more error is
+corrected. In every other case that allows a retry the retry's decoding radius
+lies inside the first pass's: in normal mode without a mark (r = 2, f = 0
+then 1) and in lockstep mode without a mark (r = 4, f = 0 then 1) both passes
+correct at most one unknown error. Every such retry therefore ends poisoned.
+The reference model checks this over random codewords
+(``test_retry_needs_lockstep_and_one_mark``). The design still makes these
+retries, as the requirements ask. They cost their latency, and their failed
+outcome lowers the suspect's confidence in the history table.
 
 
 Units
@@ -202,7 +206,8 @@ Units
    * - ingress
      - ``u_ingress``
      - DFI input register, pairing of bursts with the lookup order, regroup
-       into symbols, lockstep pairing flops, issue point, retry-buffer write
+       into symbols, lockstep pairing flops, issue point with the unit carry,
+       retry-buffer write
    * - decode lane
      - ``u_lane[k]``
      - partial syndromes, full and modified syndromes, erasure-aware key
@@ -216,18 +221,19 @@ Units
      - ten retry macros, slot table, slot allocation, retry and backlog reads
    * - egress
      - ``u_egress``
-     - burst and half verdicts, retry decisions, skid buffer, read-return
-       register, history changes
+     - tag pipeline, return assembly, burst and half verdicts, retry
+       decisions, skid buffer, read-return register, history changes
    * - registers
      - ``u_regs``
      - AHB-Lite slave on ``hclk``, configuration, error log, counters,
        interrupt, clock-domain crossings
 
-Lane ``k`` always takes quarter ``k`` and fills ``rr_data[128k +: 128]``, so
-the issue point's multiplexers reduce to wires and no wire crosses between
-lanes. The lanes carry no tags. A tag pipeline beside them carries slot, half,
-pass and erasure set, and advances exactly when they do.
-
+The lanes carry no tags. A tag pipeline in the egress moves exactly when the
+lanes do and carries, for every unit, the slot of its read, the half
+(lockstep), the pass (first pass or retry), whether the suspect is erased and
+the unit's slice index within its return. The issue point spreads units over
+the lanes in order, and the egress puts each return back together, as
+described in Lane count and scheduler.
 
 Pipeline and latency
 ====================
@@ -267,33 +273,37 @@ and 24 with a retry.
    * - 7
      - correction and codeword verdict (lane output register)
    * - 8
-     - burst status, read-return register
+     - return status and verdict, read-return register. The edge after the
+       return's last unit leaves the lanes.
 
 In lockstep mode the full syndrome is S_j = P0_j + alpha^(10j) P1_j, where P0
 and P1 are the partial syndromes of the two halves over local locators alpha^0
 to alpha^9.
 
-The bounds follow from the table:
+The bounds follow from the table and from the rate of three units per cycle:
 
-* A normal read returns at edge 8.
+* A normal burst gives four units. Three enter the lanes at edge 1 and the
+  fourth at edge 2, so the return loads at edge 9.
 * In lockstep, subchannel 0's burst is captured one cycle before subchannel
-  1's and held in flops. At edge 0 subchannel 1's burst is captured. The even
-  beat pairs of both enter the lanes at edge 1, and the odd beat pairs, held in
-  flops, at edge 2. The returns load at edges 8 and 9, one edge inside the
-  bound of 10. The retry macros are never on the first-pass path, because a
-  macro can only be read after the edge that writes it and that would cost a
-  cycle.
-* A failed verdict leaves the lanes at edge 7 and the retry is requested at
-  edge 8. The retry macros are read at edge 9 and the burst re-enters at the
-  lane input register at edge 10, so a normal retried return loads at edge 17.
-* A lockstep retry reads its two slots at edges 9 and 10 and uses the same
-  pairing, so its returns load at edges 18 and 19. When only the second half
-  failed, its verdict comes an edge later, its slots are read at edges 10 and
-  11 and the return again loads at edge 19.
+  1's and held in flops. At edge 0 subchannel 1's burst is captured, and the
+  pair's eight units enter at edges 1, 2 and 3 (three, three and two units) in
+  the order of the returns. The first return's last unit enters at edge 2 and
+  the second's at edge 3, so the returns load at edges 9 and 10. The second
+  return meets the bound of 10 exactly. The retry macros are never on the
+  first-pass path, because a macro can only be read after the edge that
+  writes it, and that would cost a cycle.
+* A normal verdict that asks for a retry is formed at edge 8, the retry is
+  queued at edge 9 and the slot is read at edge 10. The units re-enter at
+  edges 11 and 12, so the retried return loads at edge 19.
+* A lockstep retry reads its two slots in consecutive cycles and pairs them as
+  on the first pass. When only the second half fails, its verdict comes an
+  edge later but only its four odd units re-enter. Either way the last
+  retried return loads by edge 21, three edges inside the bound of 24.
 
-The worst retried return loads at edge 19, five edges inside the bound of 24.
-The testbench measures both bounds.
-
+These are the design's intended values. The testbench's latency run
+(``+test=latency``) measures the worst uncontended first pass and retry. With
+``LANES = 4`` a burst enters in one cycle and a pair in two, and the returns
+load one edge earlier (normal 8, lockstep 9).
 
 Throughput and lane count
 =========================
@@ -302,24 +312,90 @@ A DDR5-5600 channel has two subchannels of 32 data bits at 5600 MT/s, which
 gives 2 x 4 B x 5.6 G/s = 44.8 GB/s. One BL16 burst of a subchannel carries 64
 B of data, so the channel delivers on average at most 0.7 bursts per ns.
 
-With four lanes the block takes one burst (four units of 16 data bytes) per
-``mclk`` cycle in normal mode and one lockstep pair (eight units) every two
-cycles, which is 64 B per cycle or 64 GB/s at 1.0 GHz in either mode. That is
-1.43 times the channel rate, and leaves room to drain backlog after the fabric
-has held ``rr_ready`` low. The specification's goal is at least 48 GB/s in the
-testbench's sustained workload.
+Each lane takes one unit, 16 data bytes, per cycle. The block is built with
+three lanes (``LANES = 3``, the default), which take 48 B per cycle, or
+48.0 GB/s at 1.0 GHz, in either mode. That is exactly the specification's goal
+of 48 GB/s, so the goal has no margin, and 7% above the channel's 44.8 GB/s.
+The same RTL builds with ``LANES = 4`` (64 B per cycle), where the scheduler's
+multiplexers reduce to wires and each return comes from one cycle of the four
+lanes.
 
-Three lanes would give 48 B per cycle, only 7% above the channel, and only if
-the issue point rotates units over the lanes and packs them across bursts and
-lockstep pairs so that no lane idles. That scheduler, its cross-lane wires and
-the reassembly in the egress cost area and wiring in the most crowded part of
-the die, and an uncontended lockstep pair would then need edges 1 to 3 to
-enter, putting its last return on edge 10 with no margin. ``LANES = 4`` is
-therefore built. The top keeps the parameter ``LANES``, but ``LANES = 3`` is
-not implemented and must not be used. The specification's cell limit
-(100,000, twice the estimate) leaves the area of the fourth lane to be
-confirmed by the first synthesis.
+Three or four lanes were allowed, with the count set after the first full
+synthesis as the one nearest the planned 50,000 placed instances. Both counts
+were taken through synthesis and detailed placement with the same flow, on the
+floorplan that the flow sizes from the synthesized area (``runs/lanes.rst``):
 
+.. list-table:: Lane count, detailed placement
+   :header-rows: 1
+   :widths: 16 20 16 16 16 16
+
+   * - ``LANES``
+     - Placed instances
+     - Registers
+     - Cell area (um2)
+     - WNS (ps)
+     - Hold (ps)
+   * - 4 (run lanes-4)
+     - 69,249
+     - 13,117
+     - 10,180
+     - +41.1
+     - +18.2
+   * - 3 (run lanes-3)
+     - 66,294
+     - 12,894
+     - 9,788
+     - +43.5
+     - +27.7
+
+Three lanes come nearer the estimate, so three are built. A lane is about
+9,900 cells, but the scheduler's carry and the egress slice registers add
+about 5,500, so the fourth lane's removal saves only 2,955 instances. Both
+counts lie well above the estimate although the cell area is close to the
+planned 9,000 um2: the kit's scan flip-flops have only an inverted output, so
+synthesis adds about 11,800 inverters, and the 25 um tap pitch adds over 5,000
+tap cells.
+
+Scheduler
+---------
+
+The issue point turns each group (a normal burst, a lockstep pair, or a retry
+or backlog read of either) into units and issues them strictly in order. A
+normal burst gives quarters 0, 1, 2 and 3, unit ``q`` being
+``dfi_rddata[160q +: 160]`` with codewords 2q and 2q+1. A lockstep pair gives
+eight units in the order of its returns, beat pairs 0, 2, 4 and 6 and then 1,
+3, 5 and 7, unit ``p`` holding beat pair ``p`` of subchannel 0 (symbols 0 to 9)
+and of subchannel 1 (symbols 10 to 19). A lockstep retry of the second half
+alone gives only its four odd units.
+
+In each cycle without hold, lanes 0 to ``LANES - 1`` take the next ``LANES``
+units of the stream. Units left over wait in a carry, which holds up to seven
+units and their tags with three lanes, and go first in the next cycle. The last
+units of one group therefore share a cycle with the first units of the next,
+and no lane idles while units wait. A new group is taken only while the carry
+holds fewer than ``LANES`` units. Lane ``i`` selects among the carry and the
+units of the current group, which is a wide multiplexer with three lanes and
+plain wires with four.
+
+Each unit's tag carries its slot, half, pass, suspect flag, slice index (0 to
+3) within its return and its erasure positions. The egress assembles each
+return in three 128-bit slice registers plus the current lane outputs. Units
+of a return that leave the lanes before its last unit are kept in the slice
+register of their slice index, together with their status. The return
+completes in the cycle in which its unit with slice index 3 leaves the lanes,
+and its verdict is formed then. A return's units leave over one or two
+cycles, and at most one return completes per cycle.
+
+When a direct burst is refused because the carry is full, it is written as
+backlog and read from the retry buffer, and up to one cycle of lane slots is
+lost at that change to backlog. In a steady backlog the retry-buffer reads
+follow one another and no cycle is lost.
+
+The DFI may deliver one burst per cycle for a while, which is four units per
+cycle in either mode against three lanes. The excess waits as backlog in its
+slot. On average the channel gives 0.7 bursts per ns, or 2.8 units per cycle.
+Only the first of back-to-back bursts or pairs is uncontended, so the
+latency bounds apply to it and not to the bursts queued behind it.
 
 Flow control and ordering
 =========================
@@ -348,18 +424,29 @@ slots sustain arrival times up to about 54 cycles.
 Issue
 -----
 
-Every burst is written to its slot at edge 1. In each cycle the issue point
-feeds the lanes with the first of these that is ready:
+Every burst is written to its slot at edge 1. The issue point takes its next
+group of units from the first of these that is ready:
 
 #. a retry,
 #. the oldest backlog burst,
 #. the new burst.
 
-A new burst goes straight into the lanes when nothing older waits and the
+The order applies to whole bursts and pairs entering the unit stream. A group
+that has started issuing finishes before the next starts, except that its
+last units share a cycle with the next group's first. A new burst goes
+straight into the stream when nothing older waits, the carry has room and the
 lanes are not held. Otherwise it waits in its slot as backlog. A read from the
-retry buffer counts only when the lane input register loads it, so a read that
-the hold cuts off is made again. Lockstep retry and backlog reads take the two
-slots in consecutive cycles and pair them as on the first pass.
+retry buffer counts only when its data is loaded into the issue stage, so a
+read that the hold cuts off is made again. Lockstep retry and backlog reads
+take the two slots in consecutive cycles and pair them as on the first pass.
+
+Once a burst has gone to backlog, the bursts after it follow it through the
+retry buffer until the issue point has caught up with the newest burst, which
+needs a pause in the DFI stream. A backlog read takes one cycle to schedule and
+one for the macro, so under a sustained stream every later read keeps about
+two cycles of extra latency after a single cycle of hold. This breaks no
+bound, since the bounds hold only without contention, and it is left as it
+is.
 
 Hold
 ----
@@ -409,26 +496,62 @@ device, outcome), never a whole word, because the copy taken at lookup may be
 stale. The queue has eight entries and merges a change into a queued entry of
 the same table, region, device and outcome by counting it. Each entry is
 applied as a read-modify-write in cycles in which its table has no lookup
-read. A lookup whose region has a queued or in-progress change waits until the
-change is written, and ``lk_ready`` is low meanwhile, so the lookup sees every
-change queued before it. A verdict whose copy already shows its device at confidence 15
-queues nothing, so a failed device stops loading the table once its regions
-saturate.
+read. A verdict whose copy already shows its device at confidence 15 queues
+nothing, so a failed device stops loading the table once its regions saturate.
+
+A lookup waits only for the changes to its table and region that were queued
+when it was accepted, including later changes merged into those entries, and
+the queue writes those entries before any other. Changes queued after the
+acceptance neither extend the wait nor reach the copy. ``lk_ready`` is low
+while a lookup waits. Without a wait the copy reaches the slot table 3 cycles
+after acceptance, and each change waited for adds one read-modify-write of 2
+cycles. ``lk_ready`` is high only while at most four entries are queued, and
+one more change can arrive in the cycle of the acceptance, so a lookup waits
+for at most five changes and its copy arrives at most 3 + 2 x 5 = 13 cycles
+after acceptance. A lookup that waited for every change to its region, later
+ones included, could be starved while verdicts keep arriving, which the
+history model showed.
+
+Changes of one kind merged into one entry leave the same word as applying them
+one at a time. Changes of different kinds to one region can be applied in
+another order than their verdicts, because a later change merges into an
+older entry ahead of a different change queued between them. The stored word
+after overlapping changes to one region therefore depends on the merge order,
+but no change is lost. This happens only while several reads of one region
+are in flight. The Bracer-ECC interface gives an example under History word.
 
 A read-modify-write needs two cycles of the single-port table, so a change per
 cycle fills the queue, and bursts of lookups that were accepted up to 64 cycles
 earlier keep arriving after ``lk_ready`` falls. The queue therefore raises
-``queue_low`` once four of its eight entries are occupied. ``queue_low`` drops
-``lk_ready`` and also raises the lane hold. The egress registers the hold, and
-verdicts already past the lane outputs keep coming, so up to four changes can
-still arrive after ``queue_low`` rises, and the four free entries take them.
-No change is lost. The reserve must grow if stages are added between the lane
-outputs and the change interface.
+``queue_low`` while fewer than four of its eight entries would be free after
+the cycle's new change. ``queue_low`` drops ``lk_ready`` and also raises the
+lane hold. The hold is a register, so one more change can arrive in the cycle
+after ``queue_low`` rises, and at most six entries are ever occupied. No change
+is lost. The reserve must grow if stages are added between the lane outputs
+and the change interface.
 
 The macros' contents are random at power-up and after a reset. After every
 reset of ``mclk`` all 256 words of all eight tables are cleared in parallel,
 which takes 256 cycles, and ``lk_ready`` stays low until the clear is done. A
 confidence of 0 means no suspect.
+
+Copy and fetch
+--------------
+
+The copy must be in the slot table before the egress fetches it. The egress
+reads the slot table for a return when the return's last unit is loaded into
+lane stage 5, and captures the copy at the edge that loads stage 6, one edge
+before the lane output that gives the verdict. The earliest fetch follows a
+burst captured 8 cycles after acceptance edge A and issued directly. With
+``LANES = 4`` the fetch captures at edge A + 14, while the copy of a lookup
+that waited for five changes is written at edge A + 13, so the copy lands on
+the very edge that makes it readable and the margin is zero. With three lanes
+the last unit of a burst enters the lanes at least one cycle after the burst is
+taken, which leaves one cycle. The slot table has no copy-valid bit, so a late
+copy would not be detected, and one more cycle of delay on either side would
+let a read use a stale copy. This is a known weakness of the design. A
+copy-valid bit checked at the fetch, or a fetch one stage later, would remove
+it.
 
 
 Memories
@@ -467,8 +590,8 @@ columns, where the withdrawn single-port shape would have needed three macros
 and left 128 of the 768 bits of each slot unused. Their separate read and write ports let
 a new burst be written in the same cycle as a retry or backlog read, so the
 retry path keeps the latency derived above and the 24-cycle bound holds. Each
-macro holds one 64-bit slice of the burst and is placed under the lanes that
-read that slice.
+macro holds one 64-bit slice of the burst and is placed over the DFI pins of
+that slice.
 
 The kit's Verilog models are not used: the 64x64's has the wrong ports and the
 256x32's ORs each write into the stored word. The project has its own model of
@@ -528,8 +651,10 @@ goes through ``bracer_sync``, two flops in the receiving domain.
      - ``mclk`` to ``hclk``
      - synchronized levels
 
-The constraints bound every crossing with a maximum delay that ignores clock
-latency, and remove its hold check, each with a written reason.
+The constraints bound every path between the clocks with a maximum delay of
+1,000 ps (one ``mclk`` period) that ignores clock latency, which limits the
+skew between the bits of a word, and remove its hold check, each with a
+written reason.
 
 
 Resets
@@ -638,7 +763,8 @@ Modes
      - ``scan_en`` is 0, ``mclk`` at 1.0 GHz and ``hclk`` at 500 MHz
    * - ``shift``
      - ``scan_en`` is 1, both clocks at 100 MHz. Every clock gate is open
-       through its test enable, and the chains shift.
+       through its test enable, and the chains shift. Every port has 4 ns of
+       its 10 ns period outside the block.
 
 Both modes are timed at the slow corner with maximum RC and the fast corner
 with minimum RC.
@@ -658,21 +784,25 @@ as the little ungated tree near the root requires.
 At least 90% of flops must be behind clock gates. Idle means refresh only: no
 bursts, lookups or AHB transfers, with both clocks running. Idle standard-cell
 power must stay at or below 15% of full load, because the socket's idle budget
-keeps all twelve channels powered. LVT is the main flavour and RVT is allowed.
-SLVT is used only where a path needs it, and at most 32% of instances may be
-SLVT.
+keeps all twelve channels powered.
+
+LVT is the main flavour. Synthesis maps to LVT and SLVT, and RVT is barred in
+synthesis and placement and left to leakage recovery after the clock tree is
+built. SLVT is used only where a path needs it, and at most 32% of instances
+may be SLVT. After placement SLVT is 7.5% of the logic instances, taps and
+macros not counted (run lanes-3).
 
 
 Scan
 ====
 
-The design has full scan with 16 chains. Flops are swapped to scan flops after
-the floorplan and stitched by location after the first global placement, with
-chains balanced within each clock domain. No chain crosses between ``mclk``
-and ``hclk``. The chains are divided between the two domains in proportion to
-their flop counts, with at least one for each, and the split follows from
-synthesis. A chain never ends on a synchronizer's first stage, because that
-flop may drive only the second stage. ``scan_en`` has its own buffer tree and
+The design has full scan with 16 chains. Chains 0 to 14 hold the ``mclk``
+flops and chain 15 the ``hclk`` flops, so no chain crosses between the clocks.
+Flops are swapped to scan flops after the floorplan and stitched by location
+after the first global placement. Within a domain the flops are divided into
+vertical strips of equal count, one chain per strip, run north and south by
+turns. A chain never ends on a synchronizer's first stage, because that flop
+may drive only the second stage. ``scan_en`` has its own buffer tree and
 drives the test enable of every clock gate. The scan ports are in the RTL with
 ``scan_out`` tied low, and the flow rewires them.
 
@@ -708,100 +838,150 @@ the kit's LEF:
      -
      - 5,150
 
-The planning estimate of standard cells is 9,000 um2, which includes the slot
-table and the lockstep hold flops. The core area is then (9,000 + 5,150) /
-0.46 = 30,760 um2. At 2.2 to 1 the core is sqrt(30,760 / 2.2) = 118 um high
-and 2.2 x 118 = 260 um wide. The first synthesis replaces the cell estimate,
-and the floorplan script computes the outline from the synthesized area in the
-same way.
+The floorplan script sizes the core from the synthesized area of cells and
+macros at 46% utilization and an aspect of 2.2, rounded up to whole rows and
+sites. In run lanes-3 synthesis gave 8,417 um2 of cells, so the core is
+(8,417 + 5,150) / 0.46 = 29,493 um2. Its height, sqrt(29,493 / 2.2) =
+115.78 um, is rounded up to 429 rows, 115.83 um, and its width is then
+254.66 um. A margin of 2.16 um on each side makes the die
+258.98 x 120.15 um. Placement adds tap cells, port buffers and repair buffers,
+which raise the standard-cell area to 9,788 um2 in the same run.
 
 Arrangement
 -----------
 
 ::
 
-                north: rr_data slice k above lane k, other rr_* at the middle
-       +---------+-----------------------------------------------------------+---------+
-       | history |  egress band                                              |         |
-       | 2 x 4   +--------------+--------------+--------------+--------------+ regs    |
-       | macros  |  lane 0      |  lane 1      |  lane 2      |  lane 3      | AHB     |
-     W | lookup  |              |              |              |              | log     |  E
-       | slot    +--------------+--------------+--------------+--------------+ FIFO    |
-       | table   |  R0 R1     R2 R3     R4 R5     R6 R7     R8 R9   (retry)  |         |
-       | queue   |  ingress band: DFI input register, regroup, slot write    |         |
-       +---------+-----------------------------------------------------------+---------+
-                south: dfi_rddata bit 0 at the west, mclk and mrst_n at the middle
+                 north: rr_data slice k over quarter k of the lane band, other rr_* at the middle
+       +----------+------------------------------------------------------+--------+
+       | history  |  egress band: slice registers, skid, read return     |        |
+       | 4 macros +------------------------------------------------------+ regs   |
+       |          |  lanes 0 to 2                                        | AHB    |
+     W | lookup   |                                                      | log    |  E
+       | slot     +------------------------------------------------------+ FIFO   |
+       | table    |  R R    R R    R R    R R    R R   (retry, in pairs)  |        |
+       | history  |  ingress band: DFI register, carry, slot write       |        |
+       | 4 macros |                                                      |        |
+       +----------+------------------------------------------------------+--------+
+          70 um     south: dfi_rddata in bit order, mclk and mrst_n at the middle   20 um
 
-Data flows from south to north. The DFI pins enter in bit order from west to
-east, so quarter ``k`` enters under lane ``k``, and the ingress band along the
-south edge holds the DFI input register, the regroup and the slot write. The
-band is at least 14 um tall, because the kit's rows shorter than that beside a
-macro get no taps.
+Data flows from south to north. The lane band lies between a 70 um column at
+the west edge and a 20 um column at the east edge. The DFI pins enter along
+the south edge of the lane band in bit order from west to east, and the
+ingress band along that edge holds the DFI input register, the regroup, the
+carry and the slot write. The lanes are not fenced, and placement puts them
+between the retry macros and the north pins.
 
-The ten retry macros stand above the ingress band in bit order, each under the
-lanes that read its slice. Ten slices do not divide into four lanes: R2 holds
-bits 128 to 191 and feeds lanes 0 and 1, and R7 holds bits 448 to 511 and
-feeds lanes 2 and 3. The macros therefore stand in back-to-back pairs whose
-pins face the channels between pairs, and R2 and R7 face the channels at the
-lane 0/1 and 2/3 boundaries. The same channels carry each lane's path up from
-the ingress band. With 28 um of macros and the 14 um band, about 76 um of
-height remain for the lanes and the egress band, which sits under the north
-pins.
+The retry macros stand on one row 16.2 um above the core's south edge, which
+leaves the ingress band tall enough for rows with taps. The placement script
+finds the DFI bits that reach each macro's write data, sorts the macros by the
+middle of those bits, and places them in back-to-back pairs centred over their
+bits. The left macro of each pair has its pins facing west and the right one
+east, so the pins of neighbouring pairs face the same channel, which also
+carries the ingress band's paths north. With the rotating scheduler every lane
+reads every quarter, so a macro does not belong to a lane.
 
-The west column, about 70 um wide, holds the eight history macros in two rows
-of four beside the lookup pins, with the lookup register, the slot table and
-the update queue next to them. The column is 70 um x 118 um = 8,260 um2, of
-which the macros take 2,809 um2. A 40 um column left only about 880 um2 free
-after the macros and their halos, against about 1,300 um2 of slot-table flops.
-The extra 30 um add about 3,500 um2. The register block and the error log sit
-in a column at the east edge beside the AHB pins.
+The west column holds the eight history macros in two rows of four, one row
+along the south edge of the core and one along the north edge, each macro
+with its pins facing east. Between the rows, beside the lookup pins, are the
+lookup register, the slot table and the update queue. The column is 70 um x
+115.83 um = 8,108 um2, of which the macros take 2,809 um2. A 40 um column left
+only about 880 um2 after the macros and their halos, against about 1,300 um2
+of slot-table flops. The register block and the error log sit in the east
+column beside the AHB pins.
 
-Halos on each macro's pin side leave room for hold buffers. Every macro input
-is expected to need about 50 ps of hold at each corner, or about five small
-buffers. A
-retry macro has 78 driven inputs (the write mask is tied), so its pin side
-needs room for about 390 buffers of 0.058 um2, or 23 um2, about 1.8 um of depth
-along its 28 um edge at 46% utilization. Every macro lies on the manufacturing
-grid.
+Every macro has a 1 um halo. A soft blockage 5 um deep on its pin side keeps
+logic out of that strip during global placement and leaves it to the buffers
+that later stages insert. Every macro input is expected to need about 50 ps of
+hold at each corner, or about five small buffers. A retry macro has 78 driven
+inputs (the write mask is tied), so its pin side needs room for about 390
+buffers of 0.058 um2, or 23 um2, about 1.8 um of depth along its 28 um edge at
+46% utilization. Macro origins lie on the 0.054 um site grid horizontally and
+on the 0.048 um M4 track pitch vertically, so the pins at their edges land on
+tracks.
 
 Pins
 ----
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 50 12 28
+   :widths: 10 46 10 34
 
    * - Edge
      - Ports
      - Pins
-     - Order
+     - Placement
    * - south
      - ``dfi_rddata``, ``dfi_rddata_valid``, ``mclk``, ``mrst_n``
      - 643
-     - bit order west to east, clock and reset at the middle
+     - along the lane band in bit order west to east, valid, clock and reset
+       at the middle
    * - north
      - ``rr_valid``, ``rr_data``, ``rr_id``, ``rr_status``, ``rr_ready``
      - 530
-     - slice ``k`` above lane ``k``, the rest at the middle
+     - slice ``k`` over quarter ``k`` of the lane band, the other 18 pins in a
+       6 um window at the middle
    * - west
      - ``lk_valid``, ``lk_data``, ``lk_ready``
      - 34
-     - beside the history column
+     - 20 um at the middle of the edge, between the history rows
    * - east
      - ``ahb_*``, ``irq``, ``hclk``, ``hrst_n``, ``scan_*``
      - 122
-     - grouped by interface
+     - along the whole core height, grouped by interface
 
-The south edge has about 0.40 um per pin over 260 um, or eight tracks of M5 at
-its 0.048 um pitch, and the north edge slightly more.
+North and south pins are on M5 and east and west pins on M4, 0.24 um long.
+The south edge has 164.66 um of lane band for 643 pins, 0.26 um per pin or
+about five tracks of M5 at its 0.048 um pitch.
 
 
 Power grid
 ==========
 
-Signals use M1 to M7, and power uses M8 and M9. Rails run on M1 and M2 along
-the rows. Straps on M5 and M6 reach the macros' supply pins on M4, and a mesh
-on M8 and M9 carries the current. The block's supply pins are on M9.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 24 16 16 32
+
+   * - Layer
+     - Use
+     - Width (um)
+     - Pitch (um)
+     - Connection
+   * - M1, M2
+     - rails along the rows
+     - 0.018
+     - row
+     - M1 to M2, M2 to M5
+   * - M5
+     - straps
+     - 0.12
+     - 5.4
+     - crosses the macros' M4 supply pins
+   * - M6
+     - straps
+     - 0.288
+     - 5.4
+     - M5 to M6
+   * - M7
+     - sparse straps
+     - 0.544
+     - 21.6
+     - M6 to M7, M7 to M8
+   * - M8
+     - mesh
+     - 1.6
+     - 21.6
+     -
+   * - M9
+     - mesh, supply pins
+     - 1.6
+     - 21.6
+     - M8 to M9
+
+The M7 straps were added because vias could not be stacked from M6 to M8
+without a strap on M7 to land on. Signals are routed on M2 to M7 (clocks on M4
+to M7), so M7 is shared between signals and the sparse straps, and M8 and M9
+carry power only. The block's supply pins are on the M9 straps.
 
 Static IR drop must stay within 2% of the supply on each rail (VDD and VSS).
 At the typical corner used for IR analysis (0.70 V) that is 14 mV. For the
@@ -842,39 +1022,50 @@ lockstep).
 
 .. list-table::
    :header-rows: 1
-   :widths: 32 68
+   :widths: 30 70
 
-   * - Run group
+   * - Run
      - Checks
-   * - sustained workload, normal
+   * - ``+test=workload_normal``
      - full DFI rate with light random errors. Prints ``FIGURE read_gbps``
        over a steady window, and gives the activity for power.
-   * - sustained workload, lockstep
+   * - ``+test=workload_lockstep``
      - back-to-back pairs, as above
-   * - latency
-     - uncontended reads with and without retries in both modes. Prints
-       ``FIGURE first_pass_cycles`` and ``FIGURE retry_cycles`` (worst cases).
-   * - random errors
-     - the reference model's cases, every field of each return
-   * - backpressure
-     - ``rr_ready`` toggling during retries and backlog, ending with every
-       read returned once and every slot free
-   * - configuration
+   * - ``+test=latency``
+     - uncontended reads with and without retries in both modes, and
+       back-to-back lockstep pairs. Prints ``FIGURE first_pass_cycles`` and
+       ``FIGURE retry_cycles`` (worst cases).
+   * - ``+test=random_errors``
+     - random device, symbol and bit errors under random modes, marks and
+       ``conf_min``, with ``rr_ready`` toggling, every field of each return
+       against the testbench's own prediction
+   * - ``+test=cases``
+     - the reference model's directed cases from ``tests/cases/``, every
+       field of each return, the history copy and the log entries
+   * - ``+test=backpressure``
+     - ``rr_ready`` toggling during retries and backlog in both modes, ending
+       with every read returned once and all 64 slots free
+   * - ``+test=config``
      - mode and sparing changes through AHB with a lookup offered every cycle
-   * - resets
+   * - ``+test=resets``
      - each reset alone in mid-traffic and both together at their minimum
-       lengths, from a random start, in each cycle of a transfer between the
-       clocks, with an access in the first cycle after each reset, the DFI
-       arrival time at 64 cycles across an ``mclk`` reset, and ``mrst_n``
-       with full lanes and ``rr_ready`` low throughout
-   * - registers
-     - every register, the error log's three entry kinds, counters and
-       interrupt
-   * - review findings
-     - one directed case for each finding of the design review
+       lengths, in each cycle of a configuration transfer, with an access in
+       the first cycle after each reset, the DFI arrival time at 64 cycles
+       across an ``mclk`` reset, and ``mrst_n`` with full lanes and
+       ``rr_ready`` low throughout
+   * - ``+test=registers``
+     - every register, unmapped addresses, the error log's three entry kinds,
+       overflow, counters and interrupt
+   * - ``+test=review_history``
+     - design review cases of the history (DR-1, DR-4, DR-5, R2-1, R2-4) and
+       lookups made right after a verdict
+   * - ``+test=review_retry``
+     - design review cases of the retry rules (DR-2, DR-8, DR-12, R2-2, R2-3)
+       and the confidence threshold
 
 The runs fail on any bound: ``read_gbps`` below 48, ``first_pass_cycles``
-above 10 or ``retry_cycles`` above 24.
+above 10 or ``retry_cycles`` above 24. With three lanes the throughput run can
+only just pass, since 48 GB/s is the most the lanes can take.
 
 Protocol models
 ---------------
@@ -885,18 +1076,65 @@ and each must finish within five minutes.
 
 * The read-protocol model has lookups, DFI bursts in lookup order, slots,
   first pass, lockstep half verdicts, retry, backlog, hold, returns,
-  configuration drain and ``mclk`` reset as messages. A message that a state
-  does not expect is an error. It checks that a slot has one owner, that a
-  return carries its read's data and ID, that the two returns of a lockstep
-  read leave in order and never twice, and that every accepted read returns
-  and frees its slots.
-* The history model follows the lookup read and the update pipeline cycle by
-  cycle, with the update queue, merging, the lookup wait, the single-port
-  table and ``queue_low`` with the hold. It checks that no change is lost,
-  that a lookup sees every earlier verdict, and that nothing deadlocks.
+  configuration drain and ``mclk`` reset as messages, with three slots, a lane
+  pipeline of two units and a skid buffer of two returns. A message that a
+  state does not expect is an error. It checks that a slot has one owner, that
+  a return carries its read's data and ID, that the two returns of a lockstep
+  read leave in order and never twice, that the mode is constant while a read
+  is in flight, and that every accepted read returns and frees its slots.
+* The history model follows one single-port table cycle by cycle, with the
+  update queue, merging, the lookup wait and ``queue_low`` with the hold. It
+  checks that no change is lost, that a lookup sees every change queued before
+  it, that the copy comes in time, and that every lookup gets its copy.
 
-Their findings, what each model leaves out, and the testbench case made from
-each counterexample are not yet recorded here.
+The models found three rules that this specification now states:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - ID
+     - Case
+     - Rule
+   * - F1
+     - A lane verdict failed before the read's history copy had arrived, so
+       the egress could not decide between retry and poison.
+     - The copy must be in the slot table before the egress fetches it (Copy
+       and fetch). The margin is zero in the worst case with four lanes.
+   * - F2
+     - A lookup that waited for every change to its region kept waiting while
+       new changes to the region arrived, and its copy came late.
+     - A lookup waits only for changes queued before it was accepted, and
+       those are written first, so its copy comes within 13 cycles.
+   * - F3
+     - Changes of different kinds to one region, merged in the queue, left
+       another word than one-by-one application. Found while writing the
+       reference model.
+     - The stored word after overlapping changes to one region depends on the
+       merge order. No change is lost.
+
+Each model has switches that turn off one rule of the design, and each
+switch gives a counterexample: a shorter ``mclk`` reset (DR-7), counting a
+retry-buffer read before the lanes load it (DR-3), letting a passing second
+half leave before its retried first half (DR-2), letting a lookup read without
+waiting (DR-1), and one entry less of reserve or one more late change
+(R2-4). Each is a testbench case in the runs above.
+
+The models leave out the following, which the testbench covers:
+
+* timing. Bursts and copies arrive in any order that the arrival window
+  allows, so the read-protocol model delivers a burst only after its read's
+  copy, and F1's margin is a timing argument, not a checked property. New
+  bursts always pass through the backlog.
+* same-edge races, such as a lookup accepted on the edge that applies a mode
+  change (DR-9).
+* clock gates shut during a reset (R2-5), since the reset is atomic.
+* the full size of the history pipeline. The model has two regions, one
+  device, four queue entries with ``queue_low`` at fewer than two free and
+  two changes after the hold, and counts that saturate at 2. The full size
+  ran past ten minutes. The 13-cycle wait at eight entries is an argument
+  from the RTL. The apply rule with several devices is covered by the
+  reference model's tests.
 
 Mutants, coverage and netlists
 ------------------------------
@@ -1002,5 +1240,6 @@ decides something is recorded in ``runs/``.
      - no class of error beyond a stock ASAP7 block's
      - sign-off decks
 
-No figure has been measured yet. Measured figures stand in ``runs/`` and in the
-README.
+Measured figures stand in ``runs/`` and in the README. So far the design has
+been taken through detailed placement only (runs lanes-4 and lanes-3), so no
+sign-off figure exists yet.

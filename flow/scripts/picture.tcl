@@ -11,4 +11,8 @@ foreach net [[ord::get_db_block] getNets] {
         odb::dbSWire_destroy $swire
     }
 }
-save_image -resolution 0.1 $env(FLOW_PICTURE)
+set resolution 0.1
+if {[info exists env(FLOW_PICTURE_RESOLUTION)]} {
+    set resolution $env(FLOW_PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution $env(FLOW_PICTURE)
