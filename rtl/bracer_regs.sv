@@ -173,7 +173,12 @@ module bracer_regs (
     end
     if (write_mark) begin
       shadow_data[32 + int'(mark_slot[2:0])] = ahb_hwdata[4];
-      shadow_data[4*mark_slot[2:0] +: 4] = ahb_hwdata[3:0];
+      // constant part-selects: a variable one here was written out wrongly by one netlist writer
+      for (int t = 0; t < 8; t++) begin
+        if (mark_slot[2:0] == 3'(t)) begin
+          shadow_data[4*t +: 4] = ahb_hwdata[3:0];
+        end
+      end
     end
   end
 
