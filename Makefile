@@ -3,6 +3,11 @@ CONFIG  := signoff/$(TOP).toml
 BUILD   := build
 JOBS    ?= 8
 
+# the installed flow platforms and kits, unless the environment names them
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
+
 
 .PHONY: all test ci model cases model-test lock function early signoff clean
 
@@ -37,7 +42,7 @@ lock:
 function:
 	signoff run $(CONFIG) --only $(FUNCTION_CHECKS) -j $(JOBS) --out $(BUILD)/signoff/function
 
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,mutants
 
 early: $(PLACED_DEF)
 	signoff run $(CONFIG) --early $(PLACED_DEF) -j $(JOBS) --out $(BUILD)/signoff/early
