@@ -63,7 +63,7 @@ $(FLOW_DIR)/rtl.f: $(call digest_of,rtl)
 	@mkdir -p $(dir $@)
 	printf '%s\n' $(abspath $(RTL_FILES)) > $@
 $(eval $(call digest,rtl,$(RTL_FILES)))
-$(eval $(call digest,synth,$(FLOW_DIR)/rtl.f $(FLOW_DIR)/macros.mk $(FLOW_SDC) flow/flow.mk $(SYNTH_SCRIPTS) tools/tools.mk))
+$(eval $(call digest,synth,$(FLOW_DIR)/rtl.f $(RTL_FILES) $(FLOW_DIR)/macros.mk $(FLOW_SDC) flow/flow.mk $(SYNTH_SCRIPTS) tools/tools.mk))
 $(SYNTH_NETLIST): $(call digest_of,synth)
 	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS) $(FLOW_DIR)/stages
 	$(RUN_SYNTH) > $(FLOW_LOGS)/1_synth.log 2>&1 || { tail -30 $(FLOW_LOGS)/1_synth.log; exit 1; }
