@@ -41,3 +41,8 @@ EQUIV_NETLIST = FLOW_INPUT=$(PLACED) EQUIV_OUTPUT=$(EQUIV_DIR)/in/netlist.v \
 EQUIV_JOB = sed -e 's|DESIGN_TOP|$(DESIGN_TOP)|g' -e 's|LIBERTY_FILES|$(subst $(eval) ,$(comma) ,$(FLOW_CELL_LIBS) $(MACRO_LIBS))|' \
 	-e 's|WALL_S|$(EQUIV_WALL_S)|' -e 's|THREADS|$(FLOW_THREADS)|' tools/equiv_job.yaml.in > $(EQUIV_DIR)/job.yaml
 RUN_EQUIV = cd "$$(realpath $(EQUIV_DIR))" && $(EQUIV_TOOL) --config job.yaml
+
+# repair on extracted wires after detailed routing, which the layout tool does in a command
+# of its own; flow/scripts/drt.tcl sources this file
+FLOW_ROUTED_REPAIR := tools/routed_repair.tcl
+export FLOW_ROUTED_REPAIR
