@@ -132,3 +132,5 @@ ci-equiv: $(PLACED) $(SYNTH_NETLIST)
 	$(EQUIV_NETLIST) > /dev/null
 	$(EQUIV_JOB)
 	$(RUN_EQUIV)
+
+-include flow/backend.mk

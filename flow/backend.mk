@@ -1,0 +1,48 @@
+# Clock tree, routing, fill, the GDS and the hand-off views. Hold is repaired at the fast
+# corner, so the stages read the kit's fast Liberty beside the slow one.
+FLOW_FAST_LIBS := $(subst _SS_,_FF_,$(FLOW_CELL_LIBS))
+export FLOW_FAST_LIBS
+
+BACKEND_LOAD := $(FLOW_SCRIPTS)/load_corners.tcl
+$(eval $(call stage,4_1_cts,cts,$(FLOW_DIR)/3_3_detail_place.odb,$(BACKEND_LOAD)))
+$(eval $(call stage,5_1_grt,grt,$(FLOW_DIR)/4_1_cts.odb,$(BACKEND_LOAD)))
+$(eval $(call stage,5_2_drt,drt,$(FLOW_DIR)/5_1_grt.odb,$(BACKEND_LOAD) $(FLOW_ROUTED_REPAIR)))
+$(eval $(call stage,6_final,final,$(FLOW_DIR)/5_2_drt.odb,$(BACKEND_LOAD)))
+
+BACKEND_STAGES := 4_1_cts 5_1_grt 5_2_drt 6_final
+$(BACKEND_STAGES:%=$(FLOW_DIR)/%.odb): FLOW_THREADS = 8
+$(BACKEND_STAGES:%=$(FLOW_DIR)/%.def): $(FLOW_DIR)/%.def: $(FLOW_DIR)/%.odb ;
+
+.PHONY: cts route final gds views
+cts: $(FLOW_DIR)/4_1_cts.odb
+route: $(FLOW_DIR)/5_2_drt.odb
+final: $(FLOW_DIR)/6_final.odb
+
+# GDS: the routed DEF merged with the kit's cell layouts by KLayout
+FINAL_GDS = $(FLOW_DIR)/6_final.gds
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+gds: $(FINAL_GDS)
+$(eval $(call digest,gds,$(FLOW_DIR)/6_final.def $(FLOW_SCRIPTS)/gds.py))
+$(FINAL_GDS): $(call digest_of,gds)
+	GDS_DEF=$(FLOW_DIR)/6_final.def GDS_OUTPUT=$@ GDS_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	GDS_LEFS="$(FLOW_TECH_LEF) $(FLOW_CELL_LEFS) $(MACRO_LEFS)" GDS_CELLS="$(CELL_GDS)" \
+	GDS_BLACK_BOXES="$(MACRO_NAMES)" klayout -zz -r $(FLOW_SCRIPTS)/gds.py > $(FLOW_LOGS)/gds.log 2>&1 \
+	  || { tail -20 $(FLOW_LOGS)/gds.log; exit 1; }
+
+# hand-off views, each corner's Liberty in a session of its own
+VIEWS_DIR = build/views
+VIEWS = $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP),.gds .lef .v .spef .sdc _ss.lib _ff.lib)
+views: $(VIEWS)
+$(VIEWS): FLOW_THREADS = 8
+$(VIEWS_DIR)/$(DESIGN_TOP).gds: $(FINAL_GDS)
+	@mkdir -p $(dir $@)
+	cp $< $@
+$(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEWS_DIR)/$(DESIGN_TOP).v $(VIEWS_DIR)/$(DESIGN_TOP).spef $(VIEWS_DIR)/$(DESIGN_TOP).sdc &: \
+		$(FLOW_DIR)/6_final.odb $(FLOW_SCRIPTS)/views.tcl flow/settings.tcl $(FLOW_SDC)
+	@mkdir -p $(dir $@) $(FLOW_LOGS)
+	VIEWS_DIR=$(VIEWS_DIR) VIEWS_KIND=physical FLOW_INPUT=$< \
+	  $(RUN_LAYOUT_CHECK) $(FLOW_LOGS)/views_physical.log $(FLOW_SCRIPTS)/views.tcl > /dev/null
+$(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: $(FLOW_DIR)/6_final.odb $(FLOW_SCRIPTS)/views.tcl flow/settings.tcl $(FLOW_SDC)
+	@mkdir -p $(dir $@) $(FLOW_LOGS)
+	VIEWS_DIR=$(VIEWS_DIR) VIEWS_KIND=$* FLOW_INPUT=$< \
+	  $(RUN_LAYOUT_CHECK) $(FLOW_LOGS)/views_$*.log $(FLOW_SCRIPTS)/views.tcl > /dev/null
