@@ -1,11 +1,12 @@
 Runs
 ====
 
-One row per run that decided something. Slack is mclk setup at SS with 5% OCV and 30 ps
-uncertainty, before the clock tree (ideal clocks), as the placement stage reports it. Hold is
-at SS with ideal clocks. Overflow and DRC count are blank until routing exists. Area is the
-placed standard-cell area without macros and taps; instances count every placed cell, taps and
-the 18 macros included.
+One row per run that decided something. WNS and TNS are mclk setup at SS with 5% OCV and
+30 ps uncertainty: with ideal clocks for placed runs, and with propagated clocks and extracted
+wires for routed ones. Hold is at SS with ideal clocks for placed runs and at FF for routed
+ones. Cell area is the placed standard-cell area without macros, taps and fill. Instances count
+every placed cell, taps and the 18 macros included, for placed runs; for routed runs the
+figure is sign-off's count of cells without fill and taps.
 
 .. list-table::
    :header-rows: 1
@@ -43,3 +44,14 @@ the 18 macros included.
      -
      - 9,788
      - 66,294
+   * - `route-1 <route-1.rst>`_
+     - 51e1b01
+     - 3
+     - routed, filled, GDS
+     - +45.7
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0
+     - 10,659
+     - 72,751 cells
