@@ -14,7 +14,8 @@ Later findings come from three sources. Writing the protocol models and the
 reference model gave F1 to F3 and RM-1. A reading of the RTL across its unit
 boundaries, at four lanes (commit 9e42571), gave M1 to M3. The three-lane
 scheduler that DR-11 called for was built after both reviews (commit 4fa4633)
-and has not yet had a review of its own.
+and was then read the same way across its unit boundaries, with random runs at
+three and four lanes (T1 to T3).
 
 Runs named ``+test=...`` are the testbench's runs, selected by that plusarg.
 Model tests are those of the reference model, and the Murphi models run under
@@ -265,4 +266,31 @@ Model tests are those of the reference model, and the Murphi models run under
        The interface showed ``irq`` as simply low during the reset.
      - minor
      - The interface now gives the extra cycle.
+     - not covered yet
+   * - T1
+     - With three lanes the fourth unit of a directly issued normal burst
+       enters one cycle after the first three, so the egress fetches the
+       history copy at edge A + 15 against a worst-case copy at A + 13. The
+       margin is one cycle at three lanes and two in lockstep (M1 gives four
+       lanes).
+     - minor
+     - None yet, as for M1.
+     - not covered yet
+   * - T2
+     - A lockstep pair taken while two units are carried finishes its halves
+       two cycles apart. The read of the retried pair's second slot samples
+       the queue's resolved flag at the edge that writes it, so the pair is
+       not taken and the slot is read again.
+     - minor
+     - None. One cycle of rate is lost under contention only, and no bound
+       applies there.
+     - not covered yet
+   * - T3
+     - A group can be issued ahead of a retry pushed in the same cycle,
+       because the direct-issue test and the read scheduler use the queue
+       count before that cycle's push.
+     - minor
+     - None. Return order is free apart from the two halves of one read.
+       The specification says a retry enters from the cycle after its
+       verdict.
      - not covered yet

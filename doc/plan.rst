@@ -439,6 +439,8 @@ lanes are not held. Otherwise it waits in its slot as backlog. A read from the
 retry buffer counts only when its data is loaded into the issue stage, so a
 read that the hold cuts off is made again. Lockstep retry and backlog reads
 take the two slots in consecutive cycles and pair them as on the first pass.
+A retry enters the choice from the cycle after its verdict, so a group taken
+in the verdict's own cycle goes ahead of it.
 
 Once a burst has gone to backlog, the bursts after it follow it through the
 retry buffer until the issue point has caught up with the newest burst, which
