@@ -130,10 +130,17 @@ module bracer_ecc_tb;
   string test_name = "workload_normal";
   int    seed = 1;
 
+  bit    mclk_stopped = 0;
+
+  // a stop holds mclk low and keeps the edges on their grid for the restart
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.0;
-    forever #(period_ns / 2.0) mclk = ~mclk;
+    forever begin
+      #(period_ns / 2.0);
+      if (mclk || !mclk_stopped)
+        mclk = ~mclk;
+    end
   end
 
   // hclk edges never meet mclk edges
@@ -2136,6 +2143,51 @@ module bracer_ecc_tb;
     mclk_wait(400);
     auto_traffic = 0;
     wait_quiet(8);
+    check_counters();
+    check_log();
+
+    step("hclk alone with mclk stopped, so the read-back has to wait for mclk");
+    @(negedge mclk);
+    mclk_stopped = 1;
+    hclk_reset_begin();
+    for (int k = 0; k < 100; k++) begin
+      @(negedge hclk);
+      if (ahb_hreadyout !== 1'b0) begin
+        fail($sformatf("ahb_hreadyout rose %0d hclk cycles after the hclk reset, before mclk ran again", k));
+        break;
+      end
+    end
+    mclk_stopped = 0;
+    ahb_expect(A_CTRL, 32'h31, 32'hFFFF_FFFF, "CTRL read back after mclk restarted");
+    ahb_expect(A_MARK + 12'h18, 32'h18, 32'hFFFF_FFFF, "MARK 6 read back after mclk restarted");
+    ahb_expect(A_STATUS, 32'h6, 32'h7, "STATUS after the read-back");
+    probe_reads(90);
+    check_counters();
+    check_log();
+
+    step("an mclk reset that starts during that read-back, so the reset values are loaded");
+    @(negedge mclk);
+    mclk_stopped = 1;
+    hclk_reset_begin();
+    hclk_wait(20);
+    // one edge drives mrst_n low and the next registers it, and mclk stops again before
+    // the applied values take their reset values
+    mrst_request = 64;
+    mclk_stopped = 0;
+    repeat (2)
+      @(posedge mclk);
+    mclk_stopped = 1;
+    shadow_lockstep = 0;
+    shadow_conf_min = 4'd1;
+    shadow_mark_valid = '0;
+    shadow_mark_dev = '0;
+    ahb_expect(A_CTRL, 32'h10, 32'hFFFF_FFFF, "CTRL after an mclk reset during the read-back");
+    ahb_expect(A_MARK + 12'h18, 32'h0, 32'hFFFF_FFFF, "MARK 6 after an mclk reset during the read-back");
+    mclk_stopped = 0;
+    wait_ready();
+    wait_applied();
+    ahb_expect(A_STATUS, 32'h2, 32'h7, "STATUS after the reload");
+    probe_reads(94);
     check_counters();
     check_log();
 
