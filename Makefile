@@ -42,7 +42,7 @@ lock:
 function:
 	signoff run $(CONFIG) --only $(FUNCTION_CHECKS) -j $(JOBS) --out $(BUILD)/signoff/function
 
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 early: $(PLACED_DEF)
 	signoff run $(CONFIG) --early $(PLACED_DEF) -j $(JOBS) --out $(BUILD)/signoff/early

@@ -133,4 +133,4 @@ ci-equiv: $(PLACED) $(SYNTH_NETLIST)
 	$(EQUIV_JOB)
 	$(RUN_EQUIV)
 
--include flow/backend.mk
+include flow/backend.mk
