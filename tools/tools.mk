@@ -46,3 +46,10 @@ RUN_EQUIV = cd "$$(realpath $(EQUIV_DIR))" && $(EQUIV_TOOL) --config job.yaml
 # of its own; flow/scripts/drt.tcl sources this file
 FLOW_ROUTED_REPAIR := tools/routed_repair.tcl
 export FLOW_ROUTED_REPAIR
+
+# the project's own checks: simulations by poppy, the netlist of the placed database by laypnr
+SIM_TOOL := poppy
+CHECK_THREADS ?= 4
+RUN_SIM_CHECK = $(SIM_TOOL) sim --timescale 1ns/1ps --seed 1 --threads $(CHECK_THREADS) \
+	--build-threads $(CHECK_THREADS) --top
+RUN_NETLIST_WRITE = $(LAYOUT_TOOL) -no_init -no_splash -threads $(CHECK_THREADS) -exit -log
