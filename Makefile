@@ -57,3 +57,5 @@ ci: model-test lock function ci-flow ci-equiv early floorplan-check
 
 clean:
 	rm -rf $(BUILD)/*
+
+-include flow/checks.mk
