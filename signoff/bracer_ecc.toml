@@ -94,6 +94,18 @@ scheme = "synchroniser"
 from = ["u_regs.u_*_count.gray"]
 reason = "Gray-coded event counters, seen in hclk a few cycles late"
 
+# every register access completes in one cycle with an OKAY response
+[[allow]]
+what = "constant_output"
+names = ["ahb_hresp"]
+reason = "the slave has no error response: unmapped addresses read 0 and ignore writes, so HRESP is always OKAY"
+
+# inputs that the register map does not need
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "registers are word-aligned 32-bit words with at most 16 bits defined: byte address bits, transfer size, the SEQ/NONSEQ bit and the upper write-data half are not used"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
