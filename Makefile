@@ -51,11 +51,11 @@ signoff: $(SIGNOFF_FILES)
 	signoff run $(CONFIG) -j $(JOBS)
 
 # continuous integration: function checks, the flow through global placement,
-# equivalence of its netlist, early constraint checks and the floorplan check
+# equivalence of its netlist, early constraint checks, the floorplan check and the own checks
 
-ci: model-test lock function ci-flow ci-equiv early floorplan-check
+ci: model-test lock function ci-flow ci-equiv early floorplan-check own-checks
 
 clean:
 	rm -rf $(BUILD)/*
 
--include flow/checks.mk
+include flow/checks.mk
