@@ -55,3 +55,14 @@ figure is sign-off's count of cells without fill and taps.
      - 0
      - 10,659
      - 72,751 cells
+   * - `signoff-1 <signoff-1.rst>`_
+     - 51e1b01
+     - 3
+     - whole sign-off
+     - +45.7
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0
+     - 10,659
+     - 72,751 cells
