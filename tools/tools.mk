@@ -53,3 +53,7 @@ CHECK_THREADS ?= 4
 RUN_SIM_CHECK = $(SIM_TOOL) sim --timescale 1ns/1ps --seed 1 --threads $(CHECK_THREADS) \
 	--build-threads $(CHECK_THREADS) --top
 RUN_NETLIST_WRITE = $(LAYOUT_TOOL) -no_init -no_splash -threads $(CHECK_THREADS) -exit -log
+
+# gate-level activity of one window as SAIF: scope, output, window start in ps, then the top
+RUN_ACTIVITY_SIM = $(SIM_TOOL) sim --timescale 1ns/1ps --seed 1 --threads $(CHECK_THREADS) \
+	--build-threads $(CHECK_THREADS) --activity-scope $(1) --activity $(2) --activity-from $(3) --top
