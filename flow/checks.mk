@@ -2,7 +2,7 @@ CHECKS_DIR = $(BUILD)/checks
 GATING_MIN_PCT := 90
 SLVT_MAX_PCT := 32
 
-.PHONY: own-checks check-gating check-vt check-xprop check-scan
+.PHONY: own-checks check-gating check-vt check-xprop check-scan check-idle-power
 own-checks: check-gating check-vt check-xprop check-scan
 
 # the layout that the gating and vt checks read, the placed one unless another is given
@@ -53,3 +53,41 @@ check-scan: $(SCAN_NETLIST) $(SCAN_CELLS)
 	  || { grep '^scan_shift:\|ERROR' $(SCAN_DIR)/sim.log | tail -30; exit 1; }
 	@grep -h '^scan_shift:' $(SCAN_DIR)/sim.log
 	@grep -q '^scan_shift: PASS' $(SCAN_DIR)/sim.log
+
+# idle power against full load, from gate-level activity of the routed netlist at the typical corner
+POWER_DIR ?= $(CHECKS_DIR)/power
+POWER_INPUT ?= $(FLOW_DIR)/6_final.odb
+POWER_DEF ?= $(FLOW_DIR)/6_final.def
+POWER_NETLIST ?= $(POWER_DIR)/netlist.v
+IDLE_MAX_PCT := 15
+$(POWER_DIR)/netlist.v: $(POWER_INPUT) scripts/scan_netlist.tcl
+	@mkdir -p $(POWER_DIR)
+	FLOW_INPUT=$(POWER_INPUT) SCAN_NETLIST=$@ $(RUN_NETLIST_WRITE) $(POWER_DIR)/netlist.log scripts/scan_netlist.tcl > /dev/null
+
+# Both windows come from one bench. The idle run repeats the full load, lets it drain and
+# then keeps only the clocks running. The activity reader takes escaped dots and dollar signs
+# in instance names literally, so they are unescaped before it reads the file.
+POWER_WINDOW_NS := 1000
+POWER_FROM_NS_full := 1000
+POWER_FROM_NS_idle := 2500
+POWER_BENCH_ARGS = +full_from_ns=$(POWER_FROM_NS_full) +idle_from_ns=$(POWER_FROM_NS_idle) +window_ns=$(POWER_WINDOW_NS)
+POWER_FILES = $(SCAN_CELLS) tb/models/ICGx2_ASAP7_75t_L.sv $(wildcard rtl/macro/*.sv) $(POWER_NETLIST) \
+	tb/bracer_tb_pkg.sv tb/power_tb.sv
+$(POWER_DIR)/full.saif $(POWER_DIR)/idle.saif: $(POWER_DIR)/%.saif: $(POWER_FILES)
+	@mkdir -p $(POWER_DIR)
+	@rm -f $@
+	$(call RUN_ACTIVITY_SIM,power_tb.dut,$(POWER_DIR)/$*_sim.saif,$$(($(POWER_FROM_NS_$*) * 1000))) power_tb \
+	  $(POWER_FILES) +window=$* $(POWER_BENCH_ARGS) > $(POWER_DIR)/$*_sim.log 2>&1 \
+	  || { grep '^power_tb:\|ERROR\|rror:' $(POWER_DIR)/$*_sim.log | tail -30; exit 1; }
+	@grep -h '^power_tb:' $(POWER_DIR)/$*_sim.log
+	@grep -q '^power_tb: PASS' $(POWER_DIR)/$*_sim.log && test -s $(POWER_DIR)/$*_sim.saif
+	sed -e 's/\\\././g' -e 's/\\\$$/$$/g' $(POWER_DIR)/$*_sim.saif > $@
+
+POWER_LIBS = $(subst _SS_,_TT_,$(FLOW_CELL_LIBS)) $(MACRO_LIBS)
+check-idle-power: $(POWER_DIR)/full.saif $(POWER_DIR)/idle.saif $(POWER_DEF)
+	@POWER_DIR=$(POWER_DIR) POWER_DEF=$(POWER_DEF) POWER_LIBS="$(POWER_LIBS)" POWER_SCOPE=power_tb/dut \
+	  POWER_FULL_SAIF=$(POWER_DIR)/full.saif POWER_IDLE_SAIF=$(POWER_DIR)/idle.saif \
+	  POWER_IDLE_MAX_PCT=$(IDLE_MAX_PCT) POWER_MIN_ANNOTATED_PCT=90 \
+	  openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/idle_power.tcl > $(POWER_DIR)/power.log 2>&1; \
+	  status=$$?; grep -h '^idle_power:\|^Error' $(POWER_DIR)/power.log; \
+	  test $$status -eq 0 && grep -q '^idle_power: PASS' $(POWER_DIR)/power.log
