@@ -127,21 +127,27 @@ Power
 =====
 
 The block has one supply, VDD, and ground, VSS. Their pins are on the M9
-straps of the block's M8 and M9 mesh, 1.6 um wide at a pitch of 21.6 um.
-Static IR drop in the block is limited to 2% of the supply on each net,
-judged at the typical corner (0.70 V, 14 mV), with 1.5 mW for each of the
-ten ``fakeregfile_64x64`` and 1.2 mW for each of the eight
-``fakeram7_256x32`` macros, 24.6 mW in all, and the standard cells at the
-power of the sustained workload.
+straps of the block's M8 and M9 mesh, 1.6 um wide with VDD and VSS 1.0 um
+apart, and a strap of each net every 5.4 um. Static IR drop in the block is
+limited to 2% of the supply on each net, judged at the typical corner (0.70 V,
+14 mV), with 1.5 mW for each of the ten ``fakeregfile_64x64`` and 1.2 mW for
+each of the eight ``fakeram7_256x32`` macros, 24.6 mW in all, and the standard
+cells at the power of the sustained workload.
 
-The analysis assumes that the chip feeds the block through bumps at a 50 um
-pitch over it. The VDD bumps are taken at (25 + 50i, 25 + 50j) um and the VSS
-bumps at (50 + 50i, 50 + 50j) um from the lower-left corner of the core, for
-every i and j that falls inside it, so each net has a bump every 50 um in both
-directions. Each bump is taken as a single point on the nearest M9 strap of its
-net, which is pessimistic against a pad that spans several straps. If the
-chip's bump map differs, the block's drop must be analysed again with the real
-points.
+The analysis assumes that the chip feeds the block through square bump pads,
+16 um wide, in rows 50 um apart. Along each row VDD and VSS pads alternate
+every 25 um, so each net has a pad every 50 um in both directions. The array
+is centred on the core: measured from the lower-left corner of the core, the
+VDD pads are centred at (14.83 + 50i, 32.9 + 50j) um and the VSS pads at
+(39.83 + 50i, 32.9 + 50j) um, for every i and j that falls inside it. That
+gives five pads of each net in each of the two rows, and puts the first row
+over the retry macros, which draw most of the current. Each pad is taken as
+joined to every M9 strap of its net that it covers, at points 4 um apart
+along the strap.
+
+A single point on the nearest strap in place of each pad roughly doubles the
+drop, so the pads' width must be kept. If the chip's bump map differs,
+the block's drop must be analysed again with the real pads.
 
 The 2% is the block's own limit, judged alone. In the chip the drop of the
 parent's grid down to these M9 pins adds to it, so the chip's budget must be

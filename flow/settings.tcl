@@ -24,6 +24,9 @@ set tap_distance 25
 
 # power grid
 set supply_pin_layer M9
+set strap_pitch 5.4
+set mesh_pitch 5.4
+set macro_strap_pitch 1.08
 
 # placement
 set place_density 0.60

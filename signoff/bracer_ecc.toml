@@ -6,6 +6,35 @@ synth = "build/flow/synth.v"
 def = "build/flow/6_final.def"
 gds = "build/flow/6_final.gds"
 
+# feed points: the bumps of the integration notes, 16 um pads in rows at 50 um, VDD and VSS
+# alternating every 25 um, each pad taken on the m9 straps of its net that it covers, every 4 um
+[power]
+sources.VDD = [
+    ["M9", 12.160, 29.060], ["M9", 12.160, 33.060], ["M9", 12.160, 37.060], ["M9", 12.160, 41.060], ["M9", 17.560, 29.060], ["M9", 17.560, 33.060], ["M9", 17.560, 37.060], ["M9", 17.560, 41.060], ["M9", 22.960, 29.060], ["M9", 22.960, 33.060], ["M9", 22.960, 37.060], ["M9", 22.960, 41.060],
+    ["M9", 12.160, 79.060], ["M9", 12.160, 83.060], ["M9", 12.160, 87.060], ["M9", 12.160, 91.060], ["M9", 17.560, 79.060], ["M9", 17.560, 83.060], ["M9", 17.560, 87.060], ["M9", 17.560, 91.060], ["M9", 22.960, 79.060], ["M9", 22.960, 83.060], ["M9", 22.960, 87.060], ["M9", 22.960, 91.060],
+    ["M9", 60.760, 29.060], ["M9", 60.760, 33.060], ["M9", 60.760, 37.060], ["M9", 60.760, 41.060], ["M9", 66.160, 29.060], ["M9", 66.160, 33.060], ["M9", 66.160, 37.060], ["M9", 66.160, 41.060], ["M9", 71.560, 29.060], ["M9", 71.560, 33.060], ["M9", 71.560, 37.060], ["M9", 71.560, 41.060],
+    ["M9", 60.760, 79.060], ["M9", 60.760, 83.060], ["M9", 60.760, 87.060], ["M9", 60.760, 91.060], ["M9", 66.160, 79.060], ["M9", 66.160, 83.060], ["M9", 66.160, 87.060], ["M9", 66.160, 91.060], ["M9", 71.560, 79.060], ["M9", 71.560, 83.060], ["M9", 71.560, 87.060], ["M9", 71.560, 91.060],
+    ["M9", 109.360, 29.060], ["M9", 109.360, 33.060], ["M9", 109.360, 37.060], ["M9", 109.360, 41.060], ["M9", 114.760, 29.060], ["M9", 114.760, 33.060], ["M9", 114.760, 37.060], ["M9", 114.760, 41.060], ["M9", 120.160, 29.060], ["M9", 120.160, 33.060], ["M9", 120.160, 37.060], ["M9", 120.160, 41.060],
+    ["M9", 109.360, 79.060], ["M9", 109.360, 83.060], ["M9", 109.360, 87.060], ["M9", 109.360, 91.060], ["M9", 114.760, 79.060], ["M9", 114.760, 83.060], ["M9", 114.760, 87.060], ["M9", 114.760, 91.060], ["M9", 120.160, 79.060], ["M9", 120.160, 83.060], ["M9", 120.160, 87.060], ["M9", 120.160, 91.060],
+    ["M9", 163.360, 29.060], ["M9", 163.360, 33.060], ["M9", 163.360, 37.060], ["M9", 163.360, 41.060], ["M9", 168.760, 29.060], ["M9", 168.760, 33.060], ["M9", 168.760, 37.060], ["M9", 168.760, 41.060], ["M9", 174.160, 29.060], ["M9", 174.160, 33.060], ["M9", 174.160, 37.060], ["M9", 174.160, 41.060],
+    ["M9", 163.360, 79.060], ["M9", 163.360, 83.060], ["M9", 163.360, 87.060], ["M9", 163.360, 91.060], ["M9", 168.760, 79.060], ["M9", 168.760, 83.060], ["M9", 168.760, 87.060], ["M9", 168.760, 91.060], ["M9", 174.160, 79.060], ["M9", 174.160, 83.060], ["M9", 174.160, 87.060], ["M9", 174.160, 91.060],
+    ["M9", 211.960, 29.060], ["M9", 211.960, 33.060], ["M9", 211.960, 37.060], ["M9", 211.960, 41.060], ["M9", 217.360, 29.060], ["M9", 217.360, 33.060], ["M9", 217.360, 37.060], ["M9", 217.360, 41.060], ["M9", 222.760, 29.060], ["M9", 222.760, 33.060], ["M9", 222.760, 37.060], ["M9", 222.760, 41.060],
+    ["M9", 211.960, 79.060], ["M9", 211.960, 83.060], ["M9", 211.960, 87.060], ["M9", 211.960, 91.060], ["M9", 217.360, 79.060], ["M9", 217.360, 83.060], ["M9", 217.360, 87.060], ["M9", 217.360, 91.060], ["M9", 222.760, 79.060], ["M9", 222.760, 83.060], ["M9", 222.760, 87.060], ["M9", 222.760, 91.060],
+]
+sources.VSS = [
+    ["M9", 36.560, 29.060], ["M9", 36.560, 33.060], ["M9", 36.560, 37.060], ["M9", 36.560, 41.060], ["M9", 41.960, 29.060], ["M9", 41.960, 33.060], ["M9", 41.960, 37.060], ["M9", 41.960, 41.060], ["M9", 47.360, 29.060], ["M9", 47.360, 33.060], ["M9", 47.360, 37.060], ["M9", 47.360, 41.060],
+    ["M9", 36.560, 79.060], ["M9", 36.560, 83.060], ["M9", 36.560, 87.060], ["M9", 36.560, 91.060], ["M9", 41.960, 79.060], ["M9", 41.960, 83.060], ["M9", 41.960, 87.060], ["M9", 41.960, 91.060], ["M9", 47.360, 79.060], ["M9", 47.360, 83.060], ["M9", 47.360, 87.060], ["M9", 47.360, 91.060],
+    ["M9", 85.160, 29.060], ["M9", 85.160, 33.060], ["M9", 85.160, 37.060], ["M9", 85.160, 41.060], ["M9", 90.560, 29.060], ["M9", 90.560, 33.060], ["M9", 90.560, 37.060], ["M9", 90.560, 41.060], ["M9", 95.960, 29.060], ["M9", 95.960, 33.060], ["M9", 95.960, 37.060], ["M9", 95.960, 41.060],
+    ["M9", 85.160, 79.060], ["M9", 85.160, 83.060], ["M9", 85.160, 87.060], ["M9", 85.160, 91.060], ["M9", 90.560, 79.060], ["M9", 90.560, 83.060], ["M9", 90.560, 87.060], ["M9", 90.560, 91.060], ["M9", 95.960, 79.060], ["M9", 95.960, 83.060], ["M9", 95.960, 87.060], ["M9", 95.960, 91.060],
+    ["M9", 139.160, 29.060], ["M9", 139.160, 33.060], ["M9", 139.160, 37.060], ["M9", 139.160, 41.060], ["M9", 144.560, 29.060], ["M9", 144.560, 33.060], ["M9", 144.560, 37.060], ["M9", 144.560, 41.060], ["M9", 149.960, 29.060], ["M9", 149.960, 33.060], ["M9", 149.960, 37.060], ["M9", 149.960, 41.060],
+    ["M9", 139.160, 79.060], ["M9", 139.160, 83.060], ["M9", 139.160, 87.060], ["M9", 139.160, 91.060], ["M9", 144.560, 79.060], ["M9", 144.560, 83.060], ["M9", 144.560, 87.060], ["M9", 144.560, 91.060], ["M9", 149.960, 79.060], ["M9", 149.960, 83.060], ["M9", 149.960, 87.060], ["M9", 149.960, 91.060],
+    ["M9", 187.760, 29.060], ["M9", 187.760, 33.060], ["M9", 187.760, 37.060], ["M9", 187.760, 41.060], ["M9", 193.160, 29.060], ["M9", 193.160, 33.060], ["M9", 193.160, 37.060], ["M9", 193.160, 41.060], ["M9", 198.560, 29.060], ["M9", 198.560, 33.060], ["M9", 198.560, 37.060], ["M9", 198.560, 41.060],
+    ["M9", 187.760, 79.060], ["M9", 187.760, 83.060], ["M9", 187.760, 87.060], ["M9", 187.760, 91.060], ["M9", 193.160, 79.060], ["M9", 193.160, 83.060], ["M9", 193.160, 87.060], ["M9", 193.160, 91.060], ["M9", 198.560, 79.060], ["M9", 198.560, 83.060], ["M9", 198.560, 87.060], ["M9", 198.560, 91.060],
+    ["M9", 236.360, 29.060], ["M9", 236.360, 33.060], ["M9", 236.360, 37.060], ["M9", 236.360, 41.060], ["M9", 241.760, 29.060], ["M9", 241.760, 33.060], ["M9", 241.760, 37.060], ["M9", 241.760, 41.060], ["M9", 247.160, 29.060], ["M9", 247.160, 33.060], ["M9", 247.160, 37.060], ["M9", 247.160, 41.060],
+    ["M9", 236.360, 79.060], ["M9", 236.360, 83.060], ["M9", 236.360, 87.060], ["M9", 236.360, 91.060], ["M9", 241.760, 79.060], ["M9", 241.760, 83.060], ["M9", 241.760, 87.060], ["M9", 241.760, 91.060], ["M9", 247.160, 79.060], ["M9", 247.160, 83.060], ["M9", 247.160, 87.060], ["M9", 247.160, 91.060],
+]
+
+
 # the kit's memories, with models of their own from the Liberty pins
 [[macro]]
 name = "fakeregfile_64x64"
