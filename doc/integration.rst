@@ -203,6 +203,6 @@ assumption as well. The memories that replace the models must be checked
 against these views before tape-out.
 
 The measured figures of the block (timing, power, IR drop, area) are recorded
-with each run in ``runs/`` and summarized in the README. So far the block has
-been taken through detailed placement only, so no routed, power or IR figure
-exists yet.
+with each run in ``runs/`` and summarized in the README. The routed block's
+timing, power and IR drop rest on the macro views above, so they are estimates
+in the same sense.

@@ -955,9 +955,9 @@ Power grid
      - row
      - M1 to M2, M2 to M5
    * - M5
-     - straps
+     - straps; over each macro, macro straps
      - 0.12
-     - 5.4
+     - 5.4; 1.08 over macros
      - crosses the macros' M4 supply pins
    * - M6
      - straps
@@ -965,34 +965,42 @@ Power grid
      - 5.4
      - M5 to M6
    * - M7
-     - sparse straps
+     - straps
      - 0.544
-     - 21.6
+     - 5.4
      - M6 to M7, M7 to M8
    * - M8
      - mesh
      - 1.6
-     - 21.6
+     - 5.4
      -
    * - M9
      - mesh, supply pins
      - 1.6
-     - 21.6
+     - 5.4
      - M8 to M9
 
-The M7 straps were added because vias could not be stacked from M6 to M8
-without a strap on M7 to land on. Signals are routed on M2 to M7 (clocks on M4
-to M7), so M7 is shared between signals and the sparse straps, and M8 and M9
-carry power only. The block's supply pins are on the M9 straps.
+Signals are routed on M2 to M7 (clocks on M4 to M7), so M7 is shared between
+signals and straps, and M8 and M9 carry power only. The block's supply pins are
+on the M9 straps.
 
 Static IR drop must stay within 2% of the supply on each rail (VDD and VSS).
 At the typical corner used for IR analysis (0.70 V) that is 14 mV. For the
 analysis each ``fakeregfile_64x64`` counts 1.5 mW and each ``fakeram7_256x32``
-1.2 mW, 24.6 mW for the 18 macros. Standard-cell power comes from the
-sustained workload and is not known until the first routed run. The block is
-signed off alone and takes the whole 2%. Placed inside a parent's grid, the
-drops of the two levels add, so the limit would have to be shared between
-them. The feed points assumed are given in the Bracer-ECC integration notes.
+1.2 mW, on top of the energy that the macros' Liberty views give for every
+clock edge. In the sustained workload the macros draw 102 mW of the block's
+127 mW, and a retry macro about 10 mA, so the grid is sized around the south
+macro row. The macros are only 8.36 um wide, and a 5.4 um strap pitch met their
+M4 supply pins only once or twice, so each macro gets its own M5 straps at
+1.08 um. M5 to M9 run at the same 5.4 um pitch, because sparser upper layers
+made the current from a macro pair crowd through a few M7 to M8 crossings.
+
+The grid is fed at 16 um pads in rows 50 um apart, as the Bracer-ECC
+integration notes give them. With that grid the drop is 1.27% on VDD and 1.28%
+on VSS (run record power-grid), against 4.72% and 4.14% with the first grid
+(run record signoff-1). The block is signed off alone and takes the whole 2%.
+Placed inside a parent's grid, the drops of the two levels add, so the limit
+would have to be shared between them.
 
 
 Verification
@@ -1242,6 +1250,10 @@ decides something is recorded in ``runs/``.
      - no class of error beyond a stock ASAP7 block's
      - sign-off decks
 
-Measured figures stand in ``runs/`` and in the README. So far the design has
-been taken through detailed placement only (runs lanes-4 and lanes-3), so no
-sign-off figure exists yet.
+Measured figures stand in ``runs/`` and in the README. The design has been
+routed and taken through the whole sign-off run (run records route-1,
+signoff-1 and power-grid). The targets that sign-off does not measure are held
+by the project's own checks: the share of flops behind clock gates, the SLVT
+share, idle standard-cell power against full load, a four-state simulation of
+the control outputs after each reset, and a scan shift through every chain
+(``make own-checks`` and ``make check-idle-power``).

@@ -66,3 +66,14 @@ figure is sign-off's count of cells without fill and taps.
      - 0
      - 10,659
      - 72,751 cells
+   * - `power-grid <power-grid.rst>`_
+     - 6e9b9bd
+     - 3
+     - IR, grid, DRC, routing, slack, placement
+     - +17.8
+     - 0
+     - +9.0 (FF)
+     - 0
+     - 0
+     -
+     -
