@@ -47,7 +47,12 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 early: $(PLACED_DEF)
 	signoff run $(CONFIG) --early $(PLACED_DEF) -j $(JOBS) --out $(BUILD)/signoff/early
 
-signoff: $(SIGNOFF_FILES)
+# the whole sign-off: layout to GDS and views, the own checks on the routed design, then the
+# command itself
+signoff: final gds views
+	$(MAKE) check-gating check-vt CHECK_DEF=$(FLOW_DIR)/6_final.def
+	$(MAKE) check-scan SCAN_INPUT=$(FLOW_DIR)/6_final.odb SCAN_DIR=$(BUILD)/checks/scan_final
+	$(MAKE) check-xprop check-idle-power
 	signoff run $(CONFIG) -j $(JOBS)
 
 # continuous integration: function checks, the flow through global placement,
