@@ -102,6 +102,11 @@ doc/placed.png: $(FLOW_DIR)/3_3_detail_place.odb $(FLOW_SCRIPTS)/picture.tcl
 	FLOW_PICTURE=$@ FLOW_PICTURE_RESOLUTION=0.2 FLOW_INPUT=$(FLOW_DIR)/3_3_detail_place.def QT_QPA_PLATFORM=offscreen \
 	openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit $(FLOW_SCRIPTS)/picture.tcl > $(FLOW_LOGS)/picture_small.log 2>&1
 
+# the routed layout, at the same scale
+doc/routed.png: $(FLOW_DIR)/6_final.odb $(FLOW_SCRIPTS)/picture.tcl
+	FLOW_PICTURE=$@ FLOW_PICTURE_RESOLUTION=0.2 FLOW_INPUT=$(FLOW_DIR)/6_final.def QT_QPA_PLATFORM=offscreen \
+	openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit $(FLOW_SCRIPTS)/picture.tcl > $(FLOW_LOGS)/picture_routed.log 2>&1
+
 # ci: the flow through placement, held to each mode's constraints, with no withdrawn macro
 PLACED = $(FLOW_DIR)/3_3_detail_place.odb
 PLACED_DEF = $(FLOW_DIR)/3_3_detail_place.def

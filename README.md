@@ -8,31 +8,35 @@ error history as an erasure, and returns 64-byte lines with an ID and a status. 
 `bracer_ecc`, flat, on ASAP7 at 1.0 GHz, with three decode lanes, ten 64x64 retry macros and
 eight 256x32 history macros.
 
-![placed layout](doc/placed.png)
+![routed layout](doc/routed.png)
 
-The design is **not signed off**. The whole sign-off run on the routed layout passes every
-check but IR drop and the run record, which stand in `signoff/pending`.
+The design is **not signed off yet**. The whole sign-off run on the routed layout of commit
+6e9b9bd passed every check group but one, record, which failed only because its pending row was
+still listed after that run had written runs/signoff.csv. The sign-off of record is a run of
+`make signoff` from a clean checkout, which gives SIGNOFF PASS or lists what is open.
 
 ## Targets
 
-Figures from the whole sign-off run name it "sign-off"; it ran on the routed layout of commit
-51e1b01 (runs/route-1.rst). Other figures name their own run.
+Figures marked "sign-off" come from the whole sign-off run on the routed layout of commit
+6e9b9bd (runs/signoff.csv). Other figures name their own run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | at least 48.0 GB/s | 48.0 GB/s, no margin (three lanes give 48 B per cycle) | bench `+test=workload_normal`, `+test=workload_lockstep`, sign-off |
 | First-pass latency | at most 10 cycles | 10 (lockstep), 9 (normal) | bench `+test=latency`, sign-off |
 | Latency with a retry | at most 24 cycles | 21 (lockstep), 19 (normal) | bench `+test=latency`, sign-off |
-| Setup, every mode at SS with 5% OCV | met | func +45.7 ps, shift +594 ps | sign-off |
-| Hold at SS and FF | met | FF +9.4 ps, SS +27.2 ps | sign-off |
+| Setup, every mode at SS with 5% OCV | met | func +17.8 ps, shift +607 ps | sign-off |
+| Hold at SS and FF | met | FF +9.0 ps, SS +23.3 ps | sign-off |
 | Port budgets (DFI 550 ps, lookup 400 ps, return 450 ps, AHB 40%) | met | met | sign-off (sdc, slack) |
-| Static IR drop per rail | at most 2% | VDD 4.72%, VSS 4.14%: **not met** | sign-off |
+| Static IR drop per rail | at most 2% | VDD 1.27%, VSS 1.28% (16 um pads in rows 50 um apart) | sign-off, runs/power-grid.rst |
 | Flops behind clock gates | at least 90% | 98.39% | `make check-gating`, 25d200b |
+| Four-state control outputs after each reset | never unknown | none unknown | `make check-xprop`, 25d200b |
+| Scan shift through all 16 chains | every chain | 16 of 16 on the routed netlist | `make check-scan`, 25d200b |
 | SLVT share of instances | at most 32% | 6.13% (routed), 6.89% (placed) | `make check-vt`, 25d200b |
-| Idle standard-cell power | at most 15% of full load | not measured yet | |
+| Idle standard-cell power | at most 15% of full load | 5.92% (1.668 mW against 28.181 mW, TT) | `make check-idle-power`, 84bb3e8 |
 | Outline | landscape, about 2.2:1, 46% starting utilization | core 254.66 x 115.83 um (2.20:1), 46.0% | `make place`, runs/lanes.rst |
 | Layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7 | sign-off (routing) |
-| Size | about 50,000 placed instances | 66,294 placed, 72,751 cells routed (no fill or taps) | runs/lanes.rst, sign-off |
+| Size | about 50,000 placed instances | 66,294 placed, 73,244 cells routed (no fill or taps) | runs/lanes.rst, sign-off |
 | Withdrawn 64x256 in a netlist or database | none | none | `make ci-flow` |
 | DRC and LVS | clean | clean | sign-off |
 | Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 19 of 20 | sign-off |
@@ -74,9 +78,13 @@ changes, not its date.
 
 ## Open items
 
-- Static IR drop is 4.72% on VDD and 4.14% on VSS against 2%, at the middle retry macro.
-  The macros' Liberty clock energy (102 mW of 127 mW in the workload) sits on the south row.
-- Idle standard-cell power against full load has no check yet.
-- runs/signoff.csv has no recorded row yet.
 - The rate meets 48.0 GB/s with no margin, and the lockstep first pass sits on its 10-cycle
   bound, because three lanes come nearest the planned instance count (runs/lanes.rst).
+- The design places at 66,294 instances against the plan's 50,000: the kit's scan flops have
+  only an inverted output (about 11,800 inverters) and taps add over 5,000 cells.
+- The history copy reaches the slot table one cycle ahead of its fetch in the worst case, with
+  no copy-valid bit (doc/design_review.rst, M1 and T1).
+- The macro views are the kit's abstract models with typical tables only, so macro timing,
+  power and IR drop are estimates (doc/integration.rst).
+- The hand-off LEF, Liberty, SPEF and SDC views are written by `make views` but not yet
+  checked against the layout.
