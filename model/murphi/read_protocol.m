@@ -85,7 +85,7 @@ var
   skid: array [0..SKID-1] of return_t;
   skid_count: 0..SKID;
 
--- helpers
+-- slot and queue functions
 
 function next_slot(s: slot_t): slot_t;
 begin
