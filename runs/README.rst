@@ -77,3 +77,14 @@ figure is sign-off's count of cells without fill and taps.
      - 0
      -
      -
+   * - `signoff-2 <signoff-2.rst>`_
+     - 0bca3bf
+     - 3
+     - whole sign-off, clean checkout: SIGNOFF PASS
+     - +17.8
+     - 0
+     - +9.0 (FF)
+     - 0
+     - 0
+     - 10,772
+     - 73,244 cells

@@ -10,15 +10,14 @@ eight 256x32 history macros.
 
 ![routed layout](doc/routed.png)
 
-The design is **not signed off yet**. The whole sign-off run on the routed layout of commit
-6e9b9bd passed every check group but one, record, which failed only because its pending row was
-still listed after that run had written runs/signoff.csv. The sign-off of record is a run of
-`make signoff` from a clean checkout, which gives SIGNOFF PASS or lists what is open.
+The design is **signed off**: `make signoff` from a clean checkout of commit 0bca3bf built the
+layout to GDS, passed the project's own checks and gave `SIGNOFF PASS bracer_ecc: 29 passed;
+not applicable: frozen, antenna, rebuilt, levels, faults` in 22 minutes (runs/signoff-2.rst).
 
 ## Targets
 
-Figures marked "sign-off" come from the whole sign-off run on the routed layout of commit
-6e9b9bd (runs/signoff.csv). Other figures name their own run.
+Figures marked "sign-off" come from that run; its figures are recorded in runs/signoff.csv.
+Other figures name their own run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -29,11 +28,11 @@ Figures marked "sign-off" come from the whole sign-off run on the routed layout 
 | Hold at SS and FF | met | FF +9.0 ps, SS +23.3 ps | sign-off |
 | Port budgets (DFI 550 ps, lookup 400 ps, return 450 ps, AHB 40%) | met | met | sign-off (sdc, slack) |
 | Static IR drop per rail | at most 2% | VDD 1.27%, VSS 1.28% (16 um pads in rows 50 um apart) | sign-off, runs/power-grid.rst |
-| Flops behind clock gates | at least 90% | 98.39% | `make check-gating`, 25d200b |
-| Four-state control outputs after each reset | never unknown | none unknown | `make check-xprop`, 25d200b |
-| Scan shift through all 16 chains | every chain | 16 of 16 on the routed netlist | `make check-scan`, 25d200b |
-| SLVT share of instances | at most 32% | 6.13% (routed), 6.89% (placed) | `make check-vt`, 25d200b |
-| Idle standard-cell power | at most 15% of full load | 5.92% (1.668 mW against 28.181 mW, TT) | `make check-idle-power`, 84bb3e8 |
+| Flops behind clock gates | at least 90% | 98.39% (12,687 of 12,894) | `make check-gating`, clean `make signoff` at 0bca3bf |
+| Four-state control outputs after each reset | never unknown | none unknown | `make check-xprop`, clean `make signoff` at 0bca3bf |
+| Scan shift through all 16 chains | every chain | 16 of 16 on the routed netlist | `make check-scan`, clean `make signoff` at 0bca3bf |
+| SLVT share of instances | at most 32% | 6.15% (routed), 6.89% (placed) | `make check-vt`, clean `make signoff` at 0bca3bf; runs/lanes.rst |
+| Idle standard-cell power | at most 15% of full load | 7.41% (2.184 mW against 29.474 mW, TT) | `make check-idle-power`, clean `make signoff` at 0bca3bf |
 | Outline | landscape, about 2.2:1, 46% starting utilization | core 254.66 x 115.83 um (2.20:1), 46.0% | `make place`, runs/lanes.rst |
 | Layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7 | sign-off (routing) |
 | Size | about 50,000 placed instances | 66,294 placed, 73,244 cells routed (no fill or taps) | runs/lanes.rst, sign-off |
