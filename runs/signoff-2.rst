@@ -50,5 +50,5 @@ first recorded runs/signoff.csv, so the flow rebuilds the same database from com
 The not-applicable checks have nothing to judge: nothing is frozen, ASAP7 has no antenna rules,
 no view is listed for comparison, there is one level, and no project fault is listed.
 
-The idle figure differs from the first run of the idle-power check (5.92% on the layout before
-the grid was rebuilt), because the denser grid moved cells and buffers.
+The first run of the idle-power check gave 5.92% on the layout before the grid was rebuilt
+(commit 84bb3e8); the figure above is the one on the signed-off layout.
