@@ -52,3 +52,28 @@ no view is listed for comparison, there is one level, and no project fault is li
 
 The first run of the idle-power check gave 5.92% on the layout before the grid was rebuilt
 (commit 84bb3e8); the figure above is the one on the signed-off layout.
+
+Four mutants survive. Each was traced to the behaviour it changes, and none changes anything
+seen at the ports in a simulation without delays, so no test can catch it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no port shows it
+   * - 21: write clock of retry macro 5 inverted
+     - The write then happens on the falling edge, half a cycle early, with the same enable,
+       address and data, which come from registers and are stable for the whole cycle. It would
+       show only if the slot being written were read at the edge that ends that cycle, and the
+       retry logic never reads a slot in the cycle it is written.
+   * - 25: the issued suspect-valid flag stuck at 1
+     - The flag matters only for a retried unit that fails. The one retry without a suspect is a
+       lockstep half that passed its first pass, decoded again from the same stored symbols with
+       the same erasures, so it cannot fail.
+   * - 29: update-queue entry 5 never seen as free
+     - Entry 6 takes its place. The queue holds at most six entries (four free entries are
+       reserved and at most one change arrives after queue_low), so the eighth entry that would
+       then be missing is never needed.
+   * - 104: the history read-modify-write data register loaded every cycle
+     - Every use of that register is qualified by the valid bit loaded at the same edges as the
+       data, so the extra loads are never read: a power-saving enable.
