@@ -83,3 +83,14 @@ max = 10
 [[goal]]
 figure = "bench_max_retry_cycles"
 max = 24
+
+# outline fixed at rtl freeze: die 258.984 x 120.150 um from 46% starting utilization at about 2.2:1
+[[goal]]
+figure = "die_area_um2"
+min = 30800
+max = 31120
+
+[[goal]]
+figure = "die_width_um"
+min = 258.9
+max = 259.1
