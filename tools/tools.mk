@@ -27,7 +27,7 @@ RUN_LAYOUT_CHECK = $(LAYOUT_TOOL) -no_init -no_splash -threads $(FLOW_THREADS) -
 
 # log lines that fail a check: an object that is not found, a constraint left with nothing,
 # an unconstrained endpoint
-LAYOUT_FAULT_LINES := 'STA-036[3-9]|STA-0473|unconstrained endpoints'
+LAYOUT_FAULT_LINES := 'STA-036[3-9]|STA-0473|unconstrained endpoint'
 
 # equivalence of the last netlist of the layout flow against the RTL
 # eqcheck refuses inputs in its working folder and paths through links, so it runs
@@ -36,7 +36,8 @@ LAYOUT_FAULT_LINES := 'STA-036[3-9]|STA-0473|unconstrained endpoints'
 EQUIV_DIR = $(FLOW_DIR)/equiv
 EQUIV_REF = $(SYNTH_TOOL) ref --top $(DESIGN_TOP) $(addprefix --lib ,$(FLOW_CELL_LIBS) $(MACRO_LIBS)) \
 	--ignore-assertions --remove-port scan_out --threads $(FLOW_THREADS) -o $(EQUIV_DIR)/in/reference.v $(RTL_FILES)
-EQUIV_NETLIST = FLOW_INPUT=$(PLACED) EQUIV_OUTPUT=$(EQUIV_DIR)/in/netlist.v \
+EQUIV_INPUT = $(PLACED)
+EQUIV_NETLIST = FLOW_INPUT=$(EQUIV_INPUT) EQUIV_OUTPUT=$(EQUIV_DIR)/in/netlist.v \
 	$(LAYOUT_TOOL) -no_init -no_splash -exit -log $(EQUIV_DIR)/netlist.log tools/equiv_netlist.tcl
 EQUIV_JOB = sed -e 's|DESIGN_TOP|$(DESIGN_TOP)|g' -e 's|LIBERTY_FILES|$(subst $(eval) ,$(comma) ,$(FLOW_CELL_LIBS) $(MACRO_LIBS))|' \
 	-e 's|WALL_S|$(EQUIV_WALL_S)|' -e 's|THREADS|$(FLOW_THREADS)|' tools/equiv_job.yaml.in > $(EQUIV_DIR)/job.yaml
