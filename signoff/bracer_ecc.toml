@@ -94,8 +94,8 @@ load_ff = 5.0
 scheme = "synchroniser"
 from = ["mrst_q", "hrst_q"]
 to = ["u_regs.u_mrst_sync.stage1", "u_regs.u_hrst_sync.stage1"]
-modes = ["func"]
-reason = "each domain's registered reset reaches the other through a two-stage synchronizer"
+modes = ["func", "shift"]
+reason = "each domain's registered reset reaches the other through a two-stage synchronizer, in capture as in function"
 
 [[crossing]]
 scheme = "synchroniser"

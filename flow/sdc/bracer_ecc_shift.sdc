@@ -11,9 +11,6 @@ set_timing_derate -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeregfile_64x64 */fakeram7_256x32}]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeregfile_64x64 */fakeram7_256x32}]
 
-# every flop shifts
-set_case_analysis 1 [get_ports scan_en]
-
 # tester
 set_load 5.0 [all_outputs]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
@@ -41,7 +38,10 @@ set_input_delay {*}$hclk_edge -min 0 $hclk_inputs
 set_output_delay {*}$hclk_edge -max 4000 $hclk_outputs
 set_output_delay {*}$hclk_edge -min 0 $hclk_outputs
 
-# scan enable, timed against mclk; its paths into hclk flops are crossings
+# scan enable
+# The tester switches scan_en between shift and capture within one 10 ns cycle, so it is left
+# free here and timed with the ports' 4 ns outside the block. This mode then times the shift and
+# the capture paths alike.
 set_input_delay {*}$mclk_edge -max 4000 [get_ports scan_en]
 set_input_delay {*}$mclk_edge -min 0 [get_ports scan_en]
 
@@ -52,3 +52,6 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks mclk] -to [get_clocks
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks mclk]
 set_false_path -hold -from [get_clocks mclk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks mclk]
+# The tester changes scan_en once a cycle for both clocks, so its paths to the hclk flops of chain
+# 15 are held to that cycle, counted from the mclk edge that it is timed against.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks hclk]
