@@ -64,3 +64,4 @@ clean:
 	rm -rf $(BUILD)/*
 
 include flow/checks.mk
+include flow/handoff.mk

@@ -29,19 +29,24 @@ $(FINAL_GDS): $(call digest_of,gds)
 	GDS_BLACK_BOXES="$(MACRO_NAMES)" klayout -zz -r $(FLOW_SCRIPTS)/gds.py > $(FLOW_LOGS)/gds.log 2>&1 \
 	  || { tail -20 $(FLOW_LOGS)/gds.log; exit 1; }
 
-# hand-off views, each corner's Liberty in a session of its own
+# hand-off views, each corner's Liberty and each mode's constraints in a session of its own
 VIEWS_DIR = build/views
-VIEWS = $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP),.gds .lef .v .spef .sdc _ss.lib _ff.lib)
+VIEW_MODES := func shift
+VIEWS = $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP),.gds .lef .v .spef $(VIEW_MODES:%=_%.sdc) _ss.lib _ff.lib)
 views: $(VIEWS)
 $(VIEWS): FLOW_THREADS = 8
 $(VIEWS_DIR)/$(DESIGN_TOP).gds: $(FINAL_GDS)
 	@mkdir -p $(dir $@)
 	cp $< $@
-$(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEWS_DIR)/$(DESIGN_TOP).v $(VIEWS_DIR)/$(DESIGN_TOP).spef $(VIEWS_DIR)/$(DESIGN_TOP).sdc &: \
-		$(FLOW_DIR)/6_final.odb $(FLOW_SCRIPTS)/views.tcl flow/settings.tcl $(FLOW_SDC)
+$(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEWS_DIR)/$(DESIGN_TOP).v $(VIEWS_DIR)/$(DESIGN_TOP).spef &: \
+		$(FLOW_DIR)/6_final.odb $(FLOW_SCRIPTS)/views.tcl flow/settings.tcl
 	@mkdir -p $(dir $@) $(FLOW_LOGS)
 	VIEWS_DIR=$(VIEWS_DIR) VIEWS_KIND=physical FLOW_INPUT=$< \
 	  $(RUN_LAYOUT_CHECK) $(FLOW_LOGS)/views_physical.log $(FLOW_SCRIPTS)/views.tcl > /dev/null
+$(VIEWS_DIR)/$(DESIGN_TOP)_%.sdc: $(FLOW_DIR)/6_final.odb $(FLOW_SCRIPTS)/views.tcl flow/settings.tcl flow/sdc/$(DESIGN_TOP)_%.sdc
+	@mkdir -p $(dir $@) $(FLOW_LOGS)
+	VIEWS_DIR=$(VIEWS_DIR) VIEWS_KIND=$* FLOW_INPUT=$< \
+	  $(RUN_LAYOUT_CHECK) $(FLOW_LOGS)/views_$*.log $(FLOW_SCRIPTS)/views.tcl > /dev/null
 $(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: $(FLOW_DIR)/6_final.odb $(FLOW_SCRIPTS)/views.tcl flow/settings.tcl $(FLOW_SDC)
 	@mkdir -p $(dir $@) $(FLOW_LOGS)
 	VIEWS_DIR=$(VIEWS_DIR) VIEWS_KIND=$* FLOW_INPUT=$< \
