@@ -47,13 +47,15 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 early: $(PLACED_DEF)
 	signoff run $(CONFIG) --early $(PLACED_DEF) -j $(JOBS) --out $(BUILD)/signoff/early
 
-# the whole sign-off: layout to GDS and views, the own checks on the routed design, then the
-# command itself
+# the whole sign-off: layout to GDS and views, the own checks on the routed design and the
+# views, the command itself, then the hand-off
 signoff: final gds views
 	$(MAKE) check-gating check-vt CHECK_DEF=$(FLOW_DIR)/6_final.def
 	$(MAKE) check-scan SCAN_INPUT=$(FLOW_DIR)/6_final.odb SCAN_DIR=$(BUILD)/checks/scan_final
 	$(MAKE) check-xprop check-idle-power
+	$(MAKE) check-views
 	signoff run $(CONFIG) -j $(JOBS)
+	$(MAKE) handoff
 
 # continuous integration: function checks, the flow through global placement,
 # equivalence of its netlist, early constraint checks, the floorplan check and the own checks

@@ -10,7 +10,6 @@ $(eval $(call stage,5_2_drt,drt,$(FLOW_DIR)/5_1_grt.odb,$(BACKEND_LOAD) $(FLOW_R
 $(eval $(call stage,6_final,final,$(FLOW_DIR)/5_2_drt.odb,$(BACKEND_LOAD)))
 
 BACKEND_STAGES := 4_1_cts 5_1_grt 5_2_drt 6_final
-$(BACKEND_STAGES:%=$(FLOW_DIR)/%.odb): FLOW_THREADS = 8
 $(BACKEND_STAGES:%=$(FLOW_DIR)/%.def): $(FLOW_DIR)/%.def: $(FLOW_DIR)/%.odb ;
 
 .PHONY: cts route final gds views
@@ -34,7 +33,6 @@ VIEWS_DIR = build/views
 VIEW_MODES := func shift
 VIEWS = $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP),.gds .lef .v .spef $(VIEW_MODES:%=_%.sdc) _ss.lib _ff.lib)
 views: $(VIEWS)
-$(VIEWS): FLOW_THREADS = 8
 $(VIEWS_DIR)/$(DESIGN_TOP).gds: $(FINAL_GDS)
 	@mkdir -p $(dir $@)
 	cp $< $@
