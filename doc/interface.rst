@@ -184,9 +184,9 @@ period.
      - in
      - 1
      - ``mclk``
-     - in 500 ps
-     - 0 in ``func``, 1 in ``shift``. Opens every clock gate and selects the
-       scan path.
+     - in 4 ns (scan)
+     - 0 in functional operation. Under the tester, 1 selects the scan path
+       and opens every clock gate, and 0 captures.
    * - ``scan_in``
      - in
      - 16
@@ -205,8 +205,13 @@ each chain's ``scan_in`` and ``scan_out`` bits take its clock. The reset
 budgets and the ``scan_in`` budgets are half their clock's period. The AHB
 budgets, ``irq`` and ``scan_out[15]`` have 40% of the ``hclk`` period, and
 ``scan_out[0]`` to ``scan_out[14]`` half the ``mclk`` period. ``scan_en`` is
-held at 0 in ``func``, and its paths into ``hclk`` flops are timed as
-crossings.
+held at 0 in functional operation and has no functional budget.
+
+Under the tester both clocks run at 100 MHz, and every port, ``scan_en``
+included, has 4 ns of the 10 ns cycle outside the block. ``scan_en`` may
+therefore change once in every tester cycle, 4 ns or less after the clock
+edge, and the next edge shifts or captures as it then selects. This holds for
+the ``hclk`` flops of chain 15 as well, counted from the same tester edge.
 
 
 Read path

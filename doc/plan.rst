@@ -764,9 +764,11 @@ Modes
    * - ``func``
      - ``scan_en`` is 0, ``mclk`` at 1.0 GHz and ``hclk`` at 500 MHz
    * - ``shift``
-     - ``scan_en`` is 1, both clocks at 100 MHz. Every clock gate is open
-       through its test enable, and the chains shift. Every port has 4 ns of
-       its 10 ns period outside the block.
+     - both clocks at 100 MHz under the tester. ``scan_en`` is free, so the
+       mode times the shift cycles (``scan_en`` 1, every clock gate open
+       through its test enable), the capture cycles (``scan_en`` 0) and
+       ``scan_en`` itself to every scan flop and clock gate. Every port has
+       4 ns of its 10 ns period outside the block.
 
 Both modes are timed at the slow corner with maximum RC and the fast corner
 with minimum RC.
@@ -805,7 +807,11 @@ after the first global placement. Within a domain the flops are divided into
 vertical strips of equal count, one chain per strip, run north and south by
 turns. A chain never ends on a synchronizer's first stage, because that flop
 may drive only the second stage. ``scan_en`` has its own buffer tree and
-drives the test enable of every clock gate. The scan ports are in the RTL with
+drives the test enable of every clock gate. The tester may switch it between
+shift and capture from one 10 ns cycle to the next, so its tree must reach
+every scan flop and clock gate within the 6 ns that the port budget leaves.
+The layout constraints give it the same budget on the functional clock, so
+that timing repair does not work on these paths at 1 GHz. The scan ports are in the RTL with
 ``scan_out`` tied low, and the flow rewires them.
 
 
