@@ -16,13 +16,14 @@ check-lef: $(VIEW_BASE).lef $(FINAL_DEF)
 check-liberty: $(VIEW_BASE)_ss.lib $(VIEW_BASE)_ff.lib $(FINAL_ODB)
 	@mkdir -p $(VIEWS_CHECK_DIR)/liberty
 	@rm -f $(VIEWS_CHECK_DIR)/liberty/margins_*.txt $(VIEWS_CHECK_DIR)/liberty/port_margins.rst
-	@for corner in ss ff; do \
+	@failed=0; for corner in ss ff; do \
 	  CHECK_CORNER=$$corner CHECK_LIBERTY=$(VIEW_BASE)_$$corner.lib CHECK_DIR=$(VIEWS_CHECK_DIR)/liberty FLOW_INPUT=$(FINAL_ODB) \
 	  $(RUN_LAYOUT_CHECK) $(VIEWS_CHECK_DIR)/liberty/$$corner.log scripts/check_liberty.tcl > /dev/null; \
 	  grep -h '^check_liberty:\|^Error' $(VIEWS_CHECK_DIR)/liberty/$$corner.log; \
-	  grep -q '^check_liberty: PASS' $(VIEWS_CHECK_DIR)/liberty/$$corner.log || exit 1; \
-	done
-	@cat $(VIEWS_CHECK_DIR)/liberty/port_margins.rst
+	  grep -q '^check_liberty: PASS' $(VIEWS_CHECK_DIR)/liberty/$$corner.log || failed=1; \
+	done; \
+	test -s $(VIEWS_CHECK_DIR)/liberty/port_margins.rst && cat $(VIEWS_CHECK_DIR)/liberty/port_margins.rst; \
+	exit $$failed
 
 # the final routed netlist against the rtl, as ci-equiv does for the placed one
 check-netlist: EQUIV_INPUT = $(FINAL_ODB)

@@ -58,7 +58,7 @@ foreach line $lines {
         lappend stack $group
         switch $group {
             lu_table_template { set template $name; dict set templates $name {} }
-            pin { set pin $name; dict set pins $pin {direction {} clock false timings {}} }
+            pin { set pin $name; dict set pins $pin {direction {} clock false capacitance 0 timings {}} }
             timing { set timing {related {} type {} early 0 tables {}} }
             default {
                 if {[lindex $stack end-1] eq "timing"} { set table $group; set table_template $name }
@@ -82,6 +82,7 @@ foreach line $lines {
         if {$group eq "lu_table_template" && [string match variable_* $key]} { dict set templates $template $key $value }
         if {$group eq "pin" && $key eq "direction"} { dict set pins $pin direction $value }
         if {$group eq "pin" && $key eq "clock"} { dict set pins $pin clock $value }
+        if {$group eq "pin" && $key eq "capacitance"} { dict set pins $pin capacitance $value }
         if {$group eq "timing" && $key eq "related_pin"} { dict set timing related $value }
         if {$group eq "timing" && $key eq "timing_type"} { dict set timing type $value }
         # the writer marks the early arcs of a pin with an sdf_cond
@@ -275,7 +276,9 @@ foreach port [get_ports *] {
             }]]
         } elseif {$direction eq "output" && $type eq "rising_edge"} {
             set kind [expr {[dict get $timing early] ? "early" : "late"}]
-            set point [list input_net_transition 0 total_output_net_capacitance [dict get $figure load]]
+            # the model's own pin capacitance stands for the wire inside, and counts in the net
+            set total [expr {[dict get $figure load] + [dict get $pin capacitance]}]
+            set point [list input_net_transition 0 total_output_net_capacitance $total]
             set delays [lmap {table data} [dict get $timing tables] {
                 if {$table ni {cell_rise cell_fall}} continue
                 lookup $data $point
