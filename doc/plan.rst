@@ -9,9 +9,12 @@ delivers it, corrects it with a Reed-Solomon code over GF(2^8) and returns
 channels and one instance per channel.
 
 The block is ``bracer_ecc``, on ASAP7 at 1.0 GHz, with three decode lanes and
-18 SRAM macros. It places at 66,294 instances (run lanes-3, recorded in
-``runs/lanes.rst``), against the original estimate of 50,000. It is implemented
-flat and signed off as one level. At this size the router and the clock tree
+18 SRAM macros. Its planned size is 66,294 placed instances, the count measured
+after the first full synthesis and placement (run lanes-3, recorded in
+``runs/lanes.rst``). The first estimate of 50,000 did not count the inverter
+that synthesis adds behind most flops, because the kit's scan flops have only
+an inverted output, nor the tap cells (section Throughput and lane count). It
+is implemented flat and signed off as one level. At this size the router and the clock tree
 builder do better with the whole die than with hardened lanes.
 
 The ports, registers and every outcome seen at them are specified in the
@@ -348,7 +351,8 @@ floorplan that the flow sizes from the synthesized area (``runs/lanes.rst``):
      - +43.5
      - +27.7
 
-Three lanes come nearer the estimate, so three are built. A lane is about
+Three lanes come nearer the estimate, so three are built, and their measured
+count is the planned size from then on. A lane is about
 9,900 cells, but the scheduler's carry and the egress slice registers add
 about 5,500, so the fourth lane's removal saves only 2,955 instances. Both
 counts lie well above the estimate although the cell area is close to the
