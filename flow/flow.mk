@@ -91,21 +91,27 @@ $(eval $(call stage,3_3_detail_place,detail_place,$(FLOW_DIR)/3_2_scan_stitch.od
 floorplan: $(FLOW_DIR)/2_5_scan_swap.odb
 place: $(FLOW_DIR)/3_3_detail_place.odb picture
 
-# picture of the placed design, drawn by OpenROAD from the DEF
+# pictures drawn by KLayout from the DEF, without the power grid unless PICTURE_VIEW is grid
+PICTURE = PICTURE_LEFS="$(FLOW_TECH_LEF) $(FLOW_CELL_LEFS) $(MACRO_LEFS)" klayout -zz -r $(FLOW_SCRIPTS)/picture.py
+
 picture: $(FLOW_DIR)/placed.png
-$(FLOW_DIR)/placed.png: $(FLOW_DIR)/3_3_detail_place.odb $(FLOW_SCRIPTS)/picture.tcl
-	FLOW_PICTURE=$@ FLOW_INPUT=$(FLOW_DIR)/3_3_detail_place.def QT_QPA_PLATFORM=offscreen \
-	openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit $(FLOW_SCRIPTS)/picture.tcl > $(FLOW_LOGS)/picture.log 2>&1
+$(FLOW_DIR)/placed.png: $(FLOW_DIR)/3_3_detail_place.odb $(FLOW_SCRIPTS)/picture.py
+	PICTURE_DEF=$(FLOW_DIR)/3_3_detail_place.def PICTURE_OUTPUT=$@ PICTURE_RESOLUTION=0.1 \
+	$(PICTURE) > $(FLOW_LOGS)/picture.log 2>&1 || { tail -20 $(FLOW_LOGS)/picture.log; exit 1; }
 
-# the small picture in the README, at 0.2 um a pixel
-doc/placed.png: $(FLOW_DIR)/3_3_detail_place.odb $(FLOW_SCRIPTS)/picture.tcl
-	FLOW_PICTURE=$@ FLOW_PICTURE_RESOLUTION=0.2 FLOW_INPUT=$(FLOW_DIR)/3_3_detail_place.def QT_QPA_PLATFORM=offscreen \
-	openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit $(FLOW_SCRIPTS)/picture.tcl > $(FLOW_LOGS)/picture_small.log 2>&1
+# the small pictures in doc/, at 0.2 um a pixel
+doc/placed.png: $(FLOW_DIR)/3_3_detail_place.odb $(FLOW_SCRIPTS)/picture.py
+	PICTURE_DEF=$(FLOW_DIR)/3_3_detail_place.def PICTURE_OUTPUT=$@ \
+	$(PICTURE) > $(FLOW_LOGS)/picture_small.log 2>&1 || { tail -20 $(FLOW_LOGS)/picture_small.log; exit 1; }
 
-# the routed layout, at the same scale
-doc/routed.png: $(FLOW_DIR)/6_final.odb $(FLOW_SCRIPTS)/picture.tcl
-	FLOW_PICTURE=$@ FLOW_PICTURE_RESOLUTION=0.2 FLOW_INPUT=$(FLOW_DIR)/6_final.def QT_QPA_PLATFORM=offscreen \
-	openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit $(FLOW_SCRIPTS)/picture.tcl > $(FLOW_LOGS)/picture_routed.log 2>&1
+doc/routed.png: $(FLOW_DIR)/6_final.odb $(FLOW_SCRIPTS)/picture.py
+	PICTURE_DEF=$(FLOW_DIR)/6_final.def PICTURE_OUTPUT=$@ \
+	$(PICTURE) > $(FLOW_LOGS)/picture_routed.log 2>&1 || { tail -20 $(FLOW_LOGS)/picture_routed.log; exit 1; }
+
+# the M7 to M9 grid and the bump pads
+doc/grid.png: $(FLOW_DIR)/6_final.odb $(FLOW_SCRIPTS)/picture.py
+	PICTURE_VIEW=grid PICTURE_DEF=$(FLOW_DIR)/6_final.def PICTURE_OUTPUT=$@ \
+	$(PICTURE) > $(FLOW_LOGS)/picture_grid.log 2>&1 || { tail -20 $(FLOW_LOGS)/picture_grid.log; exit 1; }
 
 # ci: the flow through placement, held to each mode's constraints, with no withdrawn macro
 PLACED = $(FLOW_DIR)/3_3_detail_place.odb
