@@ -48,6 +48,11 @@ RUN_EQUIV = cd "$$(realpath $(EQUIV_DIR))" && $(EQUIV_TOOL) --config job.yaml
 FLOW_ROUTED_REPAIR := tools/routed_repair.tcl
 export FLOW_ROUTED_REPAIR
 
+# timer settings of the hand-off Liberty and of its check against the routed database;
+# flow/scripts/views.tcl and scripts/check_liberty.tcl source this file
+FLOW_VIEW_TIMING := tools/view_timing.tcl
+export FLOW_VIEW_TIMING
+
 # the project's own checks: simulations by poppy, the netlist of the placed database by laypnr
 SIM_TOOL := poppy
 CHECK_THREADS ?= 4
