@@ -45,7 +45,7 @@ $(VIEWS_DIR)/$(DESIGN_TOP)_%.sdc: $(FLOW_DIR)/6_final.odb $(FLOW_SCRIPTS)/views.
 	@mkdir -p $(dir $@) $(FLOW_LOGS)
 	VIEWS_DIR=$(VIEWS_DIR) VIEWS_KIND=$* FLOW_INPUT=$< \
 	  $(RUN_LAYOUT_CHECK) $(FLOW_LOGS)/views_$*.log $(FLOW_SCRIPTS)/views.tcl > /dev/null
-$(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: $(FLOW_DIR)/6_final.odb $(FLOW_SCRIPTS)/views.tcl flow/settings.tcl $(FLOW_SDC)
+$(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: $(FLOW_DIR)/6_final.odb $(FLOW_SCRIPTS)/views.tcl flow/settings.tcl $(FLOW_SDC) $(FLOW_VIEW_TIMING)
 	@mkdir -p $(dir $@) $(FLOW_LOGS)
 	VIEWS_DIR=$(VIEWS_DIR) VIEWS_KIND=$* FLOW_INPUT=$< \
 	  $(RUN_LAYOUT_CHECK) $(FLOW_LOGS)/views_$*.log $(FLOW_SCRIPTS)/views.tcl > /dev/null

@@ -137,6 +137,7 @@ foreach lef [concat $env(FLOW_CELL_LEFS) $env(MACRO_LEFS)] {
     read_lef $lef
 }
 read_db $env(FLOW_INPUT)
+source $env(FLOW_VIEW_TIMING)
 extract_parasitics -for_timing -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
 
 set source [open $env(FLOW_SDC)]

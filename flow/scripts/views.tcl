@@ -15,6 +15,7 @@ foreach lef [concat $env(FLOW_CELL_LEFS) $env(MACRO_LEFS)] {
     read_lef $lef
 }
 read_db $env(FLOW_INPUT)
+source $env(FLOW_VIEW_TIMING)
 
 set design $env(DESIGN_TOP)
 set views $env(VIEWS_DIR)
