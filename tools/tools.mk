@@ -27,7 +27,7 @@ RUN_LAYOUT_CHECK = $(LAYOUT_TOOL) -no_init -no_splash -threads $(FLOW_THREADS) -
 
 # log lines that fail a check: an object that is not found, a constraint left with nothing,
 # an unconstrained endpoint
-LAYOUT_FAULT_LINES := 'STA-036[3-9]|STA-0473|unconstrained endpoint'
+LAYOUT_FAULT_LINES := 'STA-036[3-9]|STA-0473|[1-9][0-9]* unconstrained endpoint'
 
 # equivalence of the last netlist of the layout flow against the RTL
 # eqcheck refuses inputs in its working folder and paths through links, so it runs
