@@ -35,6 +35,19 @@ sources.VSS = [
 ]
 
 
+# released views: every run rebuilds them and compares
+[[rebuilt]]
+committed = "views/bracer_ecc.lef"
+built = "build/views/bracer_ecc.lef"
+
+[[rebuilt]]
+committed = "views/bracer_ecc_ss.lib"
+built = "build/views/bracer_ecc_ss.lib"
+
+[[rebuilt]]
+committed = "views/bracer_ecc_ff.lib"
+built = "build/views/bracer_ecc_ff.lib"
+
 # the kit's memories, with models of their own from the Liberty pins
 [[macro]]
 name = "fakeregfile_64x64"
