@@ -73,7 +73,8 @@
       "+test=resets",
       "+test=registers",
       "+test=review_history",
-      "+test=review_retry"
+      "+test=review_retry",
+      "+test=review_timing"
     ],
     "timescale": "1ns/1ps"
   },

@@ -205,8 +205,11 @@ Model tests are those of the reference model, and the Murphi models run under
        edge before the lane output that gives the verdict. The RTL meets this
        by timing alone, with a worst-case margin of zero at four lanes and one
        cycle at three (see M1).
-     - not covered yet. No run loads the update queue and then makes a
-       lookup that needs its suspect at the shortest DFI latency.
+     - assertion ``copy_before_fetch`` in every run, ``+test=review_timing``
+       (lookups that wait for five changes, burst at DFI latency 8 and issued
+       directly, in normal mode and in lockstep with a mark, where a stale
+       copy changes the retry count or the status), also at ``LANES = 4``
+       (``make bench-lanes4``)
    * - F2
      - History model: a lookup that waited for every change to its region
        kept waiting while new changes to the region arrived, and its copy
@@ -215,9 +218,10 @@ Model tests are those of the reference model, and the Murphi models run under
      - A lookup waits only for the changes queued before it was accepted,
        and those are written first. The copy comes at most 13 cycles after
        acceptance.
-     - history model (reduced size, copy bound checked),
-       ``+test=review_history`` (back-to-back lookups to one region). The
-       13-cycle bound at full size is not checked yet.
+     - assertion ``copy_within_bound`` in every run, ``+test=review_timing``
+       (copies at 13 cycles at full size, four changes queued and a fifth
+       arriving at acceptance, in both modes), history model (reduced size),
+       ``+test=review_history`` (back-to-back lookups to one region)
    * - F3
      - Reference model: from the word (2, 2), the changes corrected 5, failed
        2, corrected 5 give (5, 1) one at a time and (2, 0) after merging.
@@ -250,7 +254,9 @@ Model tests are those of the reference model, and the Murphi models run under
      - None yet. The specification states the margin as a known weakness. A
        copy-valid bit checked at the fetch, or a fetch one stage later, would
        remove it.
-     - not covered yet
+     - ``+test=review_timing`` at ``LANES = 4`` (``make bench-lanes4``): copy
+       at A + 13, fetch at A + 14, margin 0 in normal mode and 2 in lockstep.
+       Assertion ``copy_before_fetch``.
    * - M2
      - One lookup per cycle, clean data, ``rr_ready`` low for one cycle.
        Every later read went through the backlog and took 10 cycles instead
@@ -259,14 +265,19 @@ Model tests are those of the reference model, and the Murphi models run under
      - minor
      - None. No bound applies under contention. The specification states that
        the extra latency lasts until the DFI stream pauses.
-     - not covered yet
+     - ``+test=review_timing``: one lookup per cycle at ``LANES = 4``
+       (``make bench-lanes4``), three
+       bursts in four cycles (the full lane rate) at three lanes. Reads in
+       flight take one cycle more, later ones two more until a pause, and none
+       after it.
    * - M3
      - ``ahb_hreadyout`` falls in the cycle after the edge that samples
        ``hrst_n`` low, but ``irq`` is a register and falls one cycle later.
        The interface showed ``irq`` as simply low during the reset.
      - minor
      - The interface now gives the extra cycle.
-     - not covered yet
+     - ``+test=review_timing`` (``ahb_hreadyout`` and ``irq`` in each
+       ``hclk`` cycle of an ``hrst_n`` reset with ``irq`` high)
    * - T1
      - With three lanes the fourth unit of a directly issued normal burst
        enters one cycle after the first three, so the egress fetches the
@@ -275,7 +286,10 @@ Model tests are those of the reference model, and the Murphi models run under
        lanes).
      - minor
      - None yet, as for M1.
-     - not covered yet
+     - ``+test=review_timing``: copy at A + 13 and fetch at A + 15, margin 1,
+       in normal mode. In lockstep the margin is 3: a 13-cycle copy needs a
+       lookup accepted in the cycle before, whose bursts put the pair a cycle
+       later. Assertion ``copy_before_fetch``.
    * - T2
      - A lockstep pair taken while two units are carried finishes its halves
        two cycles apart. The read of the retried pair's second slot samples
@@ -284,7 +298,8 @@ Model tests are those of the reference model, and the Murphi models run under
      - minor
      - None. One cycle of rate is lost under contention only, and no bound
        applies there.
-     - not covered yet
+     - ``+test=review_timing`` (a retried pair right behind a clean pair takes
+       one cycle more than alone at three lanes, and none at four)
    * - T3
      - A group can be issued ahead of a retry pushed in the same cycle,
        because the direct-issue test and the read scheduler use the queue
@@ -293,4 +308,6 @@ Model tests are those of the reference model, and the Murphi models run under
      - None. Return order is free apart from the two halves of one read.
        The specification says a retry enters from the cycle after its
        verdict.
-     - not covered yet
+     - ``+test=review_timing`` (a burst captured up to one edge less than the
+       first-pass latency after a retried read's burst returns before it, a
+       later one after it)

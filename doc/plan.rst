@@ -548,17 +548,65 @@ The copy must be in the slot table before the egress fetches it. The egress
 reads the slot table for a return when the return's last unit is loaded into
 lane stage 5, and captures the copy at the edge that loads stage 6, one edge
 before the lane output that gives the verdict. The earliest fetch follows a
-burst captured 8 cycles after acceptance edge A and issued directly. With
-``LANES = 4`` the fetch captures at edge A + 14, while the copy of a lookup
-that waited for five changes is written at edge A + 13, so the copy lands on
-the very edge that makes it readable and the margin is zero. With three lanes
-the last unit of a burst enters the lanes at least one cycle after the burst is
-taken, which leaves one cycle. The slot table has no copy-valid bit, so a late
-copy would not be detected, and one more cycle of delay on either side would
-let a read use a stale copy. This is a known weakness of the design. A
-copy-valid bit checked at the fetch, or a fetch one stage later, would remove
-it.
+burst captured 8 cycles after acceptance edge A (in lockstep, subchannel 0's
+burst) and issued directly. The margin is the number of cycles by which the
+copy could come later and still be read:
 
+.. list-table:: Latest copy and earliest fetch after acceptance edge A
+   :header-rows: 1
+   :widths: 14 12 22 22 12
+
+   * - Mode
+     - ``LANES``
+     - Copy written
+     - Copy captured
+     - Margin
+   * - normal
+     - 4
+     - A + 13
+     - A + 14
+     - 0
+   * - normal
+     - 3
+     - A + 13
+     - A + 15
+     - 1
+   * - lockstep
+     - 4
+     - A + 12
+     - A + 15
+     - 2
+   * - lockstep
+     - 3
+     - A + 12
+     - A + 16
+     - 3
+
+A copy takes the full 13 cycles only when a lookup to the same table was
+accepted in the cycle before, because its table read keeps the queue from
+starting the first of the five changes. In lockstep that lookup's two bursts
+take the cycles ending at A + 7 and A + 8, so a pair at the shortest DFI
+latency gets its copy by A + 12, and a pair whose copy comes at A + 13 arrives
+a cycle later and is fetched a cycle later. With three lanes the last unit of
+a normal burst enters the lanes one cycle after the first three, and the last
+unit of a lockstep pair's first return one cycle after its first three units.
+
+The testbench run ``+test=review_timing`` reaches each row of the table, and
+the longest copy it sees is 13 cycles. The lookup register holds ``lk_ready``
+low until two cycles before the copy is written, so a lookup whose copy comes
+at A + 13 keeps it low for 11 cycles after its acceptance, which the run uses
+to show that it reached the bound. Two assertions in the RTL, read by
+simulation only, hold in every run: ``copy_before_fetch`` in the retry buffer
+(every fetch comes after the copy of its own read, not of the slot's previous
+read) and ``copy_within_bound`` in the error history (every copy within 13
+cycles of its lookup's acceptance). Their bookkeeping has no other reader, so
+synthesis removes it.
+
+The slot table itself has no copy-valid bit, so the hardware would not detect a
+late copy, and one more cycle of delay on either side in normal mode with four
+lanes would let a read use a stale copy. This is a known weakness of the
+design. A copy-valid bit checked at the fetch, or a fetch one stage later,
+would remove it.
 
 Memories
 ========
@@ -1082,10 +1130,21 @@ lockstep).
    * - ``+test=review_retry``
      - design review cases of the retry rules (DR-2, DR-8, DR-12, R2-2, R2-3)
        and the confidence threshold
+   * - ``+test=review_timing``
+     - design review cases of timing: lookups that wait for five history
+       changes against the earliest fetch in both modes (F1, F2, M1, T1), one
+       cycle of ``rr_ready`` low in a full-rate stream (M2), ``irq`` at an
+       ``hrst_n`` reset (M3), a retried pair behind a clean pair (T2) and a
+       burst in the cycle of a retry's verdict (T3)
 
 The runs fail on any bound: ``read_gbps`` below 48, ``first_pass_cycles``
 above 10 or ``retry_cycles`` above 24. With three lanes the throughput run can
 only just pass, since 48 GB/s is the most the lanes can take.
+
+The plusarg ``+lanes=4`` tells the testbench that the design was built with
+``LANES = 4``, whose latencies it then expects. ``make bench-lanes4`` builds
+the testbench against a copy of the RTL with that default and runs every run
+there.
 
 Protocol models
 ---------------
@@ -1144,16 +1203,16 @@ The models leave out the following, which the testbench covers:
 
 * timing. Bursts and copies arrive in any order that the arrival window
   allows, so the read-protocol model delivers a burst only after its read's
-  copy, and F1's margin is a timing argument, not a checked property. New
-  bursts always pass through the backlog.
+  copy. F1's margin is checked by the assertion ``copy_before_fetch`` in
+  every testbench run instead. New bursts always pass through the backlog.
 * same-edge races, such as a lookup accepted on the edge that applies a mode
   change (DR-9).
 * clock gates shut during a reset (R2-5), since the reset is atomic.
 * the full size of the history pipeline. The model has two regions, one
   device, four queue entries with ``queue_low`` at fewer than two free and
   two changes after the hold, and counts that saturate at 2. The full size
-  ran past ten minutes. The 13-cycle wait at eight entries is an argument
-  from the RTL. The apply rule with several devices is covered by the
+  ran past ten minutes. The 13-cycle bound at eight entries is checked by the
+  assertion ``copy_within_bound`` in every testbench run. The apply rule with several devices is covered by the
   reference model's tests.
 
 Mutants, coverage and netlists

@@ -117,6 +117,7 @@ module bracer_ecc #(
 
   // verdicts
   logic [5:0]  info_slot;
+  logic        info_fetch;
   logic [13:0] info_id;
   logic [2:0]  info_table;
   logic [7:0]  info_region;
@@ -243,6 +244,7 @@ module bracer_ecc #(
     .retry_resolve  (retry_resolve),
     .retry_odd_fail (retry_odd_fail),
     .info_slot      (info_slot),
+    .info_fetch     (info_fetch),
     .info_id        (info_id),
     .info_table     (info_table),
     .info_region    (info_region),
@@ -297,6 +299,7 @@ module bracer_ecc #(
     .lane_status         (lane_status),
     .lane_fix            (lane_fix),
     .info_slot           (info_slot),
+    .info_fetch          (info_fetch),
     .info_id             (info_id),
     .info_table          (info_table),
     .info_region         (info_region),

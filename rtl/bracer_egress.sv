@@ -26,6 +26,7 @@ module bracer_egress #(
   input  logic [20*LANES-1:0]  lane_fix,
 
   output logic [5:0]           info_slot,
+  output logic                 info_fetch,
   input  logic [13:0]          info_id,
   input  logic [2:0]           info_table,
   input  logic [7:0]           info_region,
@@ -124,6 +125,10 @@ module bracer_egress #(
   logic [7:0]  fetched_copy1;
 
   assign info_slot = stage_slot[5];
+
+  // the fetch that the verdict uses: a return's last unit at stage 5 while the tags move.
+  // only the copy assertion of the slot table reads it.
+  assign info_fetch = stage_done[5] & !hold;
 
   always_ff @(posedge tag_clk) begin
     fetched_id <= info_id;

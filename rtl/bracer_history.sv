@@ -424,6 +424,39 @@ module bracer_history (
     copy_word1 <= lockstep ? ram_rdata[pending_select1][7:0] : 8'd0;
   end
 
+  // acceptance cycle of each lookup still waiting for its copy, in lookup order. Only the
+  // assertion below reads these, so synthesis removes them.
+  localparam int COPY_BOUND = 13;
+
+  logic [7:0] copy_cycle;
+  logic [7:0] copy_accepted [4];
+  logic [1:0] copy_head;
+  logic [1:0] copy_tail;
+  logic [2:0] copy_waiting;
+  logic [7:0] copy_age;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      copy_cycle <= '0;
+      copy_head <= '0;
+      copy_tail <= '0;
+      copy_waiting <= '0;
+    end else begin
+      copy_cycle <= copy_cycle + 8'd1;
+      copy_head <= copy_head + 2'(copy_valid);
+      copy_tail <= copy_tail + 2'(lk_accept);
+      copy_waiting <= copy_waiting + 3'(lk_accept) - 3'(copy_valid);
+    end
+    if (lk_accept) begin
+      copy_accepted[copy_tail] <= copy_cycle;
+    end
+  end
+
+  assign copy_age = copy_cycle - copy_accepted[copy_head];
+
+  copy_within_bound: assert property (@(posedge clk) disable iff (!rst_n) copy_waiting == 3'd0 || copy_age <= 8'(COPY_BOUND))
+    else $error("a lookup has waited %0d cycles for its history copy", $sampled(copy_age));
+
   // update queue: merge or allocate
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin

@@ -45,6 +45,7 @@ module bracer_retry (
   input  logic         retry_odd_fail,
 
   input  logic [5:0]   info_slot,
+  input  logic         info_fetch,
   output logic [13:0]  info_id,
   output logic [2:0]   info_table,
   output logic [7:0]   info_region,
@@ -403,5 +404,20 @@ module bracer_retry (
   assign info_region = slot_region[info_slot];
   assign info_copy0 = slot_copy0[info_slot];
   assign info_copy1 = slot_copy1[info_slot];
+
+  // copy written since the slot was allocated. The table has no such bit, so this one is
+  // kept for the assertion below alone and synthesis removes it.
+  logic [63:0] copy_written;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      copy_written <= '0;
+    end else begin
+      copy_written <= (copy_written | (64'(copy_valid) << copy_ptr)) & ~(64'(lk_accept) << alloc_ptr[5:0]);
+    end
+  end
+
+  copy_before_fetch: assert property (@(posedge clk) disable iff (!rst_n) !info_fetch || copy_written[info_slot])
+    else $error("slot %0d: the egress fetched the history copy before the copy of its read was written", $sampled(info_slot));
 
 endmodule

@@ -129,6 +129,7 @@ module bracer_ecc_tb;
   real   period_ns = 1.0;
   string test_name = "workload_normal";
   int    seed = 1;
+  int    lanes = 3;
 
   bit    mclk_stopped = 0;
 
@@ -273,6 +274,7 @@ module bracer_ecc_tb;
   int         rd_last_cycle [RING+1];
   int         rd_case    [RING+1];
   bit         rd_live    [RING+1];
+  int         rd_latency [RING+1];
 
   int id_slot [0:16383];
   int seq_count = 0;
@@ -324,6 +326,7 @@ module bracer_ecc_tb;
   int measured_first = 0;
   int measured_retry = 0;
   int last_plain_key = -1;
+  int taken_keys [$];
 
   // burst building
   function automatic pair_t clean_pair(bit lockstep);
@@ -901,8 +904,10 @@ module bracer_ecc_tb;
       fail($sformatf("return for id %h, which is not outstanding", rr_id));
       return;
     end
+    if (rd_next[s] == rd_nret[s] - 1)
+      rd_latency[s] = mcycle - rd_last_cycle[s];
     if (rd_measure[s] && rd_next[s] == rd_nret[s] - 1) begin
-      latency = mcycle - rd_last_cycle[s];
+      latency = rd_latency[s];
       if (verbose)
         $display("latency %0d: id %h lockstep %0d retry %0d status %0d", latency, rr_id, rd_ls[s], rd_retry[s], rd_status[s][rd_next[s]]);
       if (rd_retry[s]) begin
@@ -981,6 +986,7 @@ module bracer_ecc_tb;
         fail($sformatf("id %h return %0d left out of arrival order", rr_id, h));
       last_plain_key = key;
     end
+    taken_keys.push_back(2 * rd_seq[s] + h);
     deliver(s, h);
   endtask
 
@@ -1543,6 +1549,20 @@ module bracer_ecc_tb;
       do_check_log();
   endtask
 
+  // a read planned against the word that one history key will hold when the read is accepted
+  logic [31:0] planned_lk;
+  pair_t       planned_pair;
+
+  task automatic do_plan_read(int table_index, int region, int key, int word, int want0, int want1, int want_retry,
+                              string what);
+    bit [7:0] held;
+    held = hist_word[key];
+    hist_word[key] = 8'(word);
+    planned_lk = make_lk(new_id(), table_index, region);
+    planned_pair = plan_read(planned_lk, want0, want1, want_retry, what);
+    hist_word[key] = held;
+  endtask
+
   // heavy steps run in one worker process; the test sequences call them through small wrappers
   localparam int CMD_LOG = 1;
   localparam int CMD_COUNTERS = 2;
@@ -1550,6 +1570,7 @@ module bracer_ecc_tb;
   localparam int CMD_APPLIED = 4;
   localparam int CMD_READ = 5;
   localparam int CMD_PRIME = 6;
+  localparam int CMD_PLAN = 7;
 
   bit    cmd_request = 0;
   int    cmd_code = 0;
@@ -1566,6 +1587,7 @@ module bracer_ecc_tb;
       CMD_READ:     do_directed_read(cmd_arg[0], cmd_arg[1], cmd_arg[2], cmd_arg[3], cmd_arg[4], cmd_text,
                                      cmd_arg[5] != 0, cmd_arg[6]);
       CMD_PRIME:    do_prime(cmd_arg[0], cmd_arg[1], cmd_arg[2], cmd_arg[3]);
+      CMD_PLAN:     do_plan_read(cmd_arg[0], cmd_arg[1], cmd_arg[2], cmd_arg[3], cmd_arg[4], cmd_arg[5], cmd_arg[6], cmd_text);
       default:      fail("unknown worker command");
     endcase
     cmd_request = 0;
@@ -1619,6 +1641,19 @@ module bracer_ecc_tb;
     cmd_arg[6] = latency;
     cmd_text = what;
     command(CMD_READ);
+  endtask
+
+  task automatic plan_directed(int table_index, int region, int key, int word, int want0, int want1, int want_retry,
+                               string what);
+    cmd_arg[0] = table_index;
+    cmd_arg[1] = region;
+    cmd_arg[2] = key;
+    cmd_arg[3] = word;
+    cmd_arg[4] = want0;
+    cmd_arg[5] = want1;
+    cmd_arg[6] = want_retry;
+    cmd_text = what;
+    command(CMD_PLAN);
   endtask
 
   task automatic prime(int table_index, int region, int position, int count);
@@ -2868,6 +2903,351 @@ module bracer_ecc_tb;
     set_ctrl(0, 1);
   endtask
 
+  task automatic wait_return(logic [13:0] id);
+    int guard;
+    guard = 0;
+    @(negedge mclk);
+    while (!(rr_valid === 1'b1 && rr_id === id)) begin
+      @(negedge mclk);
+      guard++;
+      if (guard == 2000) begin
+        fail($sformatf("no return for id %h", id));
+        return;
+      end
+    end
+  endtask
+
+  // outcome of the last copy race
+  int       race_wait = 0;
+  int       race_latency = 0;
+  int       race_dfi = 0;
+  bit       race_planned = 0;
+  bit [7:0] race_copy = 0;
+
+  // A lookup that waits for the history changes queued to its region. Change j corrects device
+  // 3j + 1 (mod 10) of the region, so no two queued changes merge, and in lockstep the changes
+  // go to the table of subchannel 1. When the return of producer number trigger is first offered
+  // and delay cycles have passed, the lookup under test is offered. Before it, a clean lookup to
+  // the same rank is accepted at each cycle k set in fill (bit k, k cycles earlier), and its table
+  // read holds off the queue for a cycle. The lookup and the fillers have the shortest DFI latency.
+  // The lookup's first pass fails and it is planned against the word plan_word (-1: the word
+  // after every change), so that a copy without the changes gives another verdict: a poisoned
+  // return in lockstep with a mark, no retry in normal mode.
+  task automatic copy_race(int table_index, int region, int changes, int fill, int trigger, int delay,
+                           int plan_word, string what);
+    int key;
+    int producers;
+    int mark;
+    int slot;
+    int accepted;
+    bit [7:0] word;
+    bit retry;
+    logic [13:0] trigger_id;
+    if (cfg_lockstep) begin
+      key = (4 + table_index % 4) * 256 + region;
+      producers = (changes + 1) / 2;
+      mark = mark_dev(table_index % 4);
+    end else begin
+      key = table_index * 256 + region;
+      producers = changes;
+    end
+    word = hist_word[key];
+    for (int j = 0; j < changes; j++)
+      word = apply_change(word, (3 * j + 1) % 10, 0);
+    if (plan_word >= 0)
+      word = 8'(plan_word);
+    retry = candidate(word, key / 256);
+    err_clear();
+    if (cfg_lockstep) begin
+      err_add(4, mark);
+      err_add(4, 10 + int'(word[3:0]));
+      err_add(4, (mark + 5) % 10);
+      plan_directed(table_index, region, key, word, retry ? 2 : 3, 0, retry, what);
+    end else begin
+      err_add(5, int'(word[3:0]));
+      err_add(5, (int'(word[3:0]) + 5) % 10);
+      plan_directed(table_index, region, key, word, 3, -1, retry, what);
+    end
+
+    trigger_id = 0;
+    for (int k = 0; k < producers; k++) begin
+      err_clear();
+      if (cfg_lockstep) begin
+        err_add(2 * (k % 4), 10 + (6 * k + 1) % 10);
+        if (2 * k + 1 < changes)
+          err_add(2 * (k % 4) + 1, 10 + (6 * k + 4) % 10);
+        directed_read(table_index, region, 2, 2 * k + 1 < changes ? 2 : 0, 0, "copy race producer", 0, 20);
+      end else begin
+        err_add(k % 8, (3 * k + 1) % 10);
+        directed_read(table_index, region, 1, -1, 0, "copy race producer", 0, 20);
+      end
+      if (k == trigger)
+        trigger_id = req_q[req_q.size() - 1].lk[13:0];
+    end
+    wait_return(trigger_id);
+    mclk_wait(delay);
+    for (int k = 7; k > 0; k--) begin
+      if (fill[k])
+        push_generated(make_lk(new_id(), table_index, (region + 128 + k) % 256), 8, PR_CLEAN);
+      @(negedge mclk);
+    end
+    push_explicit(planned_lk, planned_pair, 8);
+
+    // lk_ready stays low while the lookup waits for its changes
+    race_wait = 0;
+    @(negedge mclk);
+    while (!(lk_valid === 1'b1 && lk_ready === 1'b1 && lk_data === planned_lk))
+      @(negedge mclk);
+    slot = seq_count % RING;
+    accepted = mcycle + 1;
+    @(negedge mclk);
+    while (lk_ready !== 1'b1) begin
+      race_wait++;
+      @(negedge mclk);
+    end
+    wait_quiet(8);
+    check_counters();
+    race_latency = rd_latency[slot];
+    race_dfi = rd_last_cycle[slot] - accepted - int'(cfg_lockstep);
+    race_copy = rd_copy[slot][cfg_lockstep];
+    race_planned = race_copy == word;
+    if (verbose)
+      $display("copy race %s: lookup %h, lk_ready low %0d cycles, DFI latency %0d, latency %0d, planned copy %0d",
+               what, planned_lk[13:0], race_wait, race_dfi, race_latency, race_planned);
+  endtask
+
+  // Each case is run twice. The first run shows how many changes reach the lookup's copy. The
+  // second, in a fresh region with the same timing, plans the lookup against that copy, after a
+  // priming change where one is needed so that the copy names a suspect.
+  task automatic copy_case(int table_index, int region, int changes, int fill, int trigger, int delay, string what);
+    int key;
+    int reached;
+    int primed;
+    int plan;
+    bit [7:0] word;
+    copy_race(table_index, region, changes, fill, trigger, delay, -1, what);
+    key = (cfg_lockstep ? 4 + table_index % 4 : table_index) * 256 + region + 1;
+    reached = -1;
+    word = hist_word[key];
+    for (int j = 0; j <= changes && reached < 0; j++) begin
+      if (word == race_copy)
+        reached = j;
+      word = apply_change(word, (3 * j + 1) % 10, 0);
+    end
+    if (reached < 0) begin
+      fail($sformatf("copy race %s: copy %h is no word of the changes", what, race_copy));
+      return;
+    end
+    // the copy after as many changes, unprimed or primed with one change at device p
+    primed = -1;
+    plan = -1;
+    for (int p = -1; p < 10 && plan < 0; p++) begin
+      word = p < 0 ? hist_word[key] : apply_change(hist_word[key], p, 0);
+      for (int j = 0; j < reached; j++)
+        word = apply_change(word, (3 * j + 1) % 10, 0);
+      if (candidate(word, key / 256)) begin
+        primed = p;
+        plan = int'(word);
+      end
+    end
+    if (plan < 0)
+      fail($sformatf("copy race %s: no priming gives a suspect after %0d changes", what, reached));
+    if (primed >= 0)
+      prime(table_index, region + 1, cfg_lockstep ? 10 + primed : primed, 1);
+    copy_race(table_index, region + 1, changes, fill, trigger, delay, plan, what);
+    if (!race_planned)
+      fail($sformatf("copy race %s: the second run did not repeat the first", what));
+  endtask
+
+  // clean normal reads offered one per cycle, or three in every four cycles, at one DFI latency
+  task automatic stream_reads(int count, bit three_in_four, int table_index, int region);
+    for (int k = 0; k < count; k++) begin
+      if (three_in_four && k % 3 == 0)
+        @(negedge mclk);
+      push_generated(make_lk(new_id(), table_index, (region + k) % 256), 16, PR_CLEAN);
+      @(negedge mclk);
+    end
+  endtask
+
+  task automatic run_review_timing();
+    int first_pass;
+    int first;
+    int after;
+    int edge_after;
+    int expected;
+    int slow;
+    int reference;
+    bit reached;
+    bit bound;
+    int x;
+    int y;
+    int order_x;
+    int order_y;
+    int alone;
+    log_exact = 0;
+    first_pass = lanes == 4 ? 8 : 9;
+
+    step("M3: irq falls one hclk cycle after ahb_hreadyout at an hrst_n reset");
+    ahb_write(A_IRQ_ENABLE, 32'h1);
+    irq_enable = 5'h1;
+    err_clear();
+    err_add(2, 6);
+    directed_read(4, 30, 1, -1, 0, "log entry for irq");
+    wait_quiet(8);
+    check_irq_pin(1, "log not empty before the hclk reset");
+    fork
+      begin
+        logic [31:0] data;
+        hclk_reset(A_STATUS, data);
+      end
+      begin
+        wait (hrst_n === 1'b0);
+        @(negedge hclk);
+        if (ahb_hreadyout !== 1'b1 || irq !== 1'b1)
+          fail($sformatf("ahb_hreadyout %b irq %b in the cycle before the edge that samples hrst_n low", ahb_hreadyout, irq));
+        @(negedge hclk);
+        if (ahb_hreadyout !== 1'b0 || irq !== 1'b1)
+          fail($sformatf("ahb_hreadyout %b irq %b in the cycle after edge R, expected 0 and 1", ahb_hreadyout, irq));
+        @(negedge hclk);
+        if (ahb_hreadyout !== 1'b0 || irq !== 1'b0)
+          fail($sformatf("ahb_hreadyout %b irq %b in the cycle after edge R + 1, expected 0 and 0", ahb_hreadyout, irq));
+      end
+    join
+    take_readback();
+
+    // one lookup per cycle at four lanes; three lanes take at most three bursts in four cycles
+    step("M2: rr_ready low for one cycle in a clean stream at the lanes' full rate, then a pause");
+    first = seq_count;
+    edge_after = 0;
+    fork
+      stream_reads(60, lanes == 3, 3, 0);
+      begin
+        mclk_wait(40);
+        rr_mode = 3;
+        @(negedge mclk);
+        edge_after = mcycle + 1;
+        rr_mode = 0;
+      end
+    join
+    mclk_wait(30);
+    after = seq_count;
+    stream_reads(20, lanes == 3, 3, 100);
+    wait_quiet(8);
+
+    // reads whose last burst came in the first_pass edges up to the end of the low cycle were in
+    // flight and lose the hold's cycle, and later ones go through the backlog until the pause
+    slow = 0;
+    for (int k = first; k < seq_count; k++) begin
+      if (k >= after || rd_last_cycle[k % RING] < edge_after - first_pass)
+        expected = first_pass;
+      else if (rd_last_cycle[k % RING] < edge_after)
+        expected = first_pass + 1;
+      else
+        expected = first_pass + 2;
+      if (expected == first_pass + 2)
+        slow++;
+      if (rd_latency[k % RING] != expected)
+        fail($sformatf("M2 read %0d, last burst at edge %0d against rr_ready low up to edge %0d: latency %0d, expected %0d",
+                       k - first, rd_last_cycle[k % RING], edge_after, rd_latency[k % RING], expected));
+    end
+    if (slow < 20)
+      fail($sformatf("M2: only %0d reads came after the hold", slow));
+
+    // the retried read's verdict is formed first_pass - 1 edges after its burst is captured
+    step("T3: a burst taken in the cycle of a retry's verdict goes ahead of the retry");
+    for (int d = first_pass - 2; d <= first_pass + 1; d++) begin
+      prime(2, 60 + d, 6, 1);
+      taken_keys.delete();
+      x = seq_count;
+      y = x + 1;
+      err_clear();
+      err_add(3, 1);
+      err_add(3, 4);
+      directed_read(2, 60 + d, 3, -1, 1, "T3 retried read", 0, 20);
+      push_generated(make_lk(new_id(), 5, 70 + d), 19 + d, PR_CLEAN);
+      wait_quiet(8);
+      order_x = -1;
+      order_y = -1;
+      foreach (taken_keys[k]) begin
+        if (taken_keys[k] == 2 * x)
+          order_x = k;
+        if (taken_keys[k] == 2 * y)
+          order_y = k;
+      end
+      if (rd_last_cycle[y % RING] - rd_last_cycle[x % RING] != d)
+        fail($sformatf("T3: bursts %0d cycles apart, the case needs %0d", rd_last_cycle[y % RING] - rd_last_cycle[x % RING], d));
+      else if ((order_y < order_x) != (d < first_pass))
+        fail($sformatf("T3: a read whose burst came %0d cycles after a retried read's returned %s it", d,
+                       order_y < order_x ? "before" : "after"));
+      else if (d < first_pass && rd_latency[y % RING] != first_pass)
+        fail($sformatf("T3: the read taken in the verdict's cycle took %0d cycles", rd_latency[y % RING]));
+    end
+
+    // lk_ready rises two cycles before the copy reaches the slot table, so a lookup that keeps it
+    // low for 11 cycles gets its copy at A + 13. The reference read has no wait, and a lookup that
+    // returns in as many cycles was issued as soon as its burst came.
+    step("F1, M1, T1 and F2 in normal mode: the copy of a lookup that waits for five changes");
+    copy_race(2, 10, 9, 0, 8, 20, -1, "reference");
+    reference = race_latency;
+    reached = 0;
+    copy_case(2, 20, 9, 22, 2, 1, "9 changes, fillers 1 2 4, trigger 2, delay 1");
+    reached |= race_wait == 11 && race_latency == reference;
+    copy_case(2, 22, 9, 22, 1, 2, "9 changes, fillers 1 2 4, trigger 1, delay 2");
+    reached |= race_wait == 11 && race_latency == reference;
+    copy_case(2, 24, 13, 6, 4, 3, "13 changes, fillers 1 2, trigger 4, delay 3");
+    reached |= race_wait == 11 && race_latency == reference;
+    copy_case(2, 26, 11, 6, 2, 0, "11 changes, fillers 1 2, trigger 2, delay 0");
+    reached |= race_wait == 11 && race_latency == reference;
+    if (!reached)
+      fail("no normal-mode copy race kept lk_ready low 11 cycles with the lookup issued at once");
+
+    step("F1, M1, T1 and F2 in lockstep with a mark, where the copy decides the status");
+    set_ctrl(1, 1);
+    set_mark(1, 1, 2);
+    copy_race(1, 10, 11, 0, 5, 20, -1, "lockstep reference");
+    reached = 0;
+    bound = 0;
+    copy_case(1, 40, 9, 36, 0, 3, "9 changes, fillers 2 5, trigger 0, delay 3");
+    reached |= race_wait == 10 && race_dfi == 8;
+    copy_case(1, 42, 9, 36, 1, 1, "9 changes, fillers 2 5, trigger 1, delay 1");
+    reached |= race_wait == 10 && race_dfi == 8;
+    copy_case(1, 44, 11, 4, 1, 2, "11 changes, filler 2, trigger 1, delay 2");
+    reached |= race_wait == 10 && race_dfi == 8;
+    copy_case(1, 46, 11, 4, 2, 0, "11 changes, filler 2, trigger 2, delay 0");
+    reached |= race_wait == 10 && race_dfi == 8;
+    copy_case(1, 48, 13, 12, 3, 2, "13 changes, fillers 2 3, trigger 3, delay 2");
+    bound |= race_wait == 11;
+    copy_case(1, 50, 11, 6, 1, 2, "11 changes, fillers 1 2, trigger 1, delay 2");
+    bound |= race_wait == 11;
+    if (!reached)
+      fail("no lockstep copy race kept lk_ready low 10 cycles with the pair at DFI latency 8");
+    if (!bound)
+      fail("no lockstep copy race kept lk_ready low 11 cycles");
+
+    step("T2: a retried pair taken behind a clean pair, against the same pair alone");
+    for (int k = 0; k < 2; k++) begin
+      prime(1, 80 + k, 17, 1);
+      if (k == 1)
+        push_generated(make_lk(new_id(), 1, 90), 20, PR_CLEAN);
+      x = seq_count;
+      y = x + k;
+      err_clear();
+      err_add(0, 2);
+      err_add(0, 17);
+      err_add(0, 5);
+      directed_read(1, 80 + k, 2, 0, 1, "T2 pair", 0, 20);
+      wait_quiet(8);
+      if (k == 0)
+        alone = rd_latency[y % RING];
+      else if (rd_last_cycle[y % RING] - rd_last_cycle[x % RING] != 2)
+        fail("T2: the pairs did not arrive back to back");
+      else if (rd_latency[y % RING] != alone + (lanes == 3 ? 1 : 0))
+        fail($sformatf("T2: the retried pair took %0d cycles behind a clean pair, %0d alone", rd_latency[y % RING], alone));
+    end
+    set_mark(1, 0, 0);
+    set_ctrl(0, 1);
+  endtask
+
   // watchdog
   initial begin
     real limit_us;
@@ -2883,6 +3263,8 @@ module bracer_ecc_tb;
     void'($value$plusargs("max_errors=%d", max_errors));
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload_normal";
+    if (!$value$plusargs("lanes=%d", lanes))
+      lanes = 3;
     if ($value$plusargs("seed=%d", seed))
       rng_state = rng_state ^ (64'(seed) * 64'h2545_F491_4F6C_DD1D);
     start_up();
@@ -2898,6 +3280,7 @@ module bracer_ecc_tb;
       "registers":         run_registers();
       "review_history":    run_review_history();
       "review_retry":      run_review_retry();
+      "review_timing":     run_review_timing();
       default:             fail($sformatf("unknown test %s", test_name));
     endcase
     wait_quiet(20);
