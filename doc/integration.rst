@@ -4,49 +4,70 @@ Bracer-ECC integration notes
 
 ``bracer_ecc`` is a hard block with one instance per DDR5 channel, placed
 between the channel's PHY and the coherent fabric. It is delivered as a routed
-ASAP7 layout with its timing, abstract and netlist views. The die is 258.98 x
-120.15 um around a core of 254.66 x 115.83 um (run lanes-3 in
-``runs/lanes.rst``). The ports and registers are specified in the Bracer-ECC
-interface and the design in the Bracer-ECC specification. These notes give
-what the chip team needs to place, connect, clock, reset and power it.
+ASAP7 layout with its abstract, timing, netlist and parasitic views. The ports
+and registers are specified in the Bracer-ECC interface and the design in the
+Bracer-ECC specification. These notes give what the chip team needs to place,
+connect, clock, reset, test and power it. Figures name the run that measured
+them, recorded in ``runs/``.
 
 
-Ports and edges
-===============
+Outline and orientation
+=======================
+
+The die is 258.984 x 120.150 um (31,117 um2), with the core at (2.160,
+2.160) to (256.824, 117.990) um, 254.664 x 115.830 um. The LEF's origin is the
+die's lower-left corner. The outline was fixed at RTL freeze and holds 46%
+starting utilization.
+
+The block is placed unrotated (R0), with its south edge towards the PHY and its
+north edge towards the fabric. A mirror about the vertical axis (MY) keeps
+both. A rotation by 90 degrees would put the north and south pins, which are
+on M5, on edges where M5 cannot leave the block, so it is not supported.
+
+
+Pins
+====
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 40 10 40
+   :widths: 9 36 8 8 39
 
    * - Edge
      - Ports
      - Pins
+     - Layer
      - Neighbour and order
    * - south
      - ``dfi_rddata``, ``dfi_rddata_valid``, ``mclk``, ``mrst_n``
      - 643
+     - M5
      - the PHY. Data bit 0 at the west end, in bit order to the east. Clock
        and reset at the middle.
    * - north
      - ``rr_valid``, ``rr_data``, ``rr_id``, ``rr_status``, ``rr_ready``
      - 530
+     - M5
      - the fabric. ``rr_data[128k +: 128]`` over quarter ``k`` of the lane
        band, from west to east, and the handshake, ID and status at the
        middle.
    * - west
      - ``lk_valid``, ``lk_data``, ``lk_ready``
      - 34
+     - M4
      - the channel's scheduler
    * - east
      - ``ahb_*``, ``irq``, ``hclk``, ``hrst_n``, ``scan_*``
      - 122
+     - M4
      - the configuration bus, interrupt controller and scan controller
 
 The DFI and read-return pins span the lane band, which runs from 70 um east of
-the core's west edge to 20 um short of its east edge. North and south pins are
-on M5 and east and west pins on M4. Every port has a buffer next to its pin.
-Signals are routed on M2 to M7, and M7 also carries sparse power straps. M8
-and M9 carry the block's power mesh only.
+the core's west edge to 20 um short of its east edge. Every port has a buffer
+next to its pin. Signals are routed on M2 to M7, and M7 also carries power
+straps. M8 and M9 carry the block's power mesh only, and the supply pins are
+its M9 straps. The LEF obstructs M1 to M9 over the whole die, with the pin
+shapes inside that obstruction, so the parent routes over the block on no
+layer and reaches each pin from its edge.
 
 The block relies on the environment for these rules:
 
@@ -79,29 +100,114 @@ Clocks
      - the clock of the AHB-Lite configuration bus, asynchronous to ``mclk``
 
 The block has no clock generator, divider or clock multiplexer. Both clocks
-are timed with 30 ps of setup and 8 ps of hold uncertainty, and ``mclk`` at
-SS, 0.63 V and 100 C. The port budgets in the interface count from the mean
-clock arrival at the block's registers, and the Liberty views include the
-block's clock insertion delay, which is known only after the clock tree is
-built.
+are timed with 30 ps of setup and 8 ps of hold uncertainty and 5% on-chip
+variation, ``mclk`` at SS, 0.63 V and 100 C. Each has its own tree, built
+with the macros' clock pins hung on buffers near the root. In the closing run
+the mean insertion delay of ``mclk`` at the registers is 310 ps at SS, with
+33 ps of skew.
+
+The port budgets of the interface count from the mean clock arrival at the
+block's registers, so the block's insertion delay is inside them. The Liberty
+views carry each clock pin's insertion delay (its ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs), a setup and a hold arc from its clock to every
+timed input, and a delay arc from its clock to every timed output, early and
+late. The parent must balance its own clock to the block's clock pin with that
+insertion delay. The arcs count the block's 5% derates, but not the clock
+uncertainty, which the parent applies. Output delays are arrivals without
+derates, so the parent derates them itself. Ports with no arcs are
+``scan_en`` (constant in function), ``ahb_hresp`` (a constant OKAY) and the
+22 AHB inputs that the register map does not read.
 
 
-Scan
-====
+Port timing margins
+===================
 
-The block has 16 scan chains with ``scan_in[k]`` and ``scan_out[k]`` on the
-east edge. Chains 0 to 14 hold the ``mclk`` flops and chain 15 the ``hclk``
-flops, so the tester must shift each chain with its own clock. In scan shift
-both clocks run at 100 MHz and every port has 4 ns of the 10 ns period outside
-the block. ``scan_en`` opens every clock gate in the block.
+``make check-liberty`` compares every figure of each Liberty view with the
+routed database's own timing at that corner, and gives the margin of each port
+group against its budget in the interface. Setup margins are at SS and hold
+margins at FF, in the closing run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 12 16 16
+
+   * - Ports
+     - Dir
+     - Count
+     - Budget
+     - Setup margin (SS)
+     - Hold margin (FF)
+   * - DFI read data
+     - in
+     - 641
+     - 550 ps
+     - 167.2 ps
+     - 15.6 ps
+   * - ``lk_valid``, ``lk_data``
+     - in
+     - 33
+     - 400 ps
+     - 43.2 ps
+     - 21.0 ps
+   * - ``lk_ready``
+     - out
+     - 1
+     - 400 ps
+     - 108.8 ps
+     - 79.5 ps
+   * - read return
+     - out
+     - 529
+     - 450 ps
+     - 251.7 ps
+     - 28.9 ps
+   * - ``rr_ready``
+     - in
+     - 1
+     - 450 ps
+     - 144.3 ps
+     - 32.9 ps
+   * - AHB
+     - in
+     - 52
+     - 800 ps
+     - 752.5 ps
+     - 13.5 ps
+   * - AHB
+     - out
+     - 34
+     - 800 ps
+     - 262.1 ps
+     - 93.0 ps
+   * - ``irq``
+     - out
+     - 1
+     - 800 ps
+     - 874.4 ps
+     - 103.9 ps
+   * - ``mrst_n``
+     - in
+     - 1
+     - 500 ps
+     - 288.9 ps
+     - 20.4 ps
+   * - ``hrst_n``
+     - in
+     - 1
+     - 1000 ps
+     - 835.2 ps
+     - 17.3 ps
+
+The lookup inputs have the least setup margin: they feed the slot table of
+every read in flight and the history's ready flag.
 
 
 Resets
 ======
 
 ``mrst_n`` and ``hrst_n`` are active low and must be synchronous to
-``mclk`` and ``hclk`` respectively, within the budgets in the interface. They
-can be asserted in any order, alone or together.
+``mclk`` and ``hclk`` respectively, within the budgets above. They can be
+asserted in any order, alone or together.
 
 .. list-table::
    :header-rows: 1
@@ -114,13 +220,38 @@ can be asserted in any order, alone or together.
      - 64 ``mclk`` cycles
      - drops every read in flight. ``lk_ready`` stays low after the reset
        until the history tables are cleared and the configuration is
-       reloaded.
+       reloaded, within 300 cycles.
    * - ``hrst_n``
      - 8 ``hclk`` cycles
      - resets the register block and must also reset the AHB bus.
        Decoding continues.
 
-The derivation of both lengths is in the specification, section Resets.
+The derivation of both lengths is in the specification, section Resets, and
+the outcome at each port in the interface, section Resets.
+
+
+Scan
+====
+
+The block has full scan in 16 chains with ``scan_in[k]`` and ``scan_out[k]``
+on the east edge. Chains 0 to 14 hold the ``mclk`` flops (829 flops each,
+828 in chain 14) and chain 15 the 460 ``hclk`` flops, so the tester must
+shift each chain with its own clock. Each chain is stitched by location, and
+its data is inverted at every flop, because the kit's scan flops have only an
+inverted output. The
+chains' lengths and end flops are written to
+``build/flow/reports/scan_chains.txt``, and ``make check-scan`` shifts a
+pattern through every chain of the routed netlist.
+
+Under the tester both clocks run at 100 MHz and every port has 4 ns of the
+10 ns cycle outside the block. ``scan_en`` selects the scan path and opens
+every clock gate through its test enable. It may change once in every tester
+cycle, no later than 4 ns after the clock edge, so the tester can switch
+between shift and capture from one cycle to the next. The sign-off mode
+``shift`` times ``scan_en`` to every scan flop and clock gate: in the closing
+run its worst setup slack is 4,729 ps at SS and its worst hold slack 38 ps at
+FF. The block has no scan compression, lockup latches or test points, and no
+pattern set is delivered.
 
 
 Power
@@ -132,7 +263,8 @@ apart, and a strap of each net every 5.4 um. Static IR drop in the block is
 limited to 2% of the supply on each net, judged at the typical corner (0.70 V,
 14 mV), with 1.5 mW for each of the ten ``fakeregfile_64x64`` and 1.2 mW for
 each of the eight ``fakeram7_256x32`` macros, 24.6 mW in all, and the standard
-cells at the power of the sustained workload.
+cells at the power of the sustained workload. The closing run measures
+1.34% at the worst point.
 
 The analysis assumes that the chip feeds the block through square bump pads,
 16 um wide, in rows 50 um apart. Along each row VDD and VSS pads alternate
@@ -145,48 +277,120 @@ over the retry macros, which draw most of the current. Each pad is taken as
 joined to every M9 strap of its net that it covers, at points 4 um apart
 along the strap.
 
-A single point on the nearest strap in place of each pad roughly doubles the
-drop, so the pads' width must be kept. If the chip's bump map differs,
-the block's drop must be analysed again with the real pads.
+Fed otherwise, the drop changes as follows (estimates on the routed database,
+run power-grid in ``runs/power-grid.rst``):
 
-The 2% is the block's own limit, judged alone. In the chip the drop of the
-parent's grid down to these M9 pins adds to it, so the chip's budget must be
-shared between the two levels.
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Feed
+     - Drop VDD / VSS
+   * - the pads above, 16 um wide
+     - 1.25% / 1.41%
+   * - one point a pad, on the nearest strap, in place of the pad's width
+     - 2.48% / 2.42%
+   * - pad rows 25 um lower, so the VSS pads lie 50 um of mesh from the
+       macro row
+     - 1.25% / 2.07%
+   * - every M9 strap along its whole length
+     - 1.01% / 1.15%
+
+The pads' width and their rows over the macro row must therefore be kept. If
+the chip's bump map differs, the block's drop must be analysed again with the
+real pads. The 2% is the block's own limit, judged alone. In the chip the drop
+of the parent's grid down to these M9 pins adds to it, so the chip's budget
+must be shared between the two levels.
+
+
+Memories
+========
+
+The flow takes its macro list from the installed kit by script
+(``scripts/macro_list.tcl``), without the withdrawn ``fakeram7_64x256``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 14 52
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Use
+   * - ``fakeregfile_64x64``
+     - 10
+     - 8.36 x 28.0
+     - retry buffer: 64 bursts of 640 bits, one 64-bit slice each
+   * - ``fakeram7_256x32``
+     - 8
+     - 8.36 x 42.0
+     - error history, one table per rank
+
+The retry buffer keeps the capacity that the 64x256 shape would have given.
+``make handoff`` runs the macro-list check over the synthesized netlist, every
+layout database and DEF, the GDS and the views, and writes its result beside
+them: none contains ``fakeram7_64x256``.
+
+
+Idle power
+==========
+
+Idle means refresh only: no bursts, lookups or AHB transfers, with both clocks
+running. ``make check-idle-power`` simulates the routed netlist in one bench
+(``tb/power_tb.sv``) with two windows of 1,000 ``mclk`` cycles: full load
+with 750 lookups, bursts and returns, then, after the traffic has drained,
+only the clocks. Power is computed at the typical corner from each window's
+activity. In the closing run idle standard-cell power is 6.9% of full load
+(1.978 mW against 28.746 mW), against a limit of 15%. The macros' power is
+the assumed figure above and is not part of the ratio.
 
 
 Hand-off views
 ==============
 
-The Makefile builds these views from the final routed database:
+``make final gds views`` builds these views from the final routed database,
+and ``make check-views`` checks each against it:
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 84
+   :widths: 14 48 38
 
    * - View
      - Content
+     - Check
    * - GDS
      - the final layout, merged with the kit's cell layouts. The kit has no
        layout for the memory macros, so the 18 macros are empty cells there,
        to be replaced by the real memories.
+     - DRC and LVS in sign-off
    * - LEF
      - abstract of the block: outline, signal pins, supply pins on M9 and
-       obstructions
+       obstructions (``views/bracer_ecc.lef``)
+     - size, every pin on its edge and layer, supplies on M9, M1 to M7
+       obstructed over the core
    * - Liberty
-     - a timing model of the block for each corner: SS (0.63 V, 100 C), TT
-       (0.70 V, 25 C) and FF (0.77 V, 0 C). Each is written in a session of
-       its own from constraints without driving cells, so the parent's
-       drivers are not counted twice.
+     - a timing model for SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
+       (``views/bracer_ecc_ss.lib``, ``views/bracer_ecc_ff.lib``). Each is
+       written in a session of its own from constraints without driving
+       cells, so the parent's drivers are not counted twice.
+     - every figure within 1% or 1 ps of the routed database at its corner
    * - netlist
-     - the final Verilog netlist, with the scan chains
+     - the final Verilog netlist with the scan chains, without fill and tap
+       cells
+     - proved equal to the RTL, with ``scan_en`` at 0
    * - SPEF
      - parasitics extracted from the final layout
+     - its nets are exactly the netlist's nets with a load or a driver
    * - SDC
-     - the block's constraints for ``func`` and ``shift``
+     - the constraints of ``func`` and ``shift``, written with the budgets'
+       clock arrivals resolved
+     - read on the netlist with no object unmatched and no endpoint
+       unconstrained
 
-Together with the views the block hands over the idle-power figure and the
-result of the macro-list check, which shows that no netlist or database
-contains the withdrawn ``fakeram7_64x256``.
+``make handoff`` gathers the views, the idle-power figure and the macro-list
+check into ``build/handoff/`` with a list of checksums. The LEF and Liberty
+views are also committed under ``views/``, and every sign-off run rebuilds and
+compares them.
 
 
 Estimates
@@ -201,8 +405,3 @@ the power and IR figures (1.5 mW and 1.2 mW are assumed values), and the
 layout's DRC and LVS inside the macros. The bump positions above are an
 assumption as well. The memories that replace the models must be checked
 against these views before tape-out.
-
-The measured figures of the block (timing, power, IR drop, area) are recorded
-with each run in ``runs/`` and summarized in the README. The routed block's
-timing, power and IR drop rest on the macro views above, so they are estimates
-in the same sense.

@@ -88,3 +88,14 @@ figure is sign-off's count of cells without fill and taps.
      - 0
      - 10,772
      - 73,244 cells
+   * - `closure-1 <closure-1.rst>`_
+     - ae2db39
+     - 3
+     - whole sign-off in the main build (recorded): SIGNOFF PASS
+     - +32.5
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0
+     - 10,579
+     - 71,264 cells
