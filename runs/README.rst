@@ -99,3 +99,14 @@ figure is sign-off's count of cells without fill and taps.
      - 0
      - 10,579
      - 71,264 cells
+   * - `release-1 <release-1.rst>`_
+     - cffcd82
+     - 3
+     - whole sign-off, clean checkout, and --release: SIGNOFF PASS
+     - +32.5
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0
+     - 10,579
+     - 71,264 cells

@@ -8,35 +8,38 @@ error history as an erasure, and returns 64-byte lines with an ID and a status. 
 `bracer_ecc`, flat, on ASAP7 at 1.0 GHz, with three decode lanes, ten 64x64 retry macros and
 eight 256x32 history macros.
 
-![routed layout](doc/routed.png)
+![routed layout: cells in grey, signal routing on M2 to M7, macros outlined; power not drawn](doc/routed.png)
 
-The design is **signed off**: `make signoff` from a clean checkout of commit 0bca3bf built the
-layout to GDS, passed the project's own checks and gave `SIGNOFF PASS bracer_ecc: 29 passed;
-not applicable: frozen, antenna, rebuilt, levels, faults` in 22 minutes (runs/signoff-2.rst).
+**Release 1.0** is commit cffcd82. `make signoff` from a clean checkout of it built the
+layout to GDS and the hand-off views, passed the project's own checks and the view checks, and
+gave `SIGNOFF PASS bracer_ecc: 30 passed` in 28 minutes, and
+`signoff run signoff/bracer_ecc.toml --release` on the same commit passed in 20 minutes
+(runs/release-1.rst). It is signed off.
 
 ## Targets
 
-Figures marked "sign-off" come from that run; its figures are recorded in runs/signoff.csv.
-Other figures name their own run.
+Figures marked "sign-off" come from the release run and are recorded in runs/signoff.csv;
+the layout is that of run closure-1 (runs/closure-1.rst). Other figures name their own run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | at least 48.0 GB/s | 48.0 GB/s, no margin (three lanes give 48 B per cycle) | bench `+test=workload_normal`, `+test=workload_lockstep`, sign-off |
 | First-pass latency | at most 10 cycles | 10 (lockstep), 9 (normal) | bench `+test=latency`, sign-off |
 | Latency with a retry | at most 24 cycles | 21 (lockstep), 19 (normal) | bench `+test=latency`, sign-off |
-| Setup, every mode at SS with 5% OCV | met | func +17.8 ps, shift +607 ps | sign-off |
-| Hold at SS and FF | met | FF +9.0 ps, SS +23.3 ps | sign-off |
-| Port budgets (DFI 550 ps, lookup 400 ps, return 450 ps, AHB 40%) | met | met | sign-off (sdc, slack) |
-| Static IR drop per rail | at most 2% | VDD 1.27%, VSS 1.28% (16 um pads in rows 50 um apart) | sign-off, runs/power-grid.rst |
-| Flops behind clock gates | at least 90% | 98.39% (12,687 of 12,894) | `make check-gating`, clean `make signoff` at 0bca3bf |
-| Four-state control outputs after each reset | never unknown | none unknown | `make check-xprop`, clean `make signoff` at 0bca3bf |
-| Scan shift through all 16 chains | every chain | 16 of 16 on the routed netlist | `make check-scan`, clean `make signoff` at 0bca3bf |
-| SLVT share of instances | at most 32% | 6.15% (routed), 6.89% (placed) | `make check-vt`, clean `make signoff` at 0bca3bf; runs/lanes.rst |
-| Idle standard-cell power | at most 15% of full load | 7.41% (2.184 mW against 29.474 mW, TT) | `make check-idle-power`, clean `make signoff` at 0bca3bf |
-| Outline | landscape, about 2.2:1, 46% starting utilization | core 254.66 x 115.83 um (2.20:1), 46.0% | `make place`, runs/lanes.rst |
+| Setup, every mode at SS with 5% OCV | met | func +32.5 ps, shift +611.5 ps (`scan_en` +4,729 ps) | sign-off, runs/closure-1.rst |
+| Hold at SS and FF | met | FF +9.7 ps, SS +26.5 ps | sign-off |
+| Port budgets (DFI 550 ps, lookup 400 ps, return 450 ps, AHB 40%) | met | least setup margin 43.2 ps (lookup), least hold margin 13.5 ps (AHB in) | sign-off, `make check-liberty`, doc/integration.rst |
+| Static IR drop per rail | at most 2% | 1.34% at the worst rail (16 um pads in rows 50 um apart) | sign-off, runs/power-grid.rst |
+| Flops behind clock gates | at least 90% | 98.39% (12,687 of 12,894) | `make check-gating`, release run |
+| Four-state control outputs after each reset | never unknown | none unknown | `make check-xprop`, release run |
+| Scan shift through all 16 chains | every chain | 16 of 16 on the routed netlist | `make check-scan`, release run |
+| SLVT share of instances | at most 32% | 0.35% (routed) | `make check-vt`, release run |
+| Idle standard-cell power | at most 15% of full load | 6.88% (1.978 mW against 28.746 mW, TT) | `make check-idle-power`, release run |
+| Outline | landscape, about 2.2:1, 46% starting utilization, fixed at RTL freeze | die 258.984 x 120.150 um (31,117 um2), core 2.20:1, 46.0% | sign-off (goals), runs/lanes.rst |
 | Layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7 | sign-off (routing) |
-| Size | about 50,000 placed instances | 66,294 placed, 73,244 cells routed (no fill or taps) | runs/lanes.rst, sign-off |
-| Withdrawn 64x256 in a netlist or database | none | none | `make ci-flow` |
+| Size | 66,294 placed instances (measured, doc/plan.rst) | 66,294 placed (lanes-3), 71,264 cells routed without fill and taps | runs/lanes.rst, runs/closure-1.rst |
+| Withdrawn 64x256 in a netlist, database or view | none | none | `make ci-flow`, `make handoff` |
+| Hand-off views against the layout | LEF, Liberty, netlist, SPEF and SDC agree | all agree; Liberty within 1.16 ps | `make check-views`, release run |
 | DRC and LVS | clean | clean | sign-off |
 | Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 19 of 20 | sign-off |
 | Coverage | 90% of lines and branches | 100% and 100% | sign-off |
@@ -52,7 +55,10 @@ The project needs the `signoff` command installed on the machine, the ASAP7 plat
 | `make test` | the continuous-integration checks: model tests, lock, design, bench, coverage and mutants in `signoff`, the flow through detailed placement with its constraint, floorplan and macro-list checks, equivalence of the placed netlist with the RTL, `signoff --early` on the placed DEF, and the own checks |
 | `make place` | synthesis and the layout flow through detailed placement, in `build/flow/` |
 | `make final gds views` | clock trees, routing, fill, the GDS and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) |
-| `make signoff` | the whole sign-off run |
+| `make signoff` | the whole sign-off: layout to GDS and views, the own checks on the routed design, the view checks, `signoff run`, then `make handoff` |
+| `make check-views` | the hand-off views against the routed layout: LEF, both Liberty corners, the netlist's equivalence with the RTL, SPEF and each mode's SDC |
+| `make handoff` | the views, the idle-power figure and the macro-list check in `build/handoff/`, with their checksums |
+| `make bench-lanes4` | the bench against a four-lane copy of the RTL |
 | `make own-checks` | clock-gated flop share, SLVT share, four-state reset check, scan shift through all chains |
 | `make model` | the reference model's tests and the two protocol models (needs Debian's `rumur`) |
 | `make cases` | regenerates the bench's directed cases in `tests/cases/` |
@@ -71,7 +77,8 @@ changes, not its date.
 | `flow/` | constraints by mode (`flow/sdc/`), layout scripts and settings, make fragments |
 | `scripts/` | the project's own checks |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
-| `doc/` | specification, interface, design review and integration notes |
+| `doc/` | specification, interface, design review and integration notes, pictures |
+| `views/` | the released LEF and SS and FF Liberty, written by `make views` |
 | `runs/` | the table of runs and the record of each run that decided something |
 | `tools/` | everything that names a particular tool |
 
@@ -79,11 +86,15 @@ changes, not its date.
 
 - The rate meets 48.0 GB/s with no margin, and the lockstep first pass sits on its 10-cycle
   bound, because three lanes come nearest the planned instance count (runs/lanes.rst).
-- The design places at 66,294 instances against the plan's 50,000: the kit's scan flops have
-  only an inverted output (about 11,800 inverters) and taps add over 5,000 cells.
-- The history copy reaches the slot table one cycle ahead of its fetch in the worst case, with
-  no copy-valid bit (doc/design_review.rst, M1 and T1).
+- The history copy reaches the slot table with no copy-valid bit. The assertion
+  `copy_before_fetch` holds in every run, and the margin in the worst case is 1 cycle in normal
+  mode at three lanes (0 at four lanes), 3 in lockstep (2 at four lanes)
+  (doc/design_review.rst, F1, M1 and T1).
+- IRQ_STATUS[4] (log entries lost) comes from a one-bit Gray count, so two losses in consecutive
+  `mclk` cycles can leave it unset. `make bench-lanes4` fails on `+test=latency` with it; the
+  three-lane RTL is exposed the same way. The RTL is frozen and this is not fixed.
 - The macro views are the kit's abstract models with typical tables only, so macro timing,
   power and IR drop are estimates (doc/integration.rst).
-- The hand-off LEF, Liberty, SPEF and SDC views are written by `make views` but not yet
-  checked against the layout.
+- The LEF obstructs the whole die on M1 to M9, over the pins too; it has not been tried in a
+  parent. The Liberty views cover `func` only, so `scan_en` has no arc.
+- The hold cells on the lookup input stems are more than the routed design needs (runs/closure-1.rst).
