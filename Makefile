@@ -48,22 +48,25 @@ early: $(PLACED_DEF)
 	signoff run $(CONFIG) --early $(PLACED_DEF) -j $(JOBS) --out $(BUILD)/signoff/early
 
 # the whole sign-off: layout to GDS and views, the own checks on the routed design and the
-# views, the command itself, then the hand-off
+# views, the command itself, the same for the ECO of release 1.1, then the hand-off of both
 signoff: final gds views
 	$(MAKE) check-gating check-vt CHECK_DEF=$(FLOW_DIR)/6_final.def
 	$(MAKE) check-scan SCAN_INPUT=$(FLOW_DIR)/6_final.odb SCAN_DIR=$(BUILD)/checks/scan_final
 	$(MAKE) check-xprop check-idle-power
 	$(MAKE) check-views
 	signoff run $(CONFIG) -j $(JOBS)
+	$(MAKE) eco-signoff
 	$(MAKE) handoff
 
 # continuous integration: function checks, the flow through global placement,
 # equivalence of its netlist, early constraint checks, the floorplan check and the own checks
 
-ci: model-test lock function ci-flow ci-equiv early floorplan-check own-checks
+ci: model-test lock function eco-function ci-flow ci-equiv early floorplan-check own-checks
 
 clean:
 	rm -rf $(BUILD)/*
 
 include flow/checks.mk
 include flow/handoff.mk
+
+include flow/eco.mk

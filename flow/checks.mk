@@ -93,10 +93,13 @@ check-idle-power: $(POWER_DIR)/full.saif $(POWER_DIR)/idle.saif $(POWER_DEF)
 	  test $$status -eq 0 && grep -q '^idle_power: PASS' $(POWER_DIR)/power.log
 
 # The bench against a copy of the rtl whose top defaults to LANES = 4, with +lanes=4 so that the
-# bench expects that build's latencies. Every run of design.json unless LANES4_TESTS names some.
+# bench expects that build's latencies. Every run of the design description unless LANES4_TESTS
+# names some.
 LANES4_DIR = $(CHECKS_DIR)/lanes4
 LANES4_RTL = $(addprefix $(LANES4_DIR)/rtl/,$(notdir $(RTL_FILES)))
-LANES4_TESTS ?= $(shell python3 -c "import json; print(' '.join(a.split('=', 1)[1] for a in json.load(open('design.json'))['bench']['plusargs']))")
+LANES4_DESIGN ?= design.json
+LANES4_BENCH ?= tb/bracer_tb_pkg.sv tb/bracer_ecc_tb.sv
+LANES4_TESTS ?= $(shell python3 -c "import json; print(' '.join(a.split('=', 1)[1] for a in json.load(open('$(LANES4_DESIGN)'))['bench']['plusargs']))")
 .PHONY: bench-lanes4
 bench-lanes4:
 	@rm -rf $(LANES4_DIR) && mkdir -p $(LANES4_DIR)/rtl
@@ -107,7 +110,7 @@ bench-lanes4:
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	  -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -O1 -j $(CHECK_THREADS) \
 	  --top-module bracer_ecc_tb -Mdir $(LANES4_DIR)/obj -o bench tb/models/ICGx2_ASAP7_75t_L.sv \
-	  $(wildcard rtl/macro/*.sv) $(LANES4_RTL) tb/bracer_tb_pkg.sv tb/bracer_ecc_tb.sv > $(LANES4_DIR)/build.log 2>&1 \
+	  $(wildcard rtl/macro/*.sv) $(LANES4_RTL) $(LANES4_BENCH) > $(LANES4_DIR)/build.log 2>&1 \
 	  || { grep -A4 '%Error' $(LANES4_DIR)/build.log | head -20; exit 1; }
 	@status=0; for test in $(LANES4_TESTS); do \
 	  log=$(LANES4_DIR)/$$test.log; \
