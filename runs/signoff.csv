@@ -16,3 +16,20 @@ bracer_ecc,setup_slack_ns,0.032546
 bracer_ecc,synth_cells,56230
 bracer_ecc,timed_endpoints,68225
 bracer_ecc,wire_length_um,509578
+bracer_ecc_eco1,bench_cycles,3319
+bracer_ecc_eco1,bench_first_pass_cycles,10
+bracer_ecc_eco1,bench_read_gbps,48
+bracer_ecc_eco1,bench_retry_cycles,21
+bracer_ecc_eco1,cell_area_um2,10580.8
+bracer_ecc_eco1,core_area_um2,29497.7
+bracer_ecc_eco1,die_area_um2,31116.9
+bracer_ecc_eco1,excepted_endpoints,2387
+bracer_ecc_eco1,exceptions,10
+bracer_ecc_eco1,hold_slack_ns,0.009699
+bracer_ecc_eco1,max_delays_ns,11
+bracer_ecc_eco1,period_ns,1
+bracer_ecc_eco1,power_mw,127.78
+bracer_ecc_eco1,setup_slack_ns,0.032546
+bracer_ecc_eco1,synth_cells,56083
+bracer_ecc_eco1,timed_endpoints,68245
+bracer_ecc_eco1,wire_length_um,509620
