@@ -36,12 +36,17 @@ LAYOUT_FAULT_LINES := 'STA-036[3-9]|STA-0473|[1-9][0-9]* unconstrained endpoint'
 EQUIV_DIR = $(FLOW_DIR)/equiv
 EQUIV_REF = $(SYNTH_TOOL) ref --top $(DESIGN_TOP) $(addprefix --lib ,$(FLOW_CELL_LIBS) $(MACRO_LIBS)) \
 	--ignore-assertions --remove-port scan_out --threads $(FLOW_THREADS) -o $(EQUIV_DIR)/in/reference.v $(RTL_FILES)
+# the synthesized netlist as a design for either side, without the scan outputs
+EQUIV_SYNTH = $(SYNTH_TOOL) ref --top $(DESIGN_TOP) $(addprefix --lib ,$(FLOW_CELL_LIBS) $(MACRO_LIBS)) \
+	--remove-port scan_out --threads $(FLOW_THREADS) -o $(1) $(SYNTH_NETLIST)
 EQUIV_INPUT = $(PLACED)
 EQUIV_NETLIST = FLOW_INPUT=$(EQUIV_INPUT) EQUIV_OUTPUT=$(EQUIV_DIR)/in/netlist.v \
 	$(LAYOUT_TOOL) -no_init -no_splash -exit -log $(EQUIV_DIR)/netlist.log tools/equiv_netlist.tcl
 EQUIV_JOB = sed -e 's|DESIGN_TOP|$(DESIGN_TOP)|g' -e 's|LIBERTY_FILES|$(subst $(eval) ,$(comma) ,$(FLOW_CELL_LIBS) $(MACRO_LIBS))|' \
 	-e 's|WALL_S|$(EQUIV_WALL_S)|' -e 's|THREADS|$(FLOW_THREADS)|' tools/equiv_job.yaml.in > $(EQUIV_DIR)/job.yaml
 RUN_EQUIV = cd "$$(realpath $(EQUIV_DIR))" && $(EQUIV_TOOL) --config job.yaml
+# the same job for two netlists, which need no hints of the synthesis steps
+EQUIV_JOB_NETLISTS = $(EQUIV_JOB) && sed -i '/^hints:/d' $(EQUIV_DIR)/job.yaml
 
 # repair on extracted wires after detailed routing, which the layout tool does in a command
 # of its own; flow/scripts/drt.tcl sources this file
