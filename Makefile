@@ -58,7 +58,7 @@ signoff: final gds views
 	$(MAKE) eco-signoff
 	$(MAKE) handoff
 
-# continuous integration: function checks, the flow through global placement,
+# continuous integration: function checks of both releases, the flow through global placement,
 # equivalence of its netlist, early constraint checks, the floorplan check and the own checks
 
 ci: model-test lock function eco-function ci-flow ci-equiv early floorplan-check own-checks

@@ -35,8 +35,9 @@ ECO_SYNTH = $(ECO_FLOW)/synth.v
 eco-synth: $(ECO_SRC)/applied
 	$(ECO_MAKE) synth
 
-# the ECO script on release 1.0's routed database
+# the ECO script on release 1.0's routed database, made by the first make only
 ECO_DB = $(ECO_FLOW)/6_final.odb
+ifndef ECO_LEVEL
 $(eval $(call digest,eco_layout,$(RELEASE_FLOW)/6_final.odb $(FLOW_SCRIPTS)/eco_lost_irq.tcl $(FLOW_SCRIPTS)/scan_lib.tcl $(BACKEND_LOAD) $(LAYOUT_COMMON)))
 $(ECO_DB): $(call digest_of,eco_layout)
 	@mkdir -p $(ECO_FLOW)/logs $(ECO_FLOW)/reports
@@ -44,6 +45,7 @@ $(ECO_DB): $(call digest_of,eco_layout)
 	  $(RUN_LAYOUT_CHECK) $(ECO_FLOW)/logs/6_final.log $(FLOW_SCRIPTS)/eco_lost_irq.tcl > /dev/null \
 	  || { grep -h 'eco:\|Error' $(ECO_FLOW)/logs/6_final.log | tail -20; exit 1; }
 	@grep -h '^eco:' $(ECO_FLOW)/logs/6_final.log
+endif
 
 # the GDS and the hand-off views of release 1.1
 eco: eco-synth $(ECO_DB)
@@ -55,7 +57,35 @@ eco-checks: eco
 	$(ECO_MAKE) check-gating check-vt CHECK_DEF=$(ECO_FLOW)/6_final.def
 	$(ECO_MAKE) check-scan SCAN_INPUT=$(ECO_DB) SCAN_DIR=$(ECO_DIR)/checks/scan_final
 	$(ECO_MAKE) check-xprop check-idle-power
-	$(ECO_MAKE) check-views
+	$(ECO_MAKE) check-lef check-liberty check-spef check-sdc
+	$(ECO_MAKE) eco-check-netlist
+
+# The ECO's netlist keeps release 1.0's structure around eleven new cells, so the synthesis
+# steps of the patched rtl are no guide to it. It is proved equal to the patched rtl in two
+# steps: the synthesized netlist against the rtl along the synthesis steps, then the final
+# netlist against the synthesized one.
+ECO_EQUIV = $(ECO_DIR)/checks/views/equiv
+.PHONY: eco-check-netlist
+eco-check-netlist:
+	rm -rf $(ECO_EQUIV)
+	mkdir -p $(ECO_EQUIV)/synth/in $(ECO_EQUIV)/final/in
+	cp -r $(FLOW_DIR)/stages $(ECO_EQUIV)/synth/in/stages
+	$(MAKE) --no-print-directory EQUIV_DIR=$(ECO_EQUIV)/synth eco-equiv-synth
+	$(MAKE) --no-print-directory EQUIV_DIR=$(ECO_EQUIV)/final EQUIV_INPUT=$(FINAL_ODB) eco-equiv-final
+	@echo "eco-check-netlist: PASS, the final netlist equals the synthesized one, which equals the rtl"
+
+.PHONY: eco-equiv-synth eco-equiv-final
+eco-equiv-synth:
+	$(EQUIV_REF) > $(EQUIV_DIR)/reference.log 2>&1
+	$(call EQUIV_SYNTH,$(EQUIV_DIR)/in/netlist.v) > $(EQUIV_DIR)/netlist.log 2>&1
+	$(EQUIV_JOB)
+	$(RUN_EQUIV)
+
+eco-equiv-final:
+	$(call EQUIV_SYNTH,$(EQUIV_DIR)/in/reference.v) > $(EQUIV_DIR)/reference.log 2>&1
+	$(EQUIV_NETLIST) > /dev/null
+	$(EQUIV_JOB_NETLISTS)
+	$(RUN_EQUIV)
 
 # the patched bench on a four-lane copy of the patched rtl
 eco-bench-lanes4: eco-src
