@@ -10,6 +10,12 @@ Bracer-ECC specification. These notes give what the chip team needs to place,
 connect, clock, reset, test and power it. Figures name the run that measured
 them, recorded in ``runs/``.
 
+Release 1.1 is the hand-off. It is release 1.0 with one functional ECO, which
+makes IRQ_STATUS[4] see losses of log entries in consecutive ``mclk`` cycles
+(runs/eco-1.rst). The ECO adds 11 cells and moves, removes or resizes none, so
+the outline, pins, clocks, power grid and every figure below hold for both
+releases unless a figure names release 1.1. Release 1.0 stays buildable.
+
 
 Outline and orientation
 =======================
@@ -236,7 +242,8 @@ Scan
 The block has full scan in 16 chains with ``scan_in[k]`` and ``scan_out[k]``
 on the east edge. Chains 0 to 14 hold the ``mclk`` flops (829 flops each,
 828 in chain 14) and chain 15 the 460 ``hclk`` flops, so the tester must
-shift each chain with its own clock. Each chain is stitched by location, and
+shift each chain with its own clock. In release 1.1 chain 4 has 830 flops and
+chain 15 has 463. Each chain is stitched by location, and
 its data is inverted at every flop, because the kit's scan flops have only an
 inverted output. The
 chains' lengths and end flops are written to
@@ -387,10 +394,14 @@ and ``make check-views`` checks each against it:
      - read on the netlist with no object unmatched and no endpoint
        unconstrained
 
+``make eco`` builds the same views of release 1.1 under
+``build/eco/lost-irq/views/`` and ``make eco-checks`` checks them.
 ``make handoff`` gathers the views, the idle-power figure and the macro-list
-check into ``build/handoff/`` with a list of checksums. The LEF and Liberty
-views are also committed under ``views/``, and every sign-off run rebuilds and
-compares them.
+check of each release, release 1.0 into ``build/handoff/`` and release 1.1
+into ``build/eco/lost-irq/handoff/``, each with a list of checksums. The LEF
+and Liberty views are also committed, release 1.0's under ``views/`` and
+release 1.1's under ``views/eco1/``, and every sign-off run of each release
+rebuilds and compares its own.
 
 
 Estimates

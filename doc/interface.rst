@@ -483,7 +483,10 @@ lockstep read can count twice.
 
 IRQ_STATUS[1] is set when CNT_CE, as ``hclk`` sees it, moves from below
 CE_THRESH to at or above it. IRQ_STATUS[2] and [3] are set when ``hclk`` sees
-CNT_UE and CNT_DROP advance. IRQ_STATUS[4] is set when a log entry is lost.
+CNT_UE and CNT_DROP advance. IRQ_STATUS[4] is set when a log entry is lost,
+for every loss and also for losses in consecutive ``mclk`` cycles, within the
+same 6 ``hclk`` cycles. Release 1.0 can leave it unset when two losses come
+within one ``hclk`` period; release 1.1 corrects this.
 ``irq`` is high when any IRQ_STATUS bit is set together with its IRQ_ENABLE
 bit. It is a register, so it follows a change one ``hclk`` cycle later.
 

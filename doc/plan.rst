@@ -697,13 +697,24 @@ goes through ``bracer_sync``, two flops in the receiving domain.
        qualified by the pointers.
    * - event counters
      - ``mclk`` to ``hclk``
-     - Gray-coded counts, which move by at most one per ``mclk`` cycle
+     - Gray-coded counts, which move by at most one per ``mclk`` cycle and
+       are wide enough not to wrap between two ``hclk`` samples
    * - internal resets
      - both ways
      - each domain sees the other's reset through a synchronizer
    * - applied mode and ready status
      - ``mclk`` to ``hclk``
      - synchronized levels
+
+Between two ``hclk`` samples a count can step at most three times: two
+``mclk`` periods fit in one ``hclk`` period, and one more step can fall in the
+synchronizer's sampling window at either end. A count must therefore have at
+least four codes to show every step as a change. The log-overflow count, which
+only raises IRQ_STATUS[4], has two bits for this reason, and the counters that
+software reads have 16. This holds while ``hclk`` is faster than a third of
+``mclk``. Release 1.0 had a one-bit overflow count, which two overflows in one
+``hclk`` period could bring back to the value last sampled. Release 1.1 widens
+it by an ECO (see Releases).
 
 The constraints bound every path between the clocks with a maximum delay of
 1,000 ps (one ``mclk`` period) that ignores clock latency, which limits the
@@ -1121,9 +1132,14 @@ lockstep).
        the first cycle after each reset, the DFI arrival time at 64 cycles
        across an ``mclk`` reset, and ``mrst_n`` with full lanes and
        ``rr_ready`` low throughout
-   * - ``+test=registers``
+   * - ``+test=registers``, in release 1.1 ``+test=registers,lost_entries``
      - every register, unmapped addresses, the error log's three entry kinds,
-       overflow, counters and interrupt
+       overflow, counters and interrupt. ``lost_entries`` loses two entries
+       in consecutive ``mclk`` cycles with ``hclk`` rising at eight phases of
+       ``mclk`` and with the pair in either ``mclk`` cycle of an ``hclk``
+       period, and checks IRQ_STATUS[4], ``irq``, LOG_LEVEL, the kept entries
+       and the counters. The bench runs a comma-separated list of tests in
+       order, with both resets between them.
    * - ``+test=review_history``
      - design review cases of the history (DR-1, DR-4, DR-5, R2-1, R2-4) and
        lookups made right after a verdict
@@ -1326,3 +1342,39 @@ by the project's own checks: the share of flops behind clock gates, the SLVT
 share, idle standard-cell power against full load, a four-state simulation of
 the control outputs after each reset, and a scan shift through every chain
 (``make own-checks`` and ``make check-idle-power``).
+
+
+Releases
+========
+
+Release 1.0 is the layout built by the flow from the frozen RTL. Its RTL,
+testbench and layout scripts are not changed afterwards, so ``make`` still
+rebuilds its database exactly. Later fixes are ECOs on that routed database.
+
+An ECO keeps its RTL and testbench changes as patches under ``eco/NAME/``,
+which ``make`` applies to a copy under ``build/eco/NAME/src``. The copy is
+synthesized with the release's script for the equivalence checks. A scripted
+stage adds and connects the new cells by name in a copy of the routed
+database, places them on free sites next to the logic that they serve with
+every start cell locked, stitches new registers into a chain of their own
+clock, and reroutes only the nets that changed. Fill, GDS and the hand-off
+views follow as for the release. Each ECO has its own sign-off configuration
+with the same locked limits, a ``[frozen]`` table whose start is the
+release's routed layout, and goals on the cells that it adds, moves, removes
+and resizes.
+
+.. list-table:: Releases
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Release
+     - Built by
+     - Content
+   * - 1.0
+     - ``make final gds views``
+     - the frozen RTL, configuration ``signoff/bracer_ecc.toml``
+   * - 1.1
+     - ``make eco``
+     - release 1.0 with the ECO ``eco/lost-irq/``: the log-overflow count
+       widened to two bits (see Clocks), configuration
+       ``signoff/bracer_ecc_eco1.toml``, 11 cells added

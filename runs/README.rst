@@ -110,3 +110,14 @@ figure is sign-off's count of cells without fill and taps.
      - 0
      - 10,579
      - 71,264 cells
+   * - `eco-1 <eco-1.rst>`_
+     - edbf034
+     - 3
+     - ECO on release-1's routed layout, GDS, sign-off of release 1.1: SIGNOFF PASS
+     - +32.5
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0
+     - 10,581
+     - 71,275 cells

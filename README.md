@@ -10,37 +10,45 @@ eight 256x32 history macros.
 
 ![routed layout: cells in grey, signal routing on M2 to M7, macros outlined; power not drawn](doc/routed.png)
 
-**Release 1.0** is commit cffcd82. `make signoff` from a clean checkout of it built the
-layout to GDS and the hand-off views, passed the project's own checks and the view checks, and
-gave `SIGNOFF PASS bracer_ecc: 30 passed` in 28 minutes, and
-`signoff run signoff/bracer_ecc.toml --release` on the same commit passed in 20 minutes
-(runs/release-1.rst). It is signed off.
+**Release 1.1** is release 1.0's routed layout with one functional ECO, which makes
+IRQ_STATUS[4] see log entries lost in consecutive `mclk` cycles (`eco/lost-irq/`,
+runs/eco-1.rst). The ECO adds 11 cells by script and moves, removes or resizes none.
+`signoff run signoff/bracer_ecc_eco1.toml` gave `SIGNOFF PASS bracer_ecc_eco1: 30 passed`
+(runs/eco-1.rst). Release 1.1 is the hand-off.
+
+**Release 1.0** is commit cffcd82. Its RTL, testbench and layout scripts are unchanged since,
+so `make` still rebuilds its database. `make signoff` from a clean checkout of it gave
+`SIGNOFF PASS bracer_ecc: 30 passed` in 28 minutes, and `--release` passed on the same commit
+(runs/release-1.rst).
 
 ## Targets
 
-Figures marked "sign-off" come from the release run and are recorded in runs/signoff.csv;
-the layout is that of run closure-1 (runs/closure-1.rst). Other figures name their own run.
+Figures are those of release 1.1 (run eco-1), with release 1.0's in parentheses where they
+differ. Figures marked "sign-off" are recorded in runs/signoff.csv for both configurations; the
+layout under the ECO is that of run closure-1 (runs/closure-1.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | at least 48.0 GB/s | 48.0 GB/s, no margin (three lanes give 48 B per cycle) | bench `+test=workload_normal`, `+test=workload_lockstep`, sign-off |
 | First-pass latency | at most 10 cycles | 10 (lockstep), 9 (normal) | bench `+test=latency`, sign-off |
 | Latency with a retry | at most 24 cycles | 21 (lockstep), 19 (normal) | bench `+test=latency`, sign-off |
-| Setup, every mode at SS with 5% OCV | met | func +32.5 ps, shift +611.5 ps (`scan_en` +4,729 ps) | sign-off, runs/closure-1.rst |
-| Hold at SS and FF | met | FF +9.7 ps, SS +26.5 ps | sign-off |
+| Setup, every mode at SS with 5% OCV | met | func +32.5 ps, shift +611.7 ps (+611.5), `scan_en` +4,729 ps (1.0); new paths of the ECO at least +544.8 ps | sign-off, runs/closure-1.rst, runs/eco-1.rst |
+| Hold at SS and FF | met | FF +9.7 ps, SS +26.5 ps; new paths of the ECO at least +17.2 ps at FF | sign-off, runs/eco-1.rst |
 | Port budgets (DFI 550 ps, lookup 400 ps, return 450 ps, AHB 40%) | met | least setup margin 43.2 ps (lookup), least hold margin 13.5 ps (AHB in) | sign-off, `make check-liberty`, doc/integration.rst |
 | Static IR drop per rail | at most 2% | 1.34% at the worst rail (16 um pads in rows 50 um apart) | sign-off, runs/power-grid.rst |
-| Flops behind clock gates | at least 90% | 98.39% (12,687 of 12,894) | `make check-gating`, release run |
-| Four-state control outputs after each reset | never unknown | none unknown | `make check-xprop`, release run |
-| Scan shift through all 16 chains | every chain | 16 of 16 on the routed netlist | `make check-scan`, release run |
-| SLVT share of instances | at most 32% | 0.35% (routed) | `make check-vt`, release run |
-| Idle standard-cell power | at most 15% of full load | 6.88% (1.978 mW against 28.746 mW, TT) | `make check-idle-power`, release run |
+| Flops behind clock gates | at least 90% | 98.38% (12,689 of 12,898; 1.0: 98.39%) | `make check-gating` |
+| Four-state control outputs after each reset | never unknown | none unknown | `make check-xprop` |
+| Scan shift through all 16 chains | every chain | 16 of 16 on the routed netlist (chain 4 830 flops, chain 15 463) | `make check-scan` |
+| SLVT share of instances | at most 32% | 0.35% (routed) | `make check-vt` |
+| Idle standard-cell power | at most 15% of full load | 6.89% (1.980 mW against 28.747 mW, TT; 1.0: 6.88%) | `make check-idle-power` |
 | Outline | landscape, about 2.2:1, 46% starting utilization, fixed at RTL freeze | die 258.984 x 120.150 um (31,117 um2), core 2.20:1, 46.0% | sign-off (goals), runs/lanes.rst |
 | Layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7 | sign-off (routing) |
-| Size | 66,294 placed instances (measured, doc/plan.rst) | 66,294 placed (lanes-3), 71,264 cells routed without fill and taps | runs/lanes.rst, runs/closure-1.rst |
+| Size | 66,294 placed instances (measured, doc/plan.rst) | 66,294 placed (lanes-3), 71,275 cells routed without fill and taps (71,264) | runs/lanes.rst, runs/eco-1.rst |
 | Withdrawn 64x256 in a netlist, database or view | none | none | `make ci-flow`, `make handoff` |
-| Hand-off views against the layout | LEF, Liberty, netlist, SPEF and SDC agree | all agree; Liberty within 1.16 ps | `make check-views`, release run |
+| Hand-off views against the layout | LEF, Liberty, netlist, SPEF and SDC agree | all agree; Liberty within 1.16 ps | `make check-views`, `make eco-checks` |
 | DRC and LVS | clean | clean | sign-off |
+| ECO of release 1.1 | start cells kept, few cells added | 11 added, none moved, removed or resized, 35 nets rerouted | sign-off (frozen, goals) |
+| Lost log entries (IRQ_STATUS[4]) | set by every loss | set in all 16 cases of `lost_entries` (1.0: missed in 8) | bench `+test=registers,lost_entries`, runs/eco-1.rst |
 | Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 19 of 20 | sign-off |
 | Coverage | 90% of lines and branches | 100% and 100% | sign-off |
 
@@ -52,12 +60,15 @@ The project needs the `signoff` command installed on the machine, the ASAP7 plat
 
 | Command | What it does |
 |---|---|
-| `make test` | the continuous-integration checks: model tests, lock, design, bench, coverage and mutants in `signoff`, the flow through detailed placement with its constraint, floorplan and macro-list checks, equivalence of the placed netlist with the RTL, `signoff --early` on the placed DEF, and the own checks |
+| `make test` | the continuous-integration checks: model tests, lock, design, bench, coverage and mutants in `signoff`, lock, design and bench of release 1.1, the flow through detailed placement with its constraint, floorplan and macro-list checks, equivalence of the placed netlist with the RTL, `signoff --early` on the placed DEF, and the own checks |
 | `make place` | synthesis and the layout flow through detailed placement, in `build/flow/` |
 | `make final gds views` | clock trees, routing, fill, the GDS and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) |
-| `make signoff` | the whole sign-off: layout to GDS and views, the own checks on the routed design, the view checks, `signoff run`, then `make handoff` |
+| `make signoff` | the whole sign-off of both releases: layout to GDS and views, the own checks on the routed design, the view checks and `signoff run` for release 1.0, the same for the ECO of release 1.1 (`make eco-signoff`), then `make handoff` |
+| `make eco` | release 1.1: the patches of `eco/lost-irq/` applied to a copy, its synthesis, the ECO script on release 1.0's routed database, the GDS and the views, in `build/eco/lost-irq/` |
+| `make eco-checks` | the own checks and view checks on release 1.1 |
+| `make eco-bench-lanes4` | the patched bench against a four-lane copy of the patched RTL |
 | `make check-views` | the hand-off views against the routed layout: LEF, both Liberty corners, the netlist's equivalence with the RTL, SPEF and each mode's SDC |
-| `make handoff` | the views, the idle-power figure and the macro-list check in `build/handoff/`, with their checksums |
+| `make handoff` | the views, the idle-power figure and the macro-list check of release 1.0 in `build/handoff/` and of release 1.1 in `build/eco/lost-irq/handoff/`, with their checksums |
 | `make bench-lanes4` | the bench against a four-lane copy of the RTL |
 | `make own-checks` | clock-gated flop share, SLVT share, four-state reset check, scan shift through all chains |
 | `make model` | the reference model's tests and the two protocol models (needs Debian's `rumur`) |
@@ -78,7 +89,8 @@ changes, not its date.
 | `scripts/` | the project's own checks |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, design review and integration notes, pictures |
-| `views/` | the released LEF and SS and FF Liberty, written by `make views` |
+| `views/` | the released LEF and SS and FF Liberty, written by `make views`; release 1.1's in `views/eco1/` |
+| `eco/` | each ECO's RTL and testbench patches and its design description |
 | `runs/` | the table of runs and the record of each run that decided something |
 | `tools/` | everything that names a particular tool |
 
@@ -90,11 +102,17 @@ changes, not its date.
   `copy_before_fetch` holds in every run, and the margin in the worst case is 1 cycle in normal
   mode at three lanes (0 at four lanes), 3 in lockstep (2 at four lanes)
   (doc/design_review.rst, F1, M1 and T1).
-- IRQ_STATUS[4] (log entries lost) comes from a one-bit Gray count, so two losses in consecutive
-  `mclk` cycles can leave it unset. `make bench-lanes4` fails on `+test=latency` with it; the
-  three-lane RTL is exposed the same way. The RTL is frozen and this is not fixed.
+- Release 1.0 keeps its IRQ_STATUS[4] fault (closed in release 1.1, below), so `make bench-lanes4`
+  on the frozen RTL still fails `+test=latency`.
 - The macro views are the kit's abstract models with typical tables only, so macro timing,
   power and IR drop are estimates (doc/integration.rst).
 - The LEF obstructs the whole die on M1 to M9, over the pins too; it has not been tried in a
   parent. The Liberty views cover `func` only, so `scan_en` has no arc.
 - The hold cells on the lookup input stems are more than the routed design needs (runs/closure-1.rst).
+
+## Closed items
+
+- IRQ_STATUS[4] (log entries lost) came from a one-bit Gray count in release 1.0, so two losses in
+  consecutive `mclk` cycles could leave it unset. Release 1.1 widens the count to two bits by an
+  ECO; `lost_entries` passes in all 16 cases and `make eco-bench-lanes4` passes every run
+  (runs/eco-1.rst).
