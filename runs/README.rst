@@ -111,9 +111,9 @@ figure is sign-off's count of cells without fill and taps.
      - 10,579
      - 71,264 cells
    * - `eco-1 <eco-1.rst>`_
-     - edbf034
+     - a3843db
      - 3
-     - ECO on release-1's routed layout, GDS, sign-off of release 1.1: SIGNOFF PASS
+     - ECO on release-1's routed layout, GDS, clean-checkout sign-off of releases 1.0 and 1.1: SIGNOFF PASS
      - +32.5
      - 0
      - +9.7 (FF)

@@ -44,7 +44,8 @@ bits (``eco/lost-irq/rtl.patch``, one parameter). A sticky flag with a handshake
 ``mclk`` would also serve, but needs a flag, an acknowledge and two more synchronizers, and its
 clearing must not lose an overflow that comes while it is cleared. The two-bit count adds four registers and seven gates and
 keeps the crossing scheme that the other counters use. The sign-off crossing entry
-``u_regs.u_*_count.gray`` names the new bit's synchronizer as it names the others.
+``u_regs.u_*_count.gray`` names the new bit's synchronizer as it names the others: the crossings
+check of release 1.1 passes with 589 crossings, one more than release 1.0's 588.
 
 ECO
 ---
@@ -171,3 +172,56 @@ The new paths were timed in the flow's own session on the ECO's database with ex
 Their worst hold slack, +17.2 ps at FF, is at an input of ``gray[1]``, and their worst setup
 slack is the count's own step into it, so the ECO leaves both worst paths of release 1.0 where
 they were.
+
+Clean checkout
+--------------
+
+``make signoff JOBS=6`` from a clean checkout of commit a3843db, with an empty home folder and the
+build folder inside the checkout, rebuilt release 1.0 from synthesis to GDS and its views, ran
+its own checks, view checks and sign-off, then made the ECO, ran the same checks on release 1.1
+and its sign-off, and gathered both hand-offs, in 71 minutes::
+
+    SIGNOFF PASS bracer_ecc: 30 passed; not applicable: frozen, antenna, levels, faults
+    check_gating: 12689 of 12898 flops behind clock gates, 98.38% (minimum 90%)
+    check_vt: 268 SLVT of 76523 instances, 0.35% (maximum 32%)
+    scan_shift: PASS, 16 chains over 930 shift cycles
+    check-xprop: PASS
+    idle_power: idle is 6.89% of full load, limit 15%
+    check_lef: PASS, 1329 signal pins (south 643, north 530, west 34, east 122), ...
+    check_liberty: PASS ss, 2606 figures of 1329 signal ports within 1% or 1 ps (largest gap 1.16 ps, ...)
+    check_liberty: PASS ff, 2606 figures of 1329 signal ports within 1% or 1 ps (largest gap 0.68 ps, ...)
+    check_spef: PASS, 72767 nets with parasitics, 72767 netlist nets with a load or driver, ...
+    check_sdc: PASS func, ... nothing unmatched, no unconstrained endpoint
+    check_sdc: PASS shift, ... nothing unmatched, no unconstrained endpoint
+    eco-check-netlist: PASS, the final netlist equals the synthesized one, which equals the rtl
+    PASS  frozen       5 of 5 items passed
+    PASS  goals        11 of 11 items passed
+    PASS  record       19 of 19 items passed
+    SIGNOFF PASS bracer_ecc_eco1: 31 passed; not applicable: antenna, levels, faults
+
+Release 1.0's own checks gave the figures of release-1 again, and both hand-off folders hold the
+macro-list check and the idle-power figure.
+
+``signoff run signoff/bracer_ecc_eco1.toml --release -j 8`` on the build of that clean checkout
+took 19 minutes::
+
+    PASS  rebuilt      3 of 3 items passed
+    PASS  frozen       5 of 5 items passed
+    PASS  goals        11 of 11 items passed
+    PASS  record       19 of 19 items passed
+    SIGNOFF PASS bracer_ecc_eco1: 31 passed; not applicable: antenna, levels, faults
+
+Not applicable: the kit has no antenna rules, no macro is a hardened block, and no project fault
+is listed.
+
+Not checked
+-----------
+
+- The bench loses pairs of entries only. Three losses between two ``hclk`` samples, the most that
+  the derivation allows, are not made by any run, and no run drives ``hclk`` slower than 500 MHz.
+- The phase sweep holds only with a 1 ns ``mclk`` (``+period_ns=1``, as sign-off runs it); at
+  other periods the phases drift as in the released bench.
+- The simulations have no delays, so the synchronizer's sampling window, where the third step
+  of the derivation comes from, is argued and not simulated.
+- The ECO's netlist runs in the bench only through sign-off's gate simulation without delays.
+

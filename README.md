@@ -13,8 +13,11 @@ eight 256x32 history macros.
 **Release 1.1** is release 1.0's routed layout with one functional ECO, which makes
 IRQ_STATUS[4] see log entries lost in consecutive `mclk` cycles (`eco/lost-irq/`,
 runs/eco-1.rst). The ECO adds 11 cells by script and moves, removes or resizes none.
-`signoff run signoff/bracer_ecc_eco1.toml` gave `SIGNOFF PASS bracer_ecc_eco1: 30 passed`
-(runs/eco-1.rst). Release 1.1 is the hand-off.
+`make signoff` from a clean checkout of commit a3843db rebuilt release 1.0 and the ECO and gave
+`SIGNOFF PASS bracer_ecc` and `SIGNOFF PASS bracer_ecc_eco1: 31 passed`, with every own check and
+view check passing on both layouts, in 71 minutes, and
+`signoff run signoff/bracer_ecc_eco1.toml --release` on that build passed in 19 minutes
+(runs/eco-1.rst). Release 1.1 is signed off and is the hand-off.
 
 **Release 1.0** is commit cffcd82. Its RTL, testbench and layout scripts are unchanged since,
 so `make` still rebuilds its database. `make signoff` from a clean checkout of it gave
