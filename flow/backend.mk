@@ -37,7 +37,7 @@ $(VIEWS_DIR)/$(DESIGN_TOP).gds: $(FINAL_GDS)
 	@mkdir -p $(dir $@)
 	cp $< $@
 $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEWS_DIR)/$(DESIGN_TOP).v $(VIEWS_DIR)/$(DESIGN_TOP).spef &: \
-		$(FLOW_DIR)/6_final.odb $(FLOW_SCRIPTS)/views.tcl flow/settings.tcl
+		$(FLOW_DIR)/6_final.odb $(FLOW_SCRIPTS)/views.tcl $(FLOW_SCRIPTS)/abstract_lef.tcl flow/settings.tcl
 	@mkdir -p $(dir $@) $(FLOW_LOGS)
 	VIEWS_DIR=$(VIEWS_DIR) VIEWS_KIND=physical FLOW_INPUT=$< \
 	  $(RUN_LAYOUT_CHECK) $(FLOW_LOGS)/views_physical.log $(FLOW_SCRIPTS)/views.tcl > /dev/null

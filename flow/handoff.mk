@@ -9,7 +9,7 @@ check-views: check-lef check-liberty check-netlist check-spef check-sdc
 
 # abstract against the routed layout
 check-lef: $(VIEW_BASE).lef $(FINAL_DEF)
-	tclsh scripts/check_lef.tcl $(VIEW_BASE).lef $(FINAL_DEF) $(firstword $(FLOW_CELL_LEFS))
+	tclsh scripts/check_lef.tcl $(VIEW_BASE).lef $(FINAL_DEF) $(firstword $(FLOW_CELL_LEFS)) $(FLOW_TECH_LEF)
 
 # Each timing model against the routed database, one corner a session. The fast corner comes
 # second, since it writes the margin table with the slow corner's setup margins.

@@ -1,11 +1,11 @@
 #!/usr/bin/env tclsh
-# usage: check_lef.tcl ABSTRACT.lef ROUTED.def CELLS.lef
+# usage: check_lef.tcl ABSTRACT.lef ROUTED.def CELLS.lef TECH.lef
 
-if {[llength $argv] != 3} {
-    puts stderr "usage: check_lef.tcl ABSTRACT.lef ROUTED.def CELLS.lef"
+if {[llength $argv] != 4} {
+    puts stderr "usage: check_lef.tcl ABSTRACT.lef ROUTED.def CELLS.lef TECH.lef"
     exit 2
 }
-lassign $argv lef_file def_file cell_lef
+lassign $argv lef_file def_file cell_lef tech_lef
 
 set faults 0
 proc fault {text} {
@@ -53,6 +53,69 @@ foreach line [read_lines $cell_lef] {
     }
 }
 if {!$site_height} { fault "no site size in $cell_lef" }
+
+# Spacing rules of the routing layers. An obstruction is wider than any row of a spacing
+# table, so a shape beside it is held to the table's widest row at the shape's run length.
+# Layers without a table keep their plain SPACING. LEF58 properties are not read.
+set spacing {}
+set wide_table {}
+set tech_layer ""
+set table_text ""
+foreach line [read_lines $tech_lef] {
+    set line [lindex [split $line "#"] 0]
+    if {$table_text ne ""} {
+        append table_text " " $line
+        if {[string first ";" $table_text] < 0} continue
+        set words [string map {";" " "} $table_text]
+        set table_text ""
+        if {[lindex $words 0] ne "PARALLELRUNLENGTH"} continue
+        set first_row [lsearch -exact $words WIDTH]
+        set last_row [lsearch -exact -all $words WIDTH]
+        set lengths [lmap value [lrange $words 1 $first_row-1] {micron $value}]
+        set values [lmap value [lrange $words [lindex $last_row end]+2 end] {micron $value}]
+        if {$first_row < 2 || [llength $values] != [llength $lengths]} {
+            fault "unparsed spacing table of $tech_layer in $tech_lef"
+            continue
+        }
+        dict set wide_table $tech_layer [list $lengths $values]
+    } elseif {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+        set tech_layer $name
+        set routing 0
+        set plain {}
+    } elseif {$tech_layer eq ""} {
+        continue
+    } elseif {[regexp {^\s*TYPE\s+ROUTING\s*;} $line]} {
+        set routing 1
+    } elseif {[regexp {^\s*SPACING\s+([0-9.]+)\s*;} $line -> value]} {
+        lappend plain [micron $value]
+    } elseif {[regexp {^\s*SPACINGTABLE\s*$} $line]} {
+        set table_text " "
+    } elseif {[regexp {^\s*END\s+(\S+)\s*$} $line -> name] && $name eq $tech_layer} {
+        if {!$routing} {
+            dict unset wide_table $tech_layer
+        } elseif {[llength $plain]} {
+            dict set spacing $tech_layer [tcl::mathfunc::min {*}$plain]
+        }
+        set tech_layer ""
+    }
+}
+proc clearance {layer length} {
+    if {[dict exists $::wide_table $layer]} {
+        lassign [dict get $::wide_table $layer] lengths values
+        set value [lindex $values 0]
+        foreach run $lengths entry $values {
+            if {$run < $length || $run == 0} { set value $entry }
+        }
+        return $value
+    }
+    return [dict get $::spacing $layer]
+}
+foreach layer [concat $supply_layer [dict values $edge_layer]] {
+    if {![dict exists $spacing $layer] && ![dict exists $wide_table $layer]} {
+        fault "no spacing rule for $layer in $tech_lef"
+        dict set spacing $layer 0
+    }
+}
 
 # die, core rows and pins of the routed layout, in database units
 set channel [open $def_file]
@@ -223,33 +286,125 @@ foreach {name use} {VDD POWER VSS GROUND} {
     dict set supply_shapes $name [llength $shapes]
 }
 
-# Obstructions over the core on every signal layer. The rectangles of a layer are cut into
-# cells at their own edges, and each cell inside the core must lie in one of them.
-foreach target $obstructed_layers {
-    set boxes [lmap shape $obstructions { if {[lindex $shape 0] ne $target} continue; lrange $shape 1 4 }]
-    lassign $core cx0 cy0 cx1 cy1
-    set xs [lsort -integer -unique [concat $cx0 $cx1 [lmap b $boxes { expr {max($cx0, min($cx1, [lindex $b 0]))} }] [lmap b $boxes { expr {max($cx0, min($cx1, [lindex $b 2]))} }]]]
-    set ys [lsort -integer -unique [concat $cy0 $cy1 [lmap b $boxes { expr {max($cy0, min($cy1, [lindex $b 1]))} }] [lmap b $boxes { expr {max($cy0, min($cy1, [lindex $b 3]))} }]]]
-    set open 0
-    for {set i 0} {$i < [llength $xs] - 1 && !$open} {incr i} {
+# Obstructions over an area. The rectangles that reach into it are cut into cells at
+# their own edges, and each cell inside the area must lie in one of them.
+proc first_open {boxes area} {
+    lassign $area ax0 ay0 ax1 ay1
+    set boxes [lmap b $boxes {
+        lassign $b x0 y0 x1 y1
+        if {$x1 <= $ax0 || $x0 >= $ax1 || $y1 <= $ay0 || $y0 >= $ay1} continue
+        set b
+    }]
+    set xs [lsort -integer -unique [concat $ax0 $ax1 [lmap b $boxes { expr {max($ax0, min($ax1, [lindex $b 0]))} }] [lmap b $boxes { expr {max($ax0, min($ax1, [lindex $b 2]))} }]]]
+    set ys [lsort -integer -unique [concat $ay0 $ay1 [lmap b $boxes { expr {max($ay0, min($ay1, [lindex $b 1]))} }] [lmap b $boxes { expr {max($ay0, min($ay1, [lindex $b 3]))} }]]]
+    for {set i 0} {$i < [llength $xs] - 1} {incr i} {
         set mx [expr {([lindex $xs $i] + [lindex $xs $i+1]) / 2.0}]
-        for {set j 0} {$j < [llength $ys] - 1 && !$open} {incr j} {
+        for {set j 0} {$j < [llength $ys] - 1} {incr j} {
             set my [expr {([lindex $ys $j] + [lindex $ys $j+1]) / 2.0}]
             set inside 0
             foreach b $boxes {
                 lassign $b x0 y0 x1 y1
                 if {$mx > $x0 && $mx < $x1 && $my > $y0 && $my < $y1} { set inside 1; break }
             }
-            if {!$inside} { set open 1; fault [format "core on %s is open near (%.3f, %.3f) um" $target [expr {$mx / 1000.0}] [expr {$my / 1000.0}]] }
+            if {!$inside} { return [list $mx $my] }
         }
+    }
+    return {}
+}
+foreach shape $obstructions {
+    dict lappend layer_boxes [lindex $shape 0] [lrange $shape 1 4]
+}
+proc boxes_on {layer} {
+    if {[info exists ::layer_boxes] && [dict exists $::layer_boxes $layer]} { return [dict get $::layer_boxes $layer] }
+    return {}
+}
+foreach {target area name} [concat [join [lmap layer $obstructed_layers {list $layer $core core}]] M8 [list $die] die] {
+    set point [first_open [boxes_on $target] $area]
+    if {[llength $point]} {
+        fault [format "%s on %s is open near (%.3f, %.3f) um" $name $target [expr {[lindex $point 0] / 1000.0}] [expr {[lindex $point 1] / 1000.0}]]
     }
 }
 
+# No obstruction on a pin's layer may come closer to the pin than the layer's spacing
+# beside a wide shape.
+proc near_obstruction {layer x0 y0 x1 y1} {
+    set gap [clearance $layer [expr {max($x1 - $x0, $y1 - $y0)}]]
+    foreach b [boxes_on $layer] {
+        lassign $b bx0 by0 bx1 by1
+        if {$bx0 < $x1 + $gap && $bx1 > $x0 - $gap && $by0 < $y1 + $gap && $by1 > $y0 - $gap} { return [list $gap $b] }
+    }
+    return {}
+}
+proc near_text {near} {
+    lassign $near gap box
+    format "%.3f um of the obstruction (%s) um" [expr {$gap / 1000.0}] [join [lmap v $box {format %.3f [expr {$v / 1000.0}]}]]
+}
+set access 0
+dict for {name record} $lef_pins {
+    if {$name in {VDD VSS}} continue
+    set clear 1
+    foreach shape [dict get $record shapes] {
+        set near [near_obstruction {*}$shape]
+        if {[llength $near]} {
+            set clear 0
+            fault "$name on [lindex $shape 0] lies within [near_text $near]"
+        }
+    }
+    incr access $clear
+}
+
+# Free columns on the supply layer: x ranges that no obstruction on it crosses at any height.
+# Each supply shape must lie in one, clear of the obstructions, and each must carry a supply shape.
+set free {}
+set position $die_x0
+foreach span [lsort -integer -index 0 [lmap b [boxes_on $supply_layer] {list [lindex $b 0] [lindex $b 2]}]] {
+    lassign $span low high
+    if {$low > $position} { lappend free [list $position $low] }
+    set position [expr {max($position, $high)}]
+}
+if {$position < $die_x1} { lappend free [list $position $die_x1] }
+set column_shapes {}
+foreach name {VDD VSS} {
+    if {![dict exists $lef_pins $name]} continue
+    foreach shape [dict get $lef_pins $name shapes] {
+        lassign $shape layer x0 y0 x1 y1
+        if {$layer ne $supply_layer} continue
+        set near [near_obstruction {*}$shape]
+        if {[llength $near]} {
+            fault [format "%s at x %.3f um lies within %s" $name [expr {$x0 / 1000.0}] [near_text $near]]
+        }
+        set column ""
+        foreach c $free {
+            if {[lindex $c 0] <= $x0 && [lindex $c 1] >= $x1} { set column $c }
+        }
+        if {$column eq ""} {
+            fault [format "%s at x %.3f um is in no free %s column over the die height" $name [expr {$x0 / 1000.0}] $supply_layer]
+            continue
+        }
+        dict lappend column_shapes $column $name
+    }
+}
+set column_text {}
+foreach c $free {
+    set range [format "%.3f to %.3f um" {*}[lmap v $c {expr {$v / 1000.0}}]]
+    if {![dict exists $column_shapes $c]} {
+        fault "free $supply_layer column $range carries no supply shape"
+        continue
+    }
+    set names [dict get $column_shapes $c]
+    lappend column_text [format "%s (VDD %d, VSS %d)" $range [llength [lsearch -all $names VDD]] [llength [lsearch -all $names VSS]]]
+}
+if {[llength $column_text] > 4} {
+    set column_text [list [lindex $column_text 0] "[expr {[llength $column_text] - 2}] more" [lindex $column_text end]]
+}
+set column_text [format "%d: %s" [llength $free] [expr {[llength $column_text] ? [join $column_text ", "] : "none"}]]
+
 set signal_count [expr {[dict size $lef_pins] - [llength [dict keys $lef_pins V??]]}]
-finish [format "%d signal pins (south %d, north %d, west %d, east %d), supply shapes on %s VDD %s VSS %s, obstructed %s over core %.3f x %.3f um, size %.3f x %.3f um" \
-    $signal_count {*}[dict values $counted] $supply_layer \
+finish [format "%d signal pins (south %d, north %d, west %d, east %d), %d of them clear of the obstructions, supply shapes on %s VDD %s VSS %s, free %s columns %s, obstructed %s over core %.3f x %.3f um and M8 over the die, size %.3f x %.3f um" \
+    $signal_count {*}[dict values $counted] $access $supply_layer \
     [expr {[info exists supply_shapes] && [dict exists $supply_shapes VDD] ? [dict get $supply_shapes VDD] : 0}] \
     [expr {[info exists supply_shapes] && [dict exists $supply_shapes VSS] ? [dict get $supply_shapes VSS] : 0}] \
+    $supply_layer $column_text \
     [lindex $obstructed_layers 0]-[lindex $obstructed_layers end] \
     [expr {([lindex $core 2] - [lindex $core 0]) / 1000.0}] [expr {([lindex $core 3] - [lindex $core 1]) / 1000.0}] \
     [expr {[lindex $size 0] / 1000.0}] [expr {[lindex $size 1] / 1000.0}]]

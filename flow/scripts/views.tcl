@@ -38,6 +38,7 @@ proc replace_stamp {path comment} {
 if {$kind eq "physical"} {
     write_abstract_lef -bloat_occupied_layers $views/$design.lef
     replace_stamp $views/$design.lef "# written by make views"
+    source flow/scripts/abstract_lef.tcl
 
     # fill and taps carry no logic
     set physical {}
