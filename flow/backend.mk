@@ -31,7 +31,8 @@ $(FINAL_GDS): $(call digest_of,gds)
 # hand-off views, each corner's Liberty and each mode's constraints in a session of its own
 VIEWS_DIR = build/views
 VIEW_MODES := func shift
-VIEWS = $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP),.gds .lef .v .spef $(VIEW_MODES:%=_%.sdc) _ss.lib _ff.lib)
+VIEW_LIBS := ss ff shift_ss shift_ff
+VIEWS = $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP),.gds .lef .v .spef $(VIEW_MODES:%=_%.sdc) $(VIEW_LIBS:%=_%.lib))
 views: $(VIEWS)
 $(VIEWS_DIR)/$(DESIGN_TOP).gds: $(FINAL_GDS)
 	@mkdir -p $(dir $@)
@@ -45,7 +46,7 @@ $(VIEWS_DIR)/$(DESIGN_TOP)_%.sdc: $(FLOW_DIR)/6_final.odb $(FLOW_SCRIPTS)/views.
 	@mkdir -p $(dir $@) $(FLOW_LOGS)
 	VIEWS_DIR=$(VIEWS_DIR) VIEWS_KIND=$* FLOW_INPUT=$< \
 	  $(RUN_LAYOUT_CHECK) $(FLOW_LOGS)/views_$*.log $(FLOW_SCRIPTS)/views.tcl > /dev/null
-$(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: $(FLOW_DIR)/6_final.odb $(FLOW_SCRIPTS)/views.tcl flow/settings.tcl $(FLOW_SDC) $(FLOW_VIEW_TIMING)
+$(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: $(FLOW_DIR)/6_final.odb $(FLOW_SCRIPTS)/views.tcl flow/settings.tcl $(FLOW_SDC) $(SHIFT_SDC) $(FLOW_VIEW_TIMING)
 	@mkdir -p $(dir $@) $(FLOW_LOGS)
 	VIEWS_DIR=$(VIEWS_DIR) VIEWS_KIND=$* FLOW_INPUT=$< \
 	  $(RUN_LAYOUT_CHECK) $(FLOW_LOGS)/views_$*.log $(FLOW_SCRIPTS)/views.tcl > /dev/null

@@ -11,18 +11,23 @@ check-views: check-lef check-liberty check-netlist check-spef check-sdc
 check-lef: $(VIEW_BASE).lef $(FINAL_DEF)
 	tclsh scripts/check_lef.tcl $(VIEW_BASE).lef $(FINAL_DEF) $(firstword $(FLOW_CELL_LEFS)) $(FLOW_TECH_LEF)
 
-# Each timing model against the routed database, one corner a session. The fast corner comes
-# second, since it writes the margin table with the slow corner's setup margins.
-check-liberty: $(VIEW_BASE)_ss.lib $(VIEW_BASE)_ff.lib $(FINAL_ODB)
+# Each timing model against the routed database in its own mode, one corner a session. The fast
+# corner of a mode comes after the slow one, since it writes the margin table with the slow
+# corner's setup margins.
+check-liberty: $(VIEW_LIBS:%=$(VIEW_BASE)_%.lib) $(FINAL_ODB)
 	@mkdir -p $(VIEWS_CHECK_DIR)/liberty
-	@rm -f $(VIEWS_CHECK_DIR)/liberty/margins_*.txt $(VIEWS_CHECK_DIR)/liberty/port_margins.rst
-	@failed=0; for corner in ss ff; do \
-	  CHECK_CORNER=$$corner CHECK_LIBERTY=$(VIEW_BASE)_$$corner.lib CHECK_DIR=$(VIEWS_CHECK_DIR)/liberty FLOW_INPUT=$(FINAL_ODB) \
-	  $(RUN_LAYOUT_CHECK) $(VIEWS_CHECK_DIR)/liberty/$$corner.log scripts/check_liberty.tcl > /dev/null; \
-	  grep -h '^check_liberty:\|^Error' $(VIEWS_CHECK_DIR)/liberty/$$corner.log; \
-	  grep -q '^check_liberty: PASS' $(VIEWS_CHECK_DIR)/liberty/$$corner.log || failed=1; \
+	@rm -f $(VIEWS_CHECK_DIR)/liberty/margins_*.txt $(VIEWS_CHECK_DIR)/liberty/port_margins*.rst
+	@failed=0; for view in $(VIEW_LIBS); do \
+	  case $$view in shift_*) mode=shift ;; *) mode=func ;; esac; \
+	  CHECK_MODE=$$mode CHECK_CORNER=$${view#shift_} CHECK_LIBERTY=$(VIEW_BASE)_$$view.lib \
+	  CHECK_DIR=$(VIEWS_CHECK_DIR)/liberty FLOW_INPUT=$(FINAL_ODB) \
+	  $(RUN_LAYOUT_CHECK) $(VIEWS_CHECK_DIR)/liberty/$$view.log scripts/check_liberty.tcl > /dev/null; \
+	  grep -h '^check_liberty:\|^Error' $(VIEWS_CHECK_DIR)/liberty/$$view.log; \
+	  grep -q '^check_liberty: PASS' $(VIEWS_CHECK_DIR)/liberty/$$view.log || failed=1; \
 	done; \
-	test -s $(VIEWS_CHECK_DIR)/liberty/port_margins.rst && cat $(VIEWS_CHECK_DIR)/liberty/port_margins.rst; \
+	for table in port_margins port_margins_shift; do \
+	  test -s $(VIEWS_CHECK_DIR)/liberty/$$table.rst && cat $(VIEWS_CHECK_DIR)/liberty/$$table.rst; \
+	done; \
 	exit $$failed
 
 # the final routed netlist against the rtl, as ci-equiv does for the placed one
@@ -56,9 +61,9 @@ check-sdc: $(VIEW_MODES:%=$(VIEW_BASE)_%.sdc) $(VIEW_BASE).v
 # The hand-off: the views, the idle-power figure of check-idle-power and the macro-list check
 # over every netlist, database and view, with a list of checksums. The power figure is not
 # rebuilt here, since its simulations take long.
-HANDOFF_FILES = $(addprefix $(VIEW_BASE),.gds .lef .v .spef $(VIEW_MODES:%=_%.sdc) _ss.lib _ff.lib)
+HANDOFF_FILES = $(addprefix $(VIEW_BASE),.gds .lef .v .spef $(VIEW_MODES:%=_%.sdc) $(VIEW_LIBS:%=_%.lib))
 MACRO_CHECKED = $(SYNTH_NETLIST) $(wildcard $(FLOW_DIR)/[23456]_*.odb $(FLOW_DIR)/[23456]_*.def) $(FINAL_GDS) \
-	$(addprefix $(VIEW_BASE),.lef .v .spef _ss.lib _ff.lib)
+	$(addprefix $(VIEW_BASE),.lef .v .spef $(VIEW_LIBS:%=_%.lib))
 handoff: $(HANDOFF_FILES)
 	@grep -q '^idle_power: idle is' $(POWER_DIR)/power.log \
 	  || { echo "handoff: no idle-power figure in $(POWER_DIR)/power.log, run make check-idle-power"; exit 1; }

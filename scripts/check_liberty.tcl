@@ -1,8 +1,11 @@
-# run by the layout tool from flow/handoff.mk, with FLOW_INPUT the routed database,
-# CHECK_CORNER ss or ff, CHECK_LIBERTY the model of that corner and CHECK_DIR for the results
+# run by the layout tool from flow/handoff.mk, with FLOW_INPUT the routed database, CHECK_MODE
+# func or shift, CHECK_CORNER ss or ff, CHECK_LIBERTY the model of that mode and corner and
+# CHECK_DIR for the results
+set mode $env(CHECK_MODE)
 set corner $env(CHECK_CORNER)
 set model_file $env(CHECK_LIBERTY)
 set out $env(CHECK_DIR)
+set view [expr {$mode eq "func" ? $corner : "${mode}_$corner"}]
 
 set faults 0
 proc fault {text} {
@@ -10,12 +13,14 @@ proc fault {text} {
     incr ::faults
 }
 proc fail_now {text} {
-    puts "check_liberty: FAIL $::corner, $text"
+    puts "check_liberty: FAIL $::view, $text"
     exit 1
 }
 
+if {$mode ni {func shift} || $corner ni {ss ff}} { fail_now "no view of mode $mode at corner $corner" }
+
 # port budgets of the Bracer-ECC interface, section Ports, in ps
-set budgets {
+set port_budgets(func) {
     dfi_in      "DFI read data"  in  {dfi_rddata[*] dfi_rddata_valid}                                              550
     lookup_in   "lookup"         in  {lk_valid lk_data[*]}                                                         400
     lookup_out  "lk_ready"       out {lk_ready}                                                                    400
@@ -27,6 +32,17 @@ set budgets {
     mreset_in   "mrst_n"         in  {mrst_n}                                                                      500
     hreset_in   "hrst_n"         in  {hrst_n}                                                                      1000
 }
+# under the tester every port has 4 ns of the 10 ns cycle outside the block
+set port_budgets(shift) {
+    mclk_in     "mclk inputs"    in  {dfi_rddata[*] dfi_rddata_valid lk_valid lk_data[*] rr_ready mrst_n}          4000
+    mclk_out    "mclk outputs"   out {lk_ready rr_valid rr_data[*] rr_id[*] rr_status[*]}                          4000
+    hclk_in     "hclk inputs"    in  {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready hrst_n} 4000
+    hclk_out    "hclk outputs"   out {ahb_hreadyout ahb_hresp ahb_hrdata[*] irq}                                   4000
+    scan_in     "scan_in"        in  {scan_in[*]}                                                                  4000
+    scan_out    "scan_out"       out {scan_out[*]}                                                                 4000
+    scan_en     "scan_en"        in  {scan_en}                                                                     4000
+}
+set budgets $port_budgets($mode)
 
 # the model, read as text so that a line that is not understood fails the check
 if {![file readable $model_file]} { fail_now "cannot read $model_file" }
@@ -57,6 +73,8 @@ foreach line $lines {
     if {[regexp {^(\w+)\s*\(\s*"?([^")]*)"?\s*\)\s*\{$} $line -> group name]} {
         lappend stack $group
         switch $group {
+            library { set library $name }
+            cell { set cell $name }
             lu_table_template { set template $name; dict set templates $name {} }
             pin { set pin $name; dict set pins $pin {direction {} clock false capacitance 0 timings {}} }
             timing { set timing {related {} type {} early 0 tables {}} }
@@ -98,6 +116,10 @@ foreach line $lines {
 }
 if {[llength $stack]} { fault "model ends inside [join $stack /]" }
 if {![dict size $pins]} { fail_now "no pins in $model_file" }
+# a view of another mode or corner would pass most of the comparison below
+set design $env(DESIGN_TOP)
+if {![info exists library] || $library ne "${design}_$view"} { fault "the model is no library ${design}_$view" }
+if {![info exists cell] || $cell ne $design} { fault "the model has no cell $design" }
 
 # table lookup, linear between the index points and beyond the last two
 proc interpolate {axis values x} {
@@ -140,10 +162,10 @@ read_db $env(FLOW_INPUT)
 source $env(FLOW_VIEW_TIMING)
 extract_parasitics -for_timing -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
 
-set source [open $env(FLOW_SDC)]
+set source [open [expr {$mode eq "shift" ? $env(SHIFT_SDC) : $env(FLOW_SDC)}]]
 set sdc_lines [split [read $source] "\n"]
 close $source
-set model_sdc $out/model_$corner.sdc
+set model_sdc $out/model_$view.sdc
 set copy [open $model_sdc w]
 puts $copy [join [lsearch -all -inline -not $sdc_lines "set_driving_cell *"] "\n"]
 close $copy
@@ -192,35 +214,71 @@ foreach clock [all_clocks] {
     set_clock_uncertainty -hold 0 $clock
 }
 proc port_arrival {end} { get_property [lindex [get_property $end points] 0] arrival }
-set figures {}
+proc input_figures {name clock} {
+    set setup [worst_end -from [get_ports $name] -to $clock -path_delay max]
+    set hold [worst_end -from [get_ports $name] -to $clock -path_delay min]
+    if {$setup eq "" || $hold eq ""} { return {} }
+    set launch [get_property $setup startpoint_clock]
+    if {[get_property $launch period] != [get_property $clock period]} {
+        fault "$name is timed from [get_name $launch] to [get_name $clock], whose edges this check does not pair"
+        return {}
+    }
+    set edge [get_property $clock period]
+    list setup [expr {$edge - [get_property $setup slack] - [port_arrival $setup]}] \
+        hold [expr {[port_arrival $hold] - [get_property $hold slack]}]
+}
+set inputs {}
 foreach port [get_ports *] {
     set name [get_full_name $port]
     if {[dict exists $clock_ports $name] || [get_property $port direction] ne "input"} continue
-    set setup [worst_end -from $port -path_delay max]
-    set hold [worst_end -from $port -path_delay min]
-    if {$setup eq "" || $hold eq ""} { dict set figures $name {}; continue }
-    set launch [get_name [get_property $setup startpoint_clock]]
-    set capture [get_property $setup endpoint_clock]
-    if {$launch ne [get_name $capture]} { fault "$name is timed from $launch to [get_name $capture]"; continue }
-    set edge [get_property $capture period]
-    dict set figures $name [list clock $launch \
-        setup [expr {$edge - [get_property $setup slack] - [port_arrival $setup]}] \
-        hold [expr {[port_arrival $hold] - [get_property $hold slack]}]]
+    lappend inputs $name
+}
+set figures {}
+foreach name $inputs {
+    dict set figures $name {}
+    set start [worst_end -from [get_ports $name] -path_delay max]
+    if {$start eq ""} continue
+    set launch [get_property $start startpoint_clock]
+    set figure [input_figures $name $launch]
+    if {[llength $figure]} { dict set figures $name [get_name $launch] $figure }
+}
+
+# A Liberty arc carries no exception, and the writer gives an input's arcs to another clock as
+# if the two clocks were related. Those arcs are compared with the crossing exceptions taken off.
+# The parent must apply the mode's own exceptions to them (shift: scan_en to hclk at most 10 ns,
+# no hold check).
+set crossings {}
+foreach launch [all_clocks] {
+    foreach capture [all_clocks] {
+        if {$launch eq $capture} continue
+        unset_path_exceptions -from $launch -to $capture
+        unset_path_exceptions -from [all_inputs] -to $capture
+    }
+}
+foreach name $inputs {
+    foreach clock [all_clocks] {
+        if {[dict exists $figures $name [get_name $clock]]} continue
+        set figure [input_figures $name $clock]
+        if {![llength $figure]} continue
+        dict set figures $name [get_name $clock] $figure
+        lappend crossings "$name>[get_name $clock]"
+    }
 }
 unset_timing_derate
 foreach port [all_outputs] {
     set name [get_full_name $port]
     set late [worst_end -to $port -path_delay max]
     set early [worst_end -to $port -path_delay min]
-    if {$late eq "" || $early eq ""} { dict set figures $name {}; continue }
+    dict set figures $name {}
+    if {$late eq "" || $early eq ""} continue
     with_output_to_variable report [list report_net [get_full_name [get_nets -of_objects $port]]]
     if {![regexp -line {output port pin (\S+)} $report -> load]} { fault "no load on $name"; continue }
-    dict set figures $name [list clock [get_name [get_property $late startpoint_clock]] load $load \
+    dict set figures $name [get_name [get_property $late startpoint_clock]] [list load $load \
         late [get_property $late arrival] early [get_property $early arrival]]
 }
 
 # the model against the database, port by port
-set listing [open $out/ports_$corner.txt w]
+set listing [open $out/ports_$view.txt w]
 puts $listing [format "%-20s %-6s %-5s %10s %10s" port clock kind model database]
 set untimed {}
 set compared 0
@@ -254,19 +312,21 @@ foreach port [get_ports *] {
         continue
     }
 
-    set figure [dict get $figures $name]
-    if {![llength $figure]} {
+    set by_clock [dict get $figures $name]
+    if {![dict size $by_clock]} {
         if {[llength $timings]} { fault "$name has arcs in the model but no timed path in the database" }
         lappend untimed $name
         continue
     }
-    set clock [dict get $figure clock]
     set kinds {}
     foreach timing $timings {
-        if {[dict get $timing related] ne [lindex [dict keys [dict filter $clock_ports value $clock]] 0]} {
-            fault "$name has an arc from [dict get $timing related], its clock is $clock"
+        set related [dict get $timing related]
+        if {![dict exists $clock_ports $related] || ![dict exists $by_clock [dict get $clock_ports $related]]} {
+            fault "$name has an arc from $related, the database times it only to [join [dict keys $by_clock] {, }]"
             continue
         }
+        set clock [dict get $clock_ports $related]
+        set figure [dict get $by_clock $clock]
         set type [dict get $timing type]
         if {$direction eq "input" && $type in {setup_rising hold_rising}} {
             set kind [lindex [split $type _] 0]
@@ -289,13 +349,15 @@ foreach port [get_ports *] {
             fault "$name has a $type arc, which this check does not read"
             continue
         }
-        if {[dict exists $kinds $kind]} { fault "$name has two $kind arcs"; continue }
-        dict set kinds $kind $value
+        if {[dict exists $kinds $clock $kind]} { fault "$name has two $kind arcs from $related"; continue }
+        dict set kinds $clock $kind $value
     }
     set expected [expr {$direction eq "input" ? {setup hold} : {late early}}]
-    foreach kind $expected {
-        if {![dict exists $kinds $kind]} { fault "$name has no $kind arc in the model"; continue }
-        compare $name $kind [dict get $kinds $kind] [dict get $figure $kind]
+    dict for {clock figure} $by_clock {
+        foreach kind $expected {
+            if {![dict exists $kinds $clock $kind]} { fault "$name has no $kind arc from $clock in the model"; continue }
+            compare $name $kind [dict get $kinds $clock $kind] [dict get $figure $kind]
+        }
     }
 }
 dict for {name pin} $pins {
@@ -303,17 +365,19 @@ dict for {name pin} $pins {
 }
 close $listing
 
-# margins of this corner, and with the slow corner's the table for the integration notes
-set rows [open $out/margins_$corner.txt w]
+# margins of this view, and with the slow corner's of the same mode the table for the
+# integration notes
+set rows [open $out/margins_$view.txt w]
 dict for {group row} $margins { puts $rows "$group $row" }
 close $rows
+set slow_view [expr {$mode eq "func" ? "ss" : "${mode}_ss"}]
 if {$corner eq "ff"} {
-    if {![file readable $out/margins_ss.txt]} { fault "no margins of the slow corner in $out" } else {
-        set channel [open $out/margins_ss.txt]
+    if {![file readable $out/margins_$slow_view.txt]} { fault "no margins of $slow_view in $out" } else {
+        set channel [open $out/margins_$slow_view.txt]
         set slow {}
         foreach line [split [string trim [read $channel]] "\n"] { dict set slow [lindex $line 0] [lrange $line 1 end] }
         close $channel
-        set table [open $out/port_margins.rst w]
+        set table [open $out/[expr {$mode eq "func" ? "port_margins.rst" : "port_margins_$mode.rst"}] w]
         set rule "=============  =====  =====  ========  ==========  =========="
         puts $table $rule
         puts $table "Ports          Dir    Count  Budget    Setup SS    Hold FF"
@@ -330,12 +394,13 @@ if {$corner eq "ff"} {
 
 set summary [format "%d figures of %d signal ports within 1%% or 1 ps (largest gap %.2f ps, %s), %d ports without paths: %s" \
     $compared $signal_ports $worst_gap $worst_port [llength $untimed] [join $untimed " "]]
+if {[llength $crossings]} { append summary "; compared without crossing exceptions: [join $crossings { }]" }
 dict for {group row} $margins {
     lassign $row direction count budget setup hold
-    puts [format "check_liberty: %s %s margin setup %.1f ps, hold %.1f ps against %d ps" $corner $group $setup $hold $budget]
+    puts [format "check_liberty: %s %s margin setup %.1f ps, hold %.1f ps against %d ps" $view $group $setup $hold $budget]
 }
 if {$faults} {
-    puts "check_liberty: FAIL $corner, $faults faults; $summary"
+    puts "check_liberty: FAIL $view, $faults faults; $summary"
     exit 1
 }
-puts "check_liberty: PASS $corner, $summary"
+puts "check_liberty: PASS $view, $summary"

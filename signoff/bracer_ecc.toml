@@ -18,3 +18,11 @@ built = "build/views/bracer_ecc_ss.lib"
 [[rebuilt]]
 committed = "views/bracer_ecc_ff.lib"
 built = "build/views/bracer_ecc_ff.lib"
+
+[[rebuilt]]
+committed = "views/bracer_ecc_shift_ss.lib"
+built = "build/views/bracer_ecc_shift_ss.lib"
+
+[[rebuilt]]
+committed = "views/bracer_ecc_shift_ff.lib"
+built = "build/views/bracer_ecc_shift_ff.lib"

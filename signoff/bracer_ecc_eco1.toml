@@ -27,6 +27,14 @@ built = "build/eco/lost-irq/views/bracer_ecc_ss.lib"
 committed = "views/eco1/bracer_ecc_ff.lib"
 built = "build/eco/lost-irq/views/bracer_ecc_ff.lib"
 
+[[rebuilt]]
+committed = "views/eco1/bracer_ecc_shift_ss.lib"
+built = "build/eco/lost-irq/views/bracer_ecc_shift_ss.lib"
+
+[[rebuilt]]
+committed = "views/eco1/bracer_ecc_shift_ff.lib"
+built = "build/eco/lost-irq/views/bracer_ecc_shift_ff.lib"
+
 # the ECO's own targets: eleven cells added, no start cell moved, removed or resized
 [[goal]]
 figure = "cells_added"

@@ -2,7 +2,7 @@ source flow/settings.tcl
 
 # one corner a session, so that a model never mixes the corners' delays
 set kind $env(VIEWS_KIND)
-if {$kind eq "ff"} {
+if {$kind in {ff shift_ff}} {
     set libs $env(FLOW_FAST_LIBS)
 } else {
     set libs $env(FLOW_CELL_LIBS)
@@ -65,8 +65,13 @@ if {$kind in {func shift}} {
 }
 
 # The board's driving cell would be counted into every arc of the model, so the timing views
-# are written from a copy of the functional constraints without it.
-set source [open $env(FLOW_SDC)]
+# are written from a copy of the mode's constraints without it.
+if {$kind ni {ss ff shift_ss shift_ff}} {
+    puts "Error: no timing view of kind $kind"
+    exit 1
+}
+set mode_sdc [expr {[string match shift_* $kind] ? $env(SHIFT_SDC) : $env(FLOW_SDC)}]
+set source [open $mode_sdc]
 set lines [split [read $source] "\n"]
 close $source
 set model_sdc $views/${design}_model_$kind.sdc
