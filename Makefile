@@ -58,10 +58,11 @@ signoff: final gds views
 	$(MAKE) eco-signoff
 	$(MAKE) handoff
 
-# continuous integration: function checks of both releases, the flow through global placement,
-# equivalence of its netlist, early constraint checks, the floorplan check and the own checks
+# continuous integration: function checks of both releases, the parent check of the committed views,
+# the flow through global placement, equivalence of its netlist, early constraint checks, the
+# floorplan check and the own checks
 
-ci: model-test lock function eco-function ci-flow ci-equiv early floorplan-check own-checks
+ci: model-test lock function eco-function ci-parent ci-flow ci-equiv early floorplan-check own-checks
 
 clean:
 	rm -rf $(BUILD)/*
@@ -70,3 +71,4 @@ include flow/checks.mk
 include flow/handoff.mk
 
 include flow/eco.mk
+include flow/parent.mk

@@ -57,7 +57,7 @@ eco-checks: eco
 	$(ECO_MAKE) check-gating check-vt CHECK_DEF=$(ECO_FLOW)/6_final.def
 	$(ECO_MAKE) check-scan SCAN_INPUT=$(ECO_DB) SCAN_DIR=$(ECO_DIR)/checks/scan_final
 	$(ECO_MAKE) check-xprop check-idle-power
-	$(ECO_MAKE) check-lef check-liberty check-spef check-sdc
+	$(ECO_MAKE) check-lef check-liberty check-spef check-sdc check-parent
 	$(ECO_MAKE) eco-check-netlist
 
 # The ECO's netlist keeps release 1.0's structure around eleven new cells, so the synthesis

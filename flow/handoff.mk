@@ -5,7 +5,7 @@ FINAL_DEF = $(FLOW_DIR)/6_final.def
 VIEW_BASE = $(VIEWS_DIR)/$(DESIGN_TOP)
 
 .PHONY: check-views check-lef check-liberty check-netlist check-spef check-sdc handoff
-check-views: check-lef check-liberty check-netlist check-spef check-sdc
+check-views: check-lef check-liberty check-netlist check-spef check-sdc check-parent
 
 # abstract against the routed layout
 check-lef: $(VIEW_BASE).lef $(FINAL_DEF)
@@ -58,7 +58,8 @@ check-sdc: $(VIEW_MODES:%=$(VIEW_BASE)_%.sdc) $(VIEW_BASE).v
 	  grep -q '^check_sdc: PASS' $(VIEWS_CHECK_DIR)/sdc/$$mode.log || exit 1; \
 	done
 
-# The hand-off: the views, the idle-power figure of check-idle-power and the macro-list check
+# The hand-off: the views, the idle-power figure of check-idle-power, the parent check's summary
+# and the macro-list check
 # over every netlist, database and view, with a list of checksums. The power figure is not
 # rebuilt here, since its simulations take long.
 HANDOFF_FILES = $(addprefix $(VIEW_BASE),.gds .lef .v .spef $(VIEW_MODES:%=_%.sdc) $(VIEW_LIBS:%=_%.lib))
@@ -67,9 +68,12 @@ MACRO_CHECKED = $(SYNTH_NETLIST) $(wildcard $(FLOW_DIR)/[23456]_*.odb $(FLOW_DIR
 handoff: $(HANDOFF_FILES)
 	@grep -q '^idle_power: idle is' $(POWER_DIR)/power.log \
 	  || { echo "handoff: no idle-power figure in $(POWER_DIR)/power.log, run make check-idle-power"; exit 1; }
+	@grep -q '^check_parent: PASS' $(PARENT_DIR)/summary.txt \
+	  || { echo "handoff: no passing parent check in $(PARENT_DIR)/summary.txt, run make check-parent"; exit 1; }
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
 	cp $(HANDOFF_FILES) $(HANDOFF_DIR)/
+	cp $(PARENT_DIR)/summary.txt $(HANDOFF_DIR)/parent_check.txt
 	grep -h '^idle_power:' $(POWER_DIR)/power.log > $(HANDOFF_DIR)/idle_power.txt
 	cp $(FLOW_DIR)/macros.mk $(HANDOFF_DIR)/macro_list.mk
 	tclsh scripts/check_macros.tcl $(WITHDRAWN_MACROS) -- $(MACRO_CHECKED) > $(HANDOFF_DIR)/macro_check.txt 2>&1 \
