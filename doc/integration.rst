@@ -10,11 +10,14 @@ Bracer-ECC specification. These notes give what the chip team needs to place,
 connect, clock, reset, test and power it. Figures name the run that measured
 them, recorded in ``runs/``.
 
-Release 1.1 is the hand-off. It is release 1.0 with one functional ECO, which
-makes IRQ_STATUS[4] see losses of log entries in consecutive ``mclk`` cycles
-(runs/eco-1.rst). The ECO adds 11 cells and moves, removes or resizes none, so
-the outline, pins, clocks, power grid and every figure below hold for both
-releases unless a figure names release 1.1. Release 1.0 stays buildable.
+Release 1.2 is the hand-off. Its layout is release 1.1's, unchanged, and
+its LEF and Liberty views are written anew so that a parent can route to the
+block and time it in both modes (runs/views-1.rst). Release 1.1 is release
+1.0 with one functional ECO, which makes IRQ_STATUS[4] see losses of log
+entries in consecutive ``mclk`` cycles (runs/eco-1.rst). The ECO adds 11 cells
+and moves, removes or resizes none, so the outline, pins, clocks, power grid
+and every figure below hold for all three releases unless a figure names a
+release. Releases 1.0 and 1.1 stay buildable.
 
 
 Outline and orientation
@@ -71,9 +74,15 @@ The DFI and read-return pins span the lane band, which runs from 70 um east of
 the core's west edge to 20 um short of its east edge. Every port has a buffer
 next to its pin. Signals are routed on M2 to M7, and M7 also carries power
 straps. M8 and M9 carry the block's power mesh only, and the supply pins are
-its M9 straps. The LEF obstructs M1 to M9 over the whole die, with the pin
-shapes inside that obstruction, so the parent routes over the block on no
-layer and reaches each pin from its edge.
+its M9 straps.
+
+The LEF obstructs M1 to M7 over the whole die except a clearance around each
+signal pin on the pin's own layer, 0.072 um wide (the widest row of the
+layer's spacing table), so the parent reaches every pin from the die edge
+along the pin's track. M8 is obstructed over the whole die. M9 is open over
+the strap field, from 2.36 um to 256.96 um, so that the parent's own M9 straps
+can lie on the block's (section Power). The parent routes no signal over the
+block.
 
 The block relies on the environment for these rules:
 
@@ -105,6 +114,11 @@ Clocks
      - east edge
      - the clock of the AHB-Lite configuration bus, asynchronous to ``mclk``
 
+The two clocks are asynchronous, but ``hclk`` must be faster than a third
+of ``mclk`` (333 MHz at the nominal ``mclk``). The counts that cross from
+``mclk`` to ``hclk`` have enough codes for three ``mclk`` steps between two
+``hclk`` samples and no more (specification, section Clocks).
+
 The block has no clock generator, divider or clock multiplexer. Both clocks
 are timed with 30 ps of setup and 8 ps of hold uncertainty and 5% on-chip
 variation, ``mclk`` at SS, 0.63 V and 100 C. Each has its own tree, built
@@ -120,18 +134,46 @@ timed input, and a delay arc from its clock to every timed output, early and
 late. The parent must balance its own clock to the block's clock pin with that
 insertion delay. The arcs count the block's 5% derates, but not the clock
 uncertainty, which the parent applies. Output delays are arrivals without
-derates, so the parent derates them itself. Ports with no arcs are
-``scan_en`` (constant in function), ``ahb_hresp`` (a constant OKAY) and the
-22 AHB inputs that the register map does not read.
+derates, so the parent derates them itself.
+
+Each mode has its own views, written from that mode's constraints:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 50
+
+   * - Parent mode
+     - Views
+     - Timed ports
+   * - function
+     - ``bracer_ecc_ss.lib``, ``bracer_ecc_ff.lib``
+     - every port at the budgets of the interface, with ``scan_en`` held at 0
+   * - scan shift and capture
+     - ``bracer_ecc_shift_ss.lib``, ``bracer_ecc_shift_ff.lib``
+     - every port at the tester's 4 ns outside the block (section Scan),
+       ``scan_in[k]`` and ``scan_out[k]`` to the clock of chain ``k``, and
+       ``scan_en`` with a setup and a hold check to both clocks
+
+Some ports have no arc in a view, and need none. ``scan_en`` is held at 0 in
+function, so the function views leave it out. The 22 AHB inputs that the
+register map does not read (``ahb_haddr[1:0]``, ``ahb_hsize[2:0]``,
+``ahb_htrans[0]`` and ``ahb_hwdata[31:16]``) have no load in the netlist, and
+``ahb_hresp`` is driven by a tie cell (a constant OKAY), so none of the four
+views has an arc on them. The model writer drops the constraints' clock
+exceptions, so the parent must apply them itself: in scan mode the checks of
+``scan_en`` against ``hclk`` count from the ``mclk`` edge with at most 10 ns
+and no hold check, as in the block's ``shift`` constraints.
 
 
 Port timing margins
 ===================
 
 ``make check-liberty`` compares every figure of each Liberty view with the
-routed database's own timing at that corner, and gives the margin of each port
-group against its budget in the interface. Setup margins are at SS and hold
-margins at FF, in the closing run:
+routed database's own timing in that view's mode and corner, and gives the
+margin of each port group against its budget in the interface. Setup margins
+are at SS and hold margins at FF, on the layout of releases 1.1 and 1.2 (run
+views-1). Release 1.0's figures differ by at most 4.6 ps, in the hold margins
+of ``lk_ready`` (79.5 ps) and of the read return (28.9 ps). In function:
 
 .. list-table::
    :header-rows: 1
@@ -148,61 +190,117 @@ margins at FF, in the closing run:
      - 641
      - 550 ps
      - 167.2 ps
-     - 15.6 ps
+     - 16.1 ps
    * - ``lk_valid``, ``lk_data``
      - in
      - 33
      - 400 ps
      - 43.2 ps
-     - 21.0 ps
+     - 21.5 ps
    * - ``lk_ready``
      - out
      - 1
      - 400 ps
-     - 108.8 ps
-     - 79.5 ps
+     - 108.6 ps
+     - 84.1 ps
    * - read return
      - out
      - 529
      - 450 ps
      - 251.7 ps
-     - 28.9 ps
+     - 24.4 ps
    * - ``rr_ready``
      - in
      - 1
      - 450 ps
-     - 144.3 ps
-     - 32.9 ps
+     - 144.4 ps
+     - 33.5 ps
    * - AHB
      - in
      - 52
      - 800 ps
-     - 752.5 ps
+     - 752.4 ps
      - 13.5 ps
    * - AHB
      - out
      - 34
      - 800 ps
-     - 262.1 ps
+     - 262.3 ps
      - 93.0 ps
    * - ``irq``
      - out
      - 1
      - 800 ps
-     - 874.4 ps
+     - 874.6 ps
      - 103.9 ps
    * - ``mrst_n``
      - in
      - 1
      - 500 ps
      - 288.9 ps
-     - 20.4 ps
+     - 20.9 ps
    * - ``hrst_n``
      - in
      - 1
      - 1000 ps
      - 835.2 ps
      - 17.3 ps
+
+Under the tester, in the shift views, where the counts of each group include
+its scan ports:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 12 16 16
+
+   * - Ports
+     - Dir
+     - Count
+     - Budget
+     - Setup margin (SS)
+     - Hold margin (FF)
+   * - ``mclk`` data and reset
+     - in
+     - 676
+     - 4000 ps
+     - 5443.2 ps
+     - 16.1 ps
+   * - ``mclk`` data
+     - out
+     - 530
+     - 4000 ps
+     - 5508.6 ps
+     - 24.4 ps
+   * - ``hclk`` data and reset
+     - in
+     - 53
+     - 4000 ps
+     - 5552.4 ps
+     - 13.5 ps
+   * - ``hclk`` data
+     - out
+     - 35
+     - 4000 ps
+     - 5062.3 ps
+     - 93.0 ps
+   * - ``scan_in``
+     - in
+     - 16
+     - 4000 ps
+     - 5697.6 ps
+     - 25.1 ps
+   * - ``scan_out``
+     - out
+     - 16
+     - 4000 ps
+     - 5618.9 ps
+     - 40.4 ps
+   * - ``scan_en``
+     - in
+     - 1
+     - 4000 ps
+     - 4718.7 ps
+     - 40.1 ps
 
 The lookup inputs have the least setup margin: they feed the slot table of
 every read in flight and the history's ready flag.
@@ -272,6 +370,16 @@ limited to 2% of the supply on each net, judged at the typical corner (0.70 V,
 each of the eight ``fakeram7_256x32`` macros, 24.6 mW in all, and the standard
 cells at the power of the sustained workload. The closing run measures
 1.34% at the worst point.
+
+The parent joins the block's supply pins on M9 and nowhere else. It may lay
+its own M9 straps over the block only exactly on the block's: 1.6 um wide and
+5.4 um apart for each net, the first VDD strap at x = 5.96 um and the first
+VSS strap at x = 3.36 um from the block's origin (left edges), 47 of each, so
+that each parent strap overlaps a block strap of its own net over the block's
+height and joins it there. Beside a strap this wide the kit's spacing table
+asks for 1.0 um, and the block's straps are 1.0 um and 1.2 um apart, so no
+other wire fits between them. The parent puts nothing on M8 over the block,
+where the block's own mesh lies. ``make check-parent`` builds such a grid.
 
 The analysis assumes that the chip feeds the block through square bump pads,
 16 um wide, in rows 50 um apart. Along each row VDD and VSS pads alternate
@@ -372,15 +480,18 @@ and ``make check-views`` checks each against it:
      - DRC and LVS in sign-off
    * - LEF
      - abstract of the block: outline, signal pins, supply pins on M9 and
-       obstructions (``views/bracer_ecc.lef``)
-     - size, every pin on its edge and layer, supplies on M9, M1 to M7
-       obstructed over the core
+       obstructions, with each pin clear of them (``views/bracer_ecc.lef``)
+     - size, every pin on its edge and layer and clear of the obstructions
+       at its layer's spacing, supplies on M9 in free columns, M1 to M7
+       obstructed over the core and M8 over the die
    * - Liberty
-     - a timing model for SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
-       (``views/bracer_ecc_ss.lib``, ``views/bracer_ecc_ff.lib``). Each is
-       written in a session of its own from constraints without driving
-       cells, so the parent's drivers are not counted twice.
-     - every figure within 1% or 1 ps of the routed database at its corner
+     - a timing model for each mode at SS (0.63 V, 100 C) and FF (0.77 V,
+       0 C) (``views/bracer_ecc_ss.lib``, ``views/bracer_ecc_ff.lib``,
+       ``views/bracer_ecc_shift_ss.lib``, ``views/bracer_ecc_shift_ff.lib``).
+       Each is written in a session of its own from constraints without
+       driving cells, so the parent's drivers are not counted twice.
+     - every figure within 1% or 1 ps of the routed database in its mode
+       and corner
    * - netlist
      - the final Verilog netlist with the scan chains, without fill and tap
        cells
@@ -394,15 +505,26 @@ and ``make check-views`` checks each against it:
      - read on the netlist with no object unmatched and no endpoint
        unconstrained
 
-``make eco`` builds the same views of release 1.1 under
-``build/eco/lost-irq/views/`` and ``make eco-checks`` checks them.
-``make handoff`` gathers the views, the idle-power figure and the macro-list
-check of each release, release 1.0 into ``build/handoff/`` and release 1.1
-into ``build/eco/lost-irq/handoff/``, each with a list of checksums. The LEF
-and Liberty views are also committed, release 1.0's under ``views/`` and
-release 1.1's under ``views/eco1/``, and every sign-off run of each release
-rebuilds and compares its own.
+``make check-parent`` tries the LEF and Liberty views as a parent would. It
+places the block from its LEF in a parent 20.16 um larger on every side, gives
+each signal pin a port on the pin's edge, lays M9 straps on the block's supply
+straps as section Power describes, routes every net, and times the parent in
+both modes at SS and FF from the views and the budgets above. It fails on a pin
+reached only through an obstruction, an open net, a router violation, an
+unconnected supply strap, a pin without an arc where its mode times it or an
+unconstrained endpoint (runs/views-1.rst).
 
+``make eco`` builds the same views of the ECO's layout under
+``build/eco/lost-irq/views/``, and ``make eco-checks`` checks them.
+``make handoff`` gathers the views, the parent check's summary, the idle-power
+figure and the macro-list check of each layout, release 1.0's into
+``build/handoff/`` and that of releases 1.1 and 1.2 into
+``build/eco/lost-irq/handoff/``, each with a list of checksums. The LEF and
+Liberty views are also committed, those of release 1.0's layout under
+``views/`` and those of the ECO's layout under ``views/eco1/``, and every
+sign-off run rebuilds and compares its own. Release 1.2's views are those in
+``views/eco1/``. The views released with 1.0 and 1.1 stay in the tags
+``v1.0`` and ``v1.1``.
 
 Estimates
 =========

@@ -1350,6 +1350,8 @@ Releases
 Release 1.0 is the layout built by the flow from the frozen RTL. Its RTL,
 testbench and layout scripts are not changed afterwards, so ``make`` still
 rebuilds its database exactly. Later fixes are ECOs on that routed database.
+A release that changes only the writers of the hand-off views keeps its
+layout, and the views of every layout are rewritten by the current writers.
 
 An ECO keeps its RTL and testbench changes as patches under ``eco/NAME/``,
 which ``make`` applies to a copy under ``build/eco/NAME/src``. The copy is
@@ -1378,3 +1380,9 @@ and resizes.
      - release 1.0 with the ECO ``eco/lost-irq/``: the log-overflow count
        widened to two bits (see Clocks), configuration
        ``signoff/bracer_ecc_eco1.toml``, 11 cells added
+   * - 1.2
+     - ``make eco``
+     - release 1.1's layout, unchanged, with hand-off views that a parent
+       can use: a LEF with every pin and supply strap clear of the
+       obstructions, and Liberty views of ``shift`` beside those of
+       ``func`` (``views/eco1/``, checked by ``make check-parent``)
