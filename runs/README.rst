@@ -121,3 +121,25 @@ figure is sign-off's count of cells without fill and taps.
      - 0
      - 10,581
      - 71,275 cells
+   * - `views-1 <views-1.rst>`_ (before)
+     - af0a5ce
+     - 3
+     - parent check on release 1.1's views (tag v1.1): FAIL, 1,329 pins unreached, 94 straps unjoined, no shift view
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `views-1 <views-1.rst>`_
+     - 225ba8a
+     - 3
+     - release 1.2 views on eco-1's layout, parent check PASS, clean-checkout sign-off of both configurations and --release: SIGNOFF PASS
+     - +32.5
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0
+     - 10,581
+     - 71,275 cells

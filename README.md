@@ -10,24 +10,32 @@ eight 256x32 history macros.
 
 ![routed layout: cells in grey, signal routing on M2 to M7, macros outlined; power not drawn](doc/routed.png)
 
-**Release 1.1** is release 1.0's routed layout with one functional ECO, which makes
-IRQ_STATUS[4] see log entries lost in consecutive `mclk` cycles (`eco/lost-irq/`,
-runs/eco-1.rst). The ECO adds 11 cells by script and moves, removes or resizes none.
-`make signoff` from a clean checkout of commit a3843db rebuilt release 1.0 and the ECO and gave
-`SIGNOFF PASS bracer_ecc` and `SIGNOFF PASS bracer_ecc_eco1: 31 passed`, with every own check and
-view check passing on both layouts, in 71 minutes, and
-`signoff run signoff/bracer_ecc_eco1.toml --release` on that build passed in 19 minutes
-(runs/eco-1.rst). Release 1.1 is signed off and is the hand-off.
+**Release 1.2** is commit 225ba8a: release 1.1's routed layout, unchanged, with hand-off views
+that a parent can use. The LEF keeps every signal pin and supply strap clear of its
+obstructions, and Liberty views of the `shift` mode stand beside those of `func`
+(runs/views-1.rst). `make check-parent` places the block from its views in a parent, routes
+to every pin, joins its supply straps and times both modes; it fails on release 1.1's views
+and passes on release 1.2's. `make signoff` from a clean checkout of commit 225ba8a gave
+`SIGNOFF PASS bracer_ecc: 30 passed` and `SIGNOFF PASS bracer_ecc_eco1: 31 passed`, with every
+own check, view check and parent check passing on both layouts, in 62 minutes, and
+`signoff run signoff/bracer_ecc_eco1.toml --release` on that build passed in 22 minutes
+(runs/views-1.rst). Release 1.2 is signed off and is the hand-off; its views
+are in `views/eco1/`.
 
-**Release 1.0** is commit cffcd82. Its RTL, testbench and layout scripts are unchanged since,
+**Release 1.1** is commit a3843db (tag `v1.1`): release 1.0's routed layout with one
+functional ECO, which makes IRQ_STATUS[4] see log entries lost in consecutive `mclk` cycles
+(`eco/lost-irq/`, runs/eco-1.rst). The ECO adds 11 cells by script and moves, removes or
+resizes none. Its clean `make signoff` and `--release` passed (runs/eco-1.rst).
+
+**Release 1.0** is commit cffcd82 (tag `v1.0`). Its RTL, testbench and layout scripts are unchanged since,
 so `make` still rebuilds its database. `make signoff` from a clean checkout of it gave
 `SIGNOFF PASS bracer_ecc: 30 passed` in 28 minutes, and `--release` passed on the same commit
 (runs/release-1.rst).
 
 ## Targets
 
-Figures are those of release 1.1 (run eco-1), with release 1.0's in parentheses where they
-differ. Figures marked "sign-off" are recorded in runs/signoff.csv for both configurations; the
+Figures are those of releases 1.1 and 1.2 (runs eco-1 and views-1), which share one layout,
+with release 1.0's in parentheses where they differ. Figures marked "sign-off" are recorded in runs/signoff.csv for both configurations; the
 layout under the ECO is that of run closure-1 (runs/closure-1.rst).
 
 | Target | Specification | Measured | Run |
@@ -48,7 +56,8 @@ layout under the ECO is that of run closure-1 (runs/closure-1.rst).
 | Layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7 | sign-off (routing) |
 | Size | 66,294 placed instances (measured, doc/plan.rst) | 66,294 placed (lanes-3), 71,275 cells routed without fill and taps (71,264) | runs/lanes.rst, runs/eco-1.rst |
 | Withdrawn 64x256 in a netlist, database or view | none | none | `make ci-flow`, `make handoff` |
-| Hand-off views against the layout | LEF, Liberty, netlist, SPEF and SDC agree | all agree; Liberty within 1.16 ps | `make check-views`, `make eco-checks` |
+| Hand-off views against the layout | LEF, Liberty, netlist, SPEF and SDC agree | all agree; Liberty of both modes within 1.16 ps | `make check-views`, `make eco-checks` |
+| Views in a parent | every pin reached, supplies joined, every timed pin with its arcs in both modes | 1,329 pins reached, 0 open nets, 0 router violations, 94 of 94 straps joined, 0 pins without arcs (1.1: 1,329 pins unreached, 94 straps unjoined, `scan_en` without arcs in shift) | `make check-parent`, runs/views-1.rst |
 | DRC and LVS | clean | clean | sign-off |
 | ECO of release 1.1 | start cells kept, few cells added | 11 added, none moved, removed or resized, 35 nets rerouted | sign-off (frozen, goals) |
 | Lost log entries (IRQ_STATUS[4]) | set by every loss | set in all 16 cases of `lost_entries` (1.0: missed in 8) | bench `+test=registers,lost_entries`, runs/eco-1.rst |
@@ -63,15 +72,16 @@ The project needs the `signoff` command installed on the machine, the ASAP7 plat
 
 | Command | What it does |
 |---|---|
-| `make test` | the continuous-integration checks: model tests, lock, design, bench, coverage and mutants in `signoff`, lock, design and bench of release 1.1, the flow through detailed placement with its constraint, floorplan and macro-list checks, equivalence of the placed netlist with the RTL, `signoff --early` on the placed DEF, and the own checks |
+| `make test` | the continuous-integration checks: model tests, lock, design, bench, coverage and mutants in `signoff`, lock, design and bench of release 1.1, the parent check of the committed views, the flow through detailed placement with its constraint, floorplan and macro-list checks, equivalence of the placed netlist with the RTL, `signoff --early` on the placed DEF, and the own checks |
 | `make place` | synthesis and the layout flow through detailed placement, in `build/flow/` |
 | `make final gds views` | clock trees, routing, fill, the GDS and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) |
 | `make signoff` | the whole sign-off of both releases: layout to GDS and views, the own checks on the routed design, the view checks and `signoff run` for release 1.0, the same for the ECO of release 1.1 (`make eco-signoff`), then `make handoff` |
-| `make eco` | release 1.1: the patches of `eco/lost-irq/` applied to a copy, its synthesis, the ECO script on release 1.0's routed database, the GDS and the views, in `build/eco/lost-irq/` |
-| `make eco-checks` | the own checks and view checks on release 1.1 |
+| `make eco` | the layout of releases 1.1 and 1.2: the patches of `eco/lost-irq/` applied to a copy, its synthesis, the ECO script on release 1.0's routed database, the GDS and the views, in `build/eco/lost-irq/` |
+| `make eco-checks` | the own checks, view checks and parent check on the ECO's layout |
 | `make eco-bench-lanes4` | the patched bench against a four-lane copy of the patched RTL |
-| `make check-views` | the hand-off views against the routed layout: LEF, both Liberty corners, the netlist's equivalence with the RTL, SPEF and each mode's SDC |
-| `make handoff` | the views, the idle-power figure and the macro-list check of release 1.0 in `build/handoff/` and of release 1.1 in `build/eco/lost-irq/handoff/`, with their checksums |
+| `make check-views` | the hand-off views against the routed layout: LEF, the Liberty of both modes at both corners, the netlist's equivalence with the RTL, SPEF and each mode's SDC, and the parent check |
+| `make check-parent` | the LEF and Liberty views in a parent floorplan: ports on the interface edges, the M9 straps on the block's, routing to every pin, timing of both modes at SS and FF |
+| `make handoff` | the views, the parent check's summary, the idle-power figure and the macro-list check of release 1.0's layout in `build/handoff/` and of release 1.2's in `build/eco/lost-irq/handoff/`, with their checksums |
 | `make bench-lanes4` | the bench against a four-lane copy of the RTL |
 | `make own-checks` | clock-gated flop share, SLVT share, four-state reset check, scan shift through all chains |
 | `make model` | the reference model's tests and the two protocol models (needs Debian's `rumur`) |
@@ -92,7 +102,7 @@ changes, not its date.
 | `scripts/` | the project's own checks |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, design review and integration notes, pictures |
-| `views/` | the released LEF and SS and FF Liberty, written by `make views`; release 1.1's in `views/eco1/` |
+| `views/` | the LEF and the SS and FF Liberty of both modes, written by `make views` from release 1.0's layout; those of the ECO's layout, release 1.2's hand-off, in `views/eco1/` |
 | `eco/` | each ECO's RTL and testbench patches and its design description |
 | `runs/` | the table of runs and the record of each run that decided something |
 | `tools/` | everything that names a particular tool |
@@ -109,9 +119,10 @@ changes, not its date.
   on the frozen RTL still fails `+test=latency`.
 - The macro views are the kit's abstract models with typical tables only, so macro timing,
   power and IR drop are estimates (doc/integration.rst).
-- The LEF obstructs the whole die on M1 to M9, over the pins too; it has not been tried in a
-  parent. The Liberty views cover `func` only, so `scan_en` has no arc.
 - The hold cells on the lookup input stems are more than the routed design needs (runs/closure-1.rst).
+- The parent check applies the router's rules and the obstruction overlap only. It does not
+  analyse the parent's IR drop, and `make check-lef` does not read the kit's end-of-line and
+  corner rules. The views' clock-pin arcs are checked for presence, not value (runs/views-1.rst).
 
 ## Closed items
 
@@ -119,3 +130,7 @@ changes, not its date.
   consecutive `mclk` cycles could leave it unset. Release 1.1 widens the count to two bits by an
   ECO; `lost_entries` passes in all 16 cases and `make eco-bench-lanes4` passes every run
   (runs/eco-1.rst).
+- The LEF obstructed the whole die on M1 to M9, over the pins and supply straps too, and the
+  Liberty views covered `func` only, so `scan_en` had no arc. Release 1.2 writes a LEF with each
+  pin and strap clear and Liberty views of `shift`, and `make check-parent` routes to every pin
+  and times both modes in a parent (runs/views-1.rst).
