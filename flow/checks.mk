@@ -2,7 +2,7 @@ CHECKS_DIR = $(BUILD)/checks
 GATING_MIN_PCT := 90
 SLVT_MAX_PCT := 32
 
-.PHONY: own-checks check-gating check-vt check-xprop check-scan check-idle-power
+.PHONY: own-checks check-gating check-vt check-xprop check-scan check-idle-power check-leakage
 own-checks: check-gating check-vt check-xprop check-scan
 
 # the layout that the gating and vt checks read, the placed one unless another is given
@@ -91,6 +91,32 @@ check-idle-power: $(POWER_DIR)/full.saif $(POWER_DIR)/idle.saif $(POWER_DEF)
 	  openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/idle_power.tcl > $(POWER_DIR)/power.log 2>&1; \
 	  status=$$?; grep -h '^idle_power:\|^Error' $(POWER_DIR)/power.log; \
 	  test $$status -eq 0 && grep -q '^idle_power: PASS' $(POWER_DIR)/power.log
+
+# Standard-cell leakage of the routed database at the slow and typical corners, by threshold
+# flavour, unit and setup slack, beside the typical power of check-idle-power, whose log and
+# full-load activity must be there. LEAKAGE_REFERENCE names the summary of an earlier run to
+# compare against.
+LEAKAGE_DIR ?= $(CHECKS_DIR)/leakage
+LEAKAGE_INPUT ?= $(FLOW_DIR)/6_final.odb
+LEAKAGE_SS_LIBS ?= $(FLOW_CELL_LIBS)
+LEAKAGE_TT_LIBS ?= $(subst _SS_,_TT_,$(FLOW_CELL_LIBS))
+LEAKAGE_REFERENCE ?=
+LEAKAGE_MAX_PCT ?= 60
+check-leakage: FLOW_THREADS = $(CHECK_THREADS)
+check-leakage:
+	@mkdir -p $(LEAKAGE_DIR)
+	@rm -f $(LEAKAGE_DIR)/leakage.log
+	@FLOW_INPUT=$(LEAKAGE_INPUT) LEAKAGE_DIR=$(LEAKAGE_DIR) LEAKAGE_SS_LIBS="$(LEAKAGE_SS_LIBS)" \
+	  LEAKAGE_TT_LIBS="$(LEAKAGE_TT_LIBS)" LEAKAGE_ACTIVITY=$(POWER_DIR)/full.saif LEAKAGE_SCOPE=power_tb/dut \
+	  LEAKAGE_MIN_ANNOTATED_PCT=90 LEAKAGE_POWER_LOG=$(POWER_DIR)/power.log \
+	  LEAKAGE_REFERENCE=$(LEAKAGE_REFERENCE) LEAKAGE_MAX_PCT=$(LEAKAGE_MAX_PCT) \
+	  $(RUN_LAYOUT_CHECK) $(LEAKAGE_DIR)/leakage.log scripts/leakage.tcl > /dev/null 2>&1; \
+	  status=$$?; grep -hs '^check_leakage:' $(LEAKAGE_DIR)/leakage.log; \
+	  if ! grep -qs '^check_leakage: \(PASS\|FAIL\)' $(LEAKAGE_DIR)/leakage.log; then \
+	    grep -hs '^Error' $(LEAKAGE_DIR)/leakage.log | tail -5; \
+	    echo "check_leakage: FAIL, the layout tool stopped with status $$status before a verdict"; exit 1; \
+	  fi; \
+	  test $$status -eq 0 && grep -q '^check_leakage: PASS' $(LEAKAGE_DIR)/leakage.log
 
 # The bench against a copy of the rtl whose top defaults to LANES = 4, with +lanes=4 so that the
 # bench expects that build's latencies. Every run of the design description unless LANES4_TESTS

@@ -52,11 +52,11 @@ eco: eco-synth $(ECO_DB)
 	$(ECO_MAKE) gds views
 
 # the own checks on release 1.1: gating and vt shares and the scan shift through every chain of
-# the ECO's database, the four-state check of the patched rtl, idle power and the view checks
+# the ECO's database, the four-state check of the patched rtl, idle power, leakage and the view checks
 eco-checks: eco
 	$(ECO_MAKE) check-gating check-vt CHECK_DEF=$(ECO_FLOW)/6_final.def
 	$(ECO_MAKE) check-scan SCAN_INPUT=$(ECO_DB) SCAN_DIR=$(ECO_DIR)/checks/scan_final
-	$(ECO_MAKE) check-xprop check-idle-power
+	$(ECO_MAKE) check-xprop check-idle-power check-leakage
 	$(ECO_MAKE) check-lef check-liberty check-spef check-sdc check-parent
 	$(ECO_MAKE) eco-check-netlist
 
