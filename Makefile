@@ -48,21 +48,24 @@ early: $(PLACED_DEF)
 	signoff run $(CONFIG) --early $(PLACED_DEF) -j $(JOBS) --out $(BUILD)/signoff/early
 
 # the whole sign-off: layout to GDS and views, the own checks on the routed design and the
-# views, the command itself, the same for the ECO of release 1.1, then the hand-off of both
+# views, the command itself, the same for the ECOs of releases 1.1 and 1.3, then the hand-off
+# of all three
 signoff: final gds views
 	$(MAKE) check-gating check-vt CHECK_DEF=$(FLOW_DIR)/6_final.def
 	$(MAKE) check-scan SCAN_INPUT=$(FLOW_DIR)/6_final.odb SCAN_DIR=$(BUILD)/checks/scan_final
-	$(MAKE) check-xprop check-idle-power
+	$(MAKE) check-xprop check-idle-power check-leakage
 	$(MAKE) check-views
 	signoff run $(CONFIG) -j $(JOBS)
 	$(MAKE) eco-signoff
+	$(MAKE) eco-leakage-signoff
 	$(MAKE) handoff
 
-# continuous integration: function checks of both releases, the parent check of the committed views,
-# the flow through global placement, equivalence of its netlist, early constraint checks, the
-# floorplan check and the own checks
+# continuous integration: function checks of every release, the parent check of the committed
+# views of releases 1.2 and 1.3, the flow through global placement, equivalence of its netlist,
+# early constraint checks, the floorplan check and the own checks
 
-ci: model-test lock function eco-function ci-parent ci-flow ci-equiv early floorplan-check own-checks
+ci: model-test lock function eco-function eco-leakage-function ci-parent eco-leakage-ci-parent \
+	ci-flow ci-equiv early floorplan-check own-checks
 
 clean:
 	rm -rf $(BUILD)/*
@@ -71,4 +74,5 @@ include flow/checks.mk
 include flow/handoff.mk
 
 include flow/eco.mk
+include flow/eco_leakage.mk
 include flow/parent.mk
