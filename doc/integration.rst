@@ -10,14 +10,18 @@ Bracer-ECC specification. These notes give what the chip team needs to place,
 connect, clock, reset, test and power it. Figures name the run that measured
 them, recorded in ``runs/``.
 
-Release 1.2 is the hand-off. Its layout is release 1.1's, unchanged, and
-its LEF and Liberty views are written anew so that a parent can route to the
-block and time it in both modes (runs/views-1.rst). Release 1.1 is release
-1.0 with one functional ECO, which makes IRQ_STATUS[4] see losses of log
-entries in consecutive ``mclk`` cycles (runs/eco-1.rst). The ECO adds 11 cells
-and moves, removes or resizes none, so the outline, pins, clocks, power grid
-and every figure below hold for all three releases unless a figure names a
-release. Releases 1.0 and 1.1 stay buildable.
+Release 1.3 is the hand-off. It is release 1.2's routed layout with its
+leakage recovered: cells swapped to a higher Vt in their own footprint and
+surplus hold cells taken off the lookup stems, with no cell added or moved and
+the clock tree untouched (runs/power-1.rst). Its function, pins, outline and
+power grid are release 1.2's. Release 1.2 is release 1.1's layout with LEF
+and Liberty views written anew so that a parent can route to the block and
+time it in both modes (runs/views-1.rst). Release 1.1 is release 1.0 with one
+functional ECO, which makes IRQ_STATUS[4] see losses of log entries in
+consecutive ``mclk`` cycles (runs/eco-1.rst). The ECO adds 11 cells and moves,
+removes or resizes none, so the outline, pins, clocks, power grid and every
+figure below hold for all four releases unless a figure names a release.
+Releases 1.0 to 1.2 stay buildable.
 
 
 Outline and orientation
@@ -124,7 +128,8 @@ are timed with 30 ps of setup and 8 ps of hold uncertainty and 5% on-chip
 variation, ``mclk`` at SS, 0.63 V and 100 C. Each has its own tree, built
 with the macros' clock pins hung on buffers near the root. In the closing run
 the mean insertion delay of ``mclk`` at the registers is 310 ps at SS, with
-33 ps of skew.
+33 ps of skew. Release 1.3's RVT flops load the clock nets a little less,
+which moves that mean 0.3 ps earlier at SS and 0.2 ps at FF.
 
 The port budgets of the interface count from the mean clock arrival at the
 block's registers, so the block's insertion delay is inside them. The Liberty
@@ -171,9 +176,11 @@ Port timing margins
 ``make check-liberty`` compares every figure of each Liberty view with the
 routed database's own timing in that view's mode and corner, and gives the
 margin of each port group against its budget in the interface. Setup margins
-are at SS and hold margins at FF, on the layout of releases 1.1 and 1.2 (run
-views-1). Release 1.0's figures differ by at most 4.6 ps, in the hold margins
-of ``lk_ready`` (79.5 ps) and of the read return (28.9 ps). In function:
+are at SS and hold margins at FF, on the layout of release 1.3 (run power-1).
+Each group keeps at least its release 1.2 margin, or 30 ps where that is
+smaller (``make eco-leakage-margins``). Release 1.3's leakage recovery used
+setup margin where it was large and, by slowing hold paths, raised every hold
+margin that was under 30 ps. In function:
 
 .. list-table::
    :header-rows: 1
@@ -189,62 +196,62 @@ of ``lk_ready`` (79.5 ps) and of the read return (28.9 ps). In function:
      - in
      - 641
      - 550 ps
-     - 167.2 ps
-     - 16.1 ps
+     - 92.2 ps
+     - 26.4 ps
    * - ``lk_valid``, ``lk_data``
      - in
      - 33
      - 400 ps
-     - 43.2 ps
-     - 21.5 ps
+     - 40.8 ps
+     - 26.7 ps
    * - ``lk_ready``
      - out
      - 1
      - 400 ps
-     - 108.6 ps
-     - 84.1 ps
+     - 93.3 ps
+     - 78.9 ps
    * - read return
      - out
      - 529
      - 450 ps
-     - 251.7 ps
-     - 24.4 ps
+     - 174.4 ps
+     - 33.8 ps
    * - ``rr_ready``
      - in
      - 1
      - 450 ps
-     - 144.4 ps
-     - 33.5 ps
+     - 67.2 ps
+     - 47.1 ps
    * - AHB
      - in
      - 52
      - 800 ps
-     - 752.4 ps
-     - 13.5 ps
+     - 637.7 ps
+     - 17.5 ps
    * - AHB
      - out
      - 34
      - 800 ps
-     - 262.3 ps
-     - 93.0 ps
+     - 148.6 ps
+     - 101.9 ps
    * - ``irq``
      - out
      - 1
      - 800 ps
-     - 874.6 ps
-     - 103.9 ps
+     - 778.9 ps
+     - 130.0 ps
    * - ``mrst_n``
      - in
      - 1
      - 500 ps
-     - 288.9 ps
-     - 20.9 ps
+     - 251.6 ps
+     - 30.0 ps
    * - ``hrst_n``
      - in
      - 1
      - 1000 ps
-     - 835.2 ps
-     - 17.3 ps
+     - 804.6 ps
+     - 25.6 ps
 
 Under the tester, in the shift views, where the counts of each group include
 its scan ports:
@@ -263,44 +270,49 @@ its scan ports:
      - in
      - 676
      - 4000 ps
-     - 5443.2 ps
-     - 16.1 ps
+     - 5440.8 ps
+     - 26.4 ps
    * - ``mclk`` data
      - out
      - 530
      - 4000 ps
-     - 5508.6 ps
-     - 24.4 ps
+     - 5493.3 ps
+     - 33.8 ps
    * - ``hclk`` data and reset
      - in
      - 53
      - 4000 ps
-     - 5552.4 ps
-     - 13.5 ps
+     - 5437.7 ps
+     - 17.5 ps
    * - ``hclk`` data
      - out
      - 35
      - 4000 ps
-     - 5062.3 ps
-     - 93.0 ps
+     - 4948.6 ps
+     - 101.9 ps
    * - ``scan_in``
      - in
      - 16
      - 4000 ps
-     - 5697.6 ps
-     - 25.1 ps
+     - 5615.1 ps
+     - 37.0 ps
    * - ``scan_out``
      - out
      - 16
      - 4000 ps
-     - 5618.9 ps
-     - 40.4 ps
+     - 5557.1 ps
+     - 59.2 ps
    * - ``scan_en``
      - in
      - 1
      - 4000 ps
-     - 4718.7 ps
-     - 40.1 ps
+     - 4319.2 ps
+     - 54.1 ps
+
+Release 1.2's margins (run views-1) were 167.2, 43.2, 108.6, 251.7, 144.4,
+752.4, 262.3, 874.6, 288.9 and 835.2 ps for setup, and 16.1, 21.5, 84.1, 24.4,
+33.5, 13.5, 93.0, 103.9, 20.9 and 17.3 ps for hold, in the order of the first
+table.
 
 The lookup inputs have the least setup margin: they feed the slot table of
 every read in flight and the history's ready flag.
@@ -456,7 +468,9 @@ running. ``make check-idle-power`` simulates the routed netlist in one bench
 with 750 lookups, bursts and returns, then, after the traffic has drained,
 only the clocks. Power is computed at the typical corner from each window's
 activity. In the closing run idle standard-cell power is 6.9% of full load
-(1.978 mW against 28.746 mW), against a limit of 15%. The macros' power is
+(1.978 mW against 28.746 mW), against a limit of 15%. In release 1.3 it is
+6.88% (1.901 mW against 27.649 mW, run power-1), and standard-cell leakage is
+0.290 mW at SS and 0.027 mW at TT. The macros' power is
 the assumed figure above and is not part of the ratio.
 
 
@@ -514,17 +528,23 @@ reached only through an obstruction, an open net, a router violation, an
 unconnected supply strap, a pin without an arc where its mode times it or an
 unconstrained endpoint (runs/views-1.rst).
 
-``make eco`` builds the same views of the ECO's layout under
+``make eco`` builds the same views of the lost-irq ECO's layout under
 ``build/eco/lost-irq/views/``, and ``make eco-checks`` checks them.
+``make eco-leakage`` builds those of release 1.3 under
+``build/eco/leakage/views/``, and ``make eco-leakage-checks`` checks them.
 ``make handoff`` gathers the views, the parent check's summary, the idle-power
 figure and the macro-list check of each layout, release 1.0's into
-``build/handoff/`` and that of releases 1.1 and 1.2 into
-``build/eco/lost-irq/handoff/``, each with a list of checksums. The LEF and
+``build/handoff/``, that of releases 1.1 and 1.2 into
+``build/eco/lost-irq/handoff/`` and release 1.3's into
+``build/eco/leakage/handoff/``, each with a list of checksums. The LEF and
 Liberty views are also committed, those of release 1.0's layout under
-``views/`` and those of the ECO's layout under ``views/eco1/``, and every
-sign-off run rebuilds and compares its own. Release 1.2's views are those in
-``views/eco1/``. The views released with 1.0 and 1.1 stay in the tags
-``v1.0`` and ``v1.1``.
+``views/``, those of the lost-irq ECO's layout under ``views/eco1/`` and
+release 1.3's under ``views/eco2/``, and every sign-off run rebuilds and
+compares its own. The netlist, SPEF and SDC views are built and handed off but
+not committed. Release 1.3's LEF has release 1.2's pins and metal
+obstructions, with the RVT implant layers obstructed beside the others. The
+views released with 1.0, 1.1 and 1.2 stay in the tags ``v1.0``, ``v1.1`` and
+``v1.2``.
 
 Estimates
 =========

@@ -859,6 +859,91 @@ built. SLVT is used only where a path needs it, and at most 32% of instances
 may be SLVT. After placement SLVT is 7.5% of the logic instances, taps and
 macros not counted (run lanes-3).
 
+Leakage recovery
+----------------
+
+Leakage recovery is done on the routed layout, as the ECO of release 1.3
+(``eco/leakage/``, run by ``make eco-leakage`` after the lost-irq ECO). It
+changes a cell only to a master of the same footprint and the same pin shapes,
+so no cell moves and no wire changes: LVT to RVT, and SLVT to RVT or else LVT.
+At SS (0.63 V, 100 C) an LVT cell leaks about six times its RVT twin (INVx2
+12.3 nW against 1.9 nW, DFFHQNx1 20.6 nW against 3.1 nW), and an SLVT cell
+about six times its LVT twin. Timing is judged at SS with OCV and the 30 ps
+setup uncertainty, on extracted wires, with the layout constraints.
+
+Cells are taken in order of leakage saved per picosecond of slack used, the
+slack used being estimated from the cell's own delay. A swap stands only if
+every path through the cell keeps release 1.2's worst setup slack plus a guard
+band, and no pin of the cells up to two levels after it falls below that band
+or, if it was below already, loses anything. The second rule is needed because
+the timer carries the worst slew of all inputs through each gate, so a slower
+cell also slows paths that meet it only at a later gate. Cells whose paths all
+keep more than 400 ps, with those later pins 20 ps above the band, are swapped
+together first and checked afterwards. Even a path made wholly of swapped
+cells keeps over 100 ps from 400 ps, since at SS an RVT cell is at most 46%
+slower than its LVT twin (31% at the median of the kit's delay tables).
+
+The guard band is 6 ps, the sum of what the layout's timing can miss. The ECO
+times a gate's inputs one by one, as sign-off and the hand-off views do.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - Item
+     - Allowance
+     - Basis
+   * - corner spread
+     - 2.8 ps
+     - Sign-off times the slow corner with its maximum RC extraction and
+       the ports' driving cells, the layout with the flow's extraction rules.
+       On the five worst paths of release 1.2 sign-off reads 6.1 to 8.9 ps
+       more slack (runs closure-1 and power-1). The band counts from the
+       layout's own worst path, so only the spread counts.
+   * - Liberty gap
+     - 1.2 ps
+     - the largest difference between the hand-off Liberty at SS and the
+       routed database (run views-1)
+   * - incremental route
+     - 2.0 ps
+     - the rerouted lookup stems and the new fill; routing them again moved
+       the lookup inputs' margins by less than 0.1 ps (run power-1)
+   * - total
+     - 6.0 ps
+     -
+
+Left as they are:
+
+* the clock tree's buffers and inverters and the clock gates, so that
+  insertion delay, skew and the clock arcs of the views stay release 1.2's,
+  apart from the lighter load of swapped flops;
+* the synchronizers' flops, whose resolution time would grow with RVT;
+* the flops on the clock net of any endpoint within 2 ps of the band, because a
+  swapped flop loads its clock net less and clocks its neighbours earlier;
+* the side loads, and the ending registers, of every hold path within 2 ps of
+  the worst of a port group whose hold margin is under 30 ps, because a swap
+  lowers the input capacitance and would speed those paths up;
+* any cell whose swap takes a port group's margin below its floor.
+
+A port group keeps at least its release 1.2 margin in each mode, or 30 ps where
+that is smaller. Swaps on a group's setup paths below its floor are taken back.
+The budgets count from the registers' mean clock arrival, and the RVT flops'
+smaller clock pins move that mean earlier (0.26 ps at SS, 0.20 ps at FF in
+release 1.3). So within the ECO each group must clear its floor by that shift,
+and ``make eco-leakage-margins`` compares the margin tables of both releases.
+A port path's slack also counts the clock path that its register shares with
+the register of mean arrival. Sign-off and the views pick that register one
+corner at a time, which may be on another branch, so the ECO judges port setup
+paths without that reconvergence credit and with 1 ps for the other register's
+own arrival.
+
+The hold cells on the lookup input stems are judged on the same database. A
+cell is removed, and its loads moved to its input net, where every hold path
+through it keeps 2 ps above the lookup inputs' release 1.2 hold margin at FF
+without its delay. Otherwise it is replaced by the next smaller delay cell
+where that keeps the same. The stems' changed nets are routed again before the
+swaps, which are then judged on their extracted wires.
+
 
 Scan
 ====
@@ -1386,3 +1471,9 @@ and resizes.
        can use: a LEF with every pin and supply strap clear of the
        obstructions, and Liberty views of ``shift`` beside those of
        ``func`` (``views/eco1/``, checked by ``make check-parent``)
+   * - 1.3
+     - ``make eco-leakage``
+     - release 1.2's layout with leakage recovery (see Clock gating and
+       power): cells swapped to a higher Vt in their own footprint and
+       surplus hold cells taken off the lookup stems, configuration
+       ``signoff/bracer_ecc_eco2.toml``, views in ``views/eco2/``

@@ -143,3 +143,14 @@ figure is sign-off's count of cells without fill and taps.
      - 0
      - 10,581
      - 71,275 cells
+   * - `power-1 <power-1.rst>`_
+     - c6e90b8
+     - 3
+     - release 1.3 leakage ECO on release 1.2's routed layout, own and view checks PASS, signoff run of bracer_ecc_eco2: SIGNOFF PASS; SS leakage 0.910 -> 0.290 mW
+     - +35.3
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0
+     - 10,580
+     - 71,267 cells

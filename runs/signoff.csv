@@ -33,3 +33,20 @@ bracer_ecc_eco1,setup_slack_ns,0.032546
 bracer_ecc_eco1,synth_cells,56083
 bracer_ecc_eco1,timed_endpoints,68245
 bracer_ecc_eco1,wire_length_um,509620
+bracer_ecc_eco2,bench_cycles,3319
+bracer_ecc_eco2,bench_first_pass_cycles,10
+bracer_ecc_eco2,bench_read_gbps,48
+bracer_ecc_eco2,bench_retry_cycles,21
+bracer_ecc_eco2,cell_area_um2,10580.2
+bracer_ecc_eco2,core_area_um2,29497.7
+bracer_ecc_eco2,die_area_um2,31116.9
+bracer_ecc_eco2,excepted_endpoints,2387
+bracer_ecc_eco2,exceptions,10
+bracer_ecc_eco2,hold_slack_ns,0.010054
+bracer_ecc_eco2,max_delays_ns,11
+bracer_ecc_eco2,period_ns,1
+bracer_ecc_eco2,power_mw,126.762
+bracer_ecc_eco2,setup_slack_ns,0.035307
+bracer_ecc_eco2,synth_cells,56083
+bracer_ecc_eco2,timed_endpoints,68245
+bracer_ecc_eco2,wire_length_um,509586

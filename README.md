@@ -10,6 +10,16 @@ eight 256x32 history macros.
 
 ![routed layout: cells in grey, signal routing on M2 to M7, macros outlined; power not drawn](doc/routed.png)
 
+**Release 1.3** (tag `v1.3`) is release 1.2's routed layout with its leakage recovered by an
+ECO (`eco/leakage/`, runs/power-1.rst). 59,831 cells change to a higher Vt in their own footprint
+where their paths keep release 1.2's worst setup slack plus a 6 ps band, and 8 surplus hold cells
+leave the lookup stems and 8 get smaller; no cell is added or moved, and the clock tree is
+untouched. Standard-cell leakage falls from 0.910 to 0.290 mW at SS (-68%) and from 0.096 to
+0.027 mW at TT, setup in `func` at SS rises from +32.5 to +35.3 ps and hold at FF from +9.7 to
++10.1 ps, and every port group keeps its margin or 30 ps. The final netlist is proved equal to
+release 1.2's. `signoff run signoff/bracer_ecc_eco2.toml` gave `SIGNOFF PASS bracer_ecc_eco2:
+30 passed` on the ECO's build in 25 minutes. Its views are in `views/eco2/` and are the hand-off.
+
 **Release 1.2** is commit 225ba8a: release 1.1's routed layout, unchanged, with hand-off views
 that a parent can use. The LEF keeps every signal pin and supply strap clear of its
 obstructions, and Liberty views of the `shift` mode stand beside those of `func`
@@ -19,8 +29,7 @@ and passes on release 1.2's. `make signoff` from a clean checkout of commit 225b
 `SIGNOFF PASS bracer_ecc: 30 passed` and `SIGNOFF PASS bracer_ecc_eco1: 31 passed`, with every
 own check, view check and parent check passing on both layouts, in 62 minutes, and
 `signoff run signoff/bracer_ecc_eco1.toml --release` on that build passed in 22 minutes
-(runs/views-1.rst). Release 1.2 is signed off and is the hand-off; its views
-are in `views/eco1/`.
+(runs/views-1.rst). Release 1.2 is signed off; its views are in `views/eco1/`.
 
 **Release 1.1** is commit a3843db (tag `v1.1`): release 1.0's routed layout with one
 functional ECO, which makes IRQ_STATUS[4] see log entries lost in consecutive `mclk` cycles
@@ -34,32 +43,34 @@ so `make` still rebuilds its database. `make signoff` from a clean checkout of i
 
 ## Targets
 
-Figures are those of releases 1.1 and 1.2 (runs eco-1 and views-1), which share one layout,
-with release 1.0's in parentheses where they differ. Figures marked "sign-off" are recorded in runs/signoff.csv for both configurations; the
-layout under the ECO is that of run closure-1 (runs/closure-1.rst).
+Figures are those of release 1.3 (run power-1), with release 1.2's in parentheses where they
+differ; releases 1.1 and 1.2 share one layout (runs eco-1 and views-1). Figures marked
+"sign-off" are recorded in runs/signoff.csv for each configuration.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | at least 48.0 GB/s | 48.0 GB/s, no margin (three lanes give 48 B per cycle) | bench `+test=workload_normal`, `+test=workload_lockstep`, sign-off |
 | First-pass latency | at most 10 cycles | 10 (lockstep), 9 (normal) | bench `+test=latency`, sign-off |
 | Latency with a retry | at most 24 cycles | 21 (lockstep), 19 (normal) | bench `+test=latency`, sign-off |
-| Setup, every mode at SS with 5% OCV | met | func +32.5 ps, shift +611.7 ps (+611.5), `scan_en` +4,729 ps (1.0); new paths of the ECO at least +544.8 ps | sign-off, runs/closure-1.rst, runs/eco-1.rst |
-| Hold at SS and FF | met | FF +9.7 ps, SS +26.5 ps; new paths of the ECO at least +17.2 ps at FF | sign-off, runs/eco-1.rst |
-| Port budgets (DFI 550 ps, lookup 400 ps, return 450 ps, AHB 40%) | met | least setup margin 43.2 ps (lookup), least hold margin 13.5 ps (AHB in) | sign-off, `make check-liberty`, doc/integration.rst |
-| Static IR drop per rail | at most 2% | 1.34% at the worst rail (16 um pads in rows 50 um apart) | sign-off, runs/power-grid.rst |
+| Setup, every mode at SS with 5% OCV | met | func +35.3 ps (+32.5), shift +569.1 ps (+611.7), `scan_en` +4,319 ps in the shift views (+4,719) | sign-off, runs/power-1.rst, runs/closure-1.rst |
+| Hold at SS and FF | met | FF +10.1 ps (+9.7), SS +26.9 ps (+26.5) | sign-off, runs/power-1.rst |
+| Port budgets (DFI 550 ps, lookup 400 ps, return 450 ps, AHB 40%) | met; in release 1.3 each group keeps release 1.2's margin or 30 ps | least setup margin 40.8 ps (lookup; 43.2), least hold margin 17.5 ps (AHB in; 13.5); all 34 groups of both modes at their floor or above | `make check-liberty`, `make eco-leakage-margins`, doc/integration.rst |
+| Standard-cell leakage, release 1.3 | at least 40% below release 1.2's at SS, lower at TT | SS 0.290 mW (0.910), 68.1% lower; TT 0.027 mW (0.096) | `make check-leakage`, runs/power-1.rst |
+| Static IR drop per rail | at most 2% | 1.33% at the worst rail (1.34%; 16 um pads in rows 50 um apart) | sign-off, runs/power-grid.rst |
 | Flops behind clock gates | at least 90% | 98.38% (12,689 of 12,898; 1.0: 98.39%) | `make check-gating` |
 | Four-state control outputs after each reset | never unknown | none unknown | `make check-xprop` |
 | Scan shift through all 16 chains | every chain | 16 of 16 on the routed netlist (chain 4 830 flops, chain 15 463) | `make check-scan` |
-| SLVT share of instances | at most 32% | 0.35% (routed) | `make check-vt` |
-| Idle standard-cell power | at most 15% of full load | 6.89% (1.980 mW against 28.747 mW, TT; 1.0: 6.88%) | `make check-idle-power` |
+| SLVT share of instances | at most 32% | 0.18% (0.35%) | `make check-vt` |
+| Idle standard-cell power | at most 15% of full load | 6.88% (1.901 mW against 27.649 mW, TT; 6.89%) | `make check-idle-power` |
 | Outline | landscape, about 2.2:1, 46% starting utilization, fixed at RTL freeze | die 258.984 x 120.150 um (31,117 um2), core 2.20:1, 46.0% | sign-off (goals), runs/lanes.rst |
 | Layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7 | sign-off (routing) |
-| Size | 66,294 placed instances (measured, doc/plan.rst) | 66,294 placed (lanes-3), 71,275 cells routed without fill and taps (71,264) | runs/lanes.rst, runs/eco-1.rst |
+| Size | 66,294 placed instances (measured, doc/plan.rst) | 66,294 placed (lanes-3), 71,267 cells routed without fill and taps (71,275) | runs/lanes.rst, runs/power-1.rst |
 | Withdrawn 64x256 in a netlist, database or view | none | none | `make ci-flow`, `make handoff` |
-| Hand-off views against the layout | LEF, Liberty, netlist, SPEF and SDC agree | all agree; Liberty of both modes within 1.16 ps | `make check-views`, `make eco-checks` |
+| Hand-off views against the layout | LEF, Liberty, netlist, SPEF and SDC agree | all agree; Liberty of both modes within 1.35 ps (1.16 ps) | `make eco-leakage-checks`, `make check-views` |
 | Views in a parent | every pin reached, supplies joined, every timed pin with its arcs in both modes | 1,329 pins reached, 0 open nets, 0 router violations, 94 of 94 straps joined, 0 pins without arcs (1.1: 1,329 pins unreached, 94 straps unjoined, `scan_en` without arcs in shift) | `make check-parent`, runs/views-1.rst |
 | DRC and LVS | clean | clean | sign-off |
 | ECO of release 1.1 | start cells kept, few cells added | 11 added, none moved, removed or resized, 35 nets rerouted | sign-off (frozen, goals) |
+| ECO of release 1.3 | function, ports, pins, outline, placement and clock tree kept | 0 added, 0 moved, 8 hold cells removed, 59,831 Vt swaps and 8 smaller hold cells, 30 nets rerouted; netlist proved equal to release 1.2's | sign-off (frozen, goals), `make eco-leakage-equiv` |
 | Lost log entries (IRQ_STATUS[4]) | set by every loss | set in all 16 cases of `lost_entries` (1.0: missed in 8) | bench `+test=registers,lost_entries`, runs/eco-1.rst |
 | Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 19 of 20 | sign-off |
 | Coverage | 90% of lines and branches | 100% and 100% | sign-off |
@@ -72,16 +83,19 @@ The project needs the `signoff` command installed on the machine, the ASAP7 plat
 
 | Command | What it does |
 |---|---|
-| `make test` | the continuous-integration checks: model tests, lock, design, bench, coverage and mutants in `signoff`, lock, design and bench of release 1.1, the parent check of the committed views, the flow through detailed placement with its constraint, floorplan and macro-list checks, equivalence of the placed netlist with the RTL, `signoff --early` on the placed DEF, and the own checks |
+| `make test` | the continuous-integration checks: model tests, lock, design, bench, coverage and mutants in `signoff`, lock, design and bench of the configurations of releases 1.1 to 1.3, the parent check of the committed views of releases 1.2 and 1.3, the flow through detailed placement with its constraint, floorplan and macro-list checks, equivalence of the placed netlist with the RTL, `signoff --early` on the placed DEF, and the own checks |
 | `make place` | synthesis and the layout flow through detailed placement, in `build/flow/` |
 | `make final gds views` | clock trees, routing, fill, the GDS and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) |
-| `make signoff` | the whole sign-off of both releases: layout to GDS and views, the own checks on the routed design, the view checks and `signoff run` for release 1.0, the same for the ECO of release 1.1 (`make eco-signoff`), then `make handoff` |
+| `make signoff` | the whole sign-off of every layout: layout to GDS and views, the own checks on the routed design, the view checks and `signoff run` for release 1.0, the same for the ECO of releases 1.1 and 1.2 (`make eco-signoff`) and for release 1.3 (`make eco-leakage-signoff`), then `make handoff` |
 | `make eco` | the layout of releases 1.1 and 1.2: the patches of `eco/lost-irq/` applied to a copy, its synthesis, the ECO script on release 1.0's routed database, the GDS and the views, in `build/eco/lost-irq/` |
-| `make eco-checks` | the own checks, view checks and parent check on the ECO's layout |
+| `make eco-checks` | the own checks, leakage, view checks and parent check on the lost-irq ECO's layout |
+| `make eco-leakage` | the layout of release 1.3: the leakage ECO on release 1.2's routed database, the GDS and the views, in `build/eco/leakage/` |
+| `make eco-leakage-checks` | the own checks, leakage against release 1.2's, view checks, parent check, port margins against release 1.2's and the netlist's equivalence with release 1.2's, on release 1.3 |
+| `make check-leakage` | standard-cell leakage at SS and TT by Vt flavour, unit and setup slack, beside idle and full-load power |
 | `make eco-bench-lanes4` | the patched bench against a four-lane copy of the patched RTL |
 | `make check-views` | the hand-off views against the routed layout: LEF, the Liberty of both modes at both corners, the netlist's equivalence with the RTL, SPEF and each mode's SDC, and the parent check |
 | `make check-parent` | the LEF and Liberty views in a parent floorplan: ports on the interface edges, the M9 straps on the block's, routing to every pin, timing of both modes at SS and FF |
-| `make handoff` | the views, the parent check's summary, the idle-power figure and the macro-list check of release 1.0's layout in `build/handoff/` and of release 1.2's in `build/eco/lost-irq/handoff/`, with their checksums |
+| `make handoff` | the views, the parent check's summary, the idle-power figure and the macro-list check of release 1.0's layout in `build/handoff/`, of release 1.2's in `build/eco/lost-irq/handoff/` and of release 1.3's in `build/eco/leakage/handoff/`, with their checksums |
 | `make bench-lanes4` | the bench against a four-lane copy of the RTL |
 | `make own-checks` | clock-gated flop share, SLVT share, four-state reset check, scan shift through all chains |
 | `make model` | the reference model's tests and the two protocol models (needs Debian's `rumur`) |
@@ -102,8 +116,8 @@ changes, not its date.
 | `scripts/` | the project's own checks |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, design review and integration notes, pictures |
-| `views/` | the LEF and the SS and FF Liberty of both modes, written by `make views` from release 1.0's layout; those of the ECO's layout, release 1.2's hand-off, in `views/eco1/` |
-| `eco/` | each ECO's RTL and testbench patches and its design description |
+| `views/` | the LEF and the SS and FF Liberty of both modes, written by `make views` from release 1.0's layout; those of the lost-irq ECO's layout (release 1.2) in `views/eco1/`, and those of release 1.3, the hand-off, in `views/eco2/` |
+| `eco/` | each ECO's RTL and testbench patches and its design description, or its settings |
 | `runs/` | the table of runs and the record of each run that decided something |
 | `tools/` | everything that names a particular tool |
 
@@ -119,12 +133,20 @@ changes, not its date.
   on the frozen RTL still fails `+test=latency`.
 - The macro views are the kit's abstract models with typical tables only, so macro timing,
   power and IR drop are estimates (doc/integration.rst).
-- The hold cells on the lookup input stems are more than the routed design needs (runs/closure-1.rst).
+- Leakage recovery stops at the 6 ps band over release 1.2's worst setup: 0.149 mW of the
+  0.290 mW left at SS sits on cells within 50 ps of their limit, and 0.051 mW in the clock tree
+  and gates, which are kept (runs/power-1.rst).
+- The stem of the worst lookup path keeps its two hold cells, since without them its hold path
+  to the slot table would fall below the lookup inputs' margin (runs/power-1.rst).
 - The parent check applies the router's rules and the obstruction overlap only. It does not
   analyse the parent's IR drop, and `make check-lef` does not read the kit's end-of-line and
   corner rules. The views' clock-pin arcs are checked for presence, not value (runs/views-1.rst).
 
 ## Closed items
+
+- Release 1.2 had no leakage recovery and kept more hold cells on the lookup stems than it
+  needed. Release 1.3 swaps 59,831 cells to a higher Vt and takes 8 hold cells off the stems
+  and makes 8 smaller, with leakage at SS 68% lower (runs/power-1.rst).
 
 - IRQ_STATUS[4] (log entries lost) came from a one-bit Gray count in release 1.0, so two losses in
   consecutive `mclk` cycles could leave it unset. Release 1.1 widens the count to two bits by an
