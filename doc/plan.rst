@@ -1445,7 +1445,10 @@ stage adds and connects the new cells by name in a copy of the routed
 database, places them on free sites next to the logic that they serve with
 every start cell locked, stitches new registers into a chain of their own
 clock, and reroutes only the nets that changed. Fill, GDS and the hand-off
-views follow as for the release. Each ECO has its own sign-off configuration
+views follow as for the release. An ECO that leaves the function alone, as
+release 1.3's does, has no patches. Its folder holds its settings, it changes
+cells in place, and its final netlist is proved equal to that of the layout
+it starts from. Each ECO has its own sign-off configuration
 with the same locked limits, a ``[frozen]`` table whose start is the
 release's routed layout, and goals on the cells that it adds, moves, removes
 and resizes.

@@ -154,3 +154,14 @@ figure is sign-off's count of cells without fill and taps.
      - 0
      - 10,580
      - 71,267 cells
+   * - `power-1 <power-1.rst>`_ (release)
+     - b629d50
+     - 3
+     - release 1.3, clean-checkout sign-off of all three configurations and --release of bracer_ecc_eco2: SIGNOFF PASS
+     - +35.3
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0
+     - 10,580
+     - 71,267 cells

@@ -194,6 +194,24 @@ eco-leakage-equiv`` proves the final netlist equal to release 1.2's::
 The same proof against release 1.0's netlist, and against release 1.2's with one XOR2 made an
 XNOR2, ends in ``Verdict: NOT-EQUIVALENT (exit 1)``.
 
+Release
+-------
+
+``make signoff`` from a clean checkout of b629d50 (empty HOME, JOBS=6) rebuilt release 1.0, the
+lost-irq ECO and this one, and ran every own check, view check and ``signoff run`` of the three
+configurations, in 114 minutes::
+
+    SIGNOFF PASS bracer_ecc: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS bracer_ecc_eco1: 31 passed; not applicable: antenna, levels, faults
+    check_leakage: against the reference, ss 31.9% (limit 60%), tt 0.0959 mW before, 0.0272 mW after
+    check_margins: PASS
+    eco-leakage-equiv: PASS, the final netlist equals that of build/eco/lost-irq/flow/6_final.odb
+    SIGNOFF PASS bracer_ecc_eco2: 31 passed; not applicable: antenna, levels, faults
+
+The ECO rebuilt the same 59,847 changes, and its views equal those committed. ``signoff run
+signoff/bracer_ecc_eco2.toml --release`` on that build: ``SIGNOFF PASS bracer_ecc_eco2: 31
+passed`` in 27 minutes.
+
 Not checked
 -----------
 

@@ -10,17 +10,21 @@ eight 256x32 history macros.
 
 ![routed layout: cells in grey, signal routing on M2 to M7, macros outlined; power not drawn](doc/routed.png)
 
-**Release 1.3** (tag `v1.3`) is release 1.2's routed layout with its leakage recovered by an
+**Release 1.3** is commit b629d50 (tag `v1.3`): release 1.2's routed layout with its leakage recovered by an
 ECO (`eco/leakage/`, runs/power-1.rst). 59,831 cells change to a higher Vt in their own footprint
 where their paths keep release 1.2's worst setup slack plus a 6 ps band, and 8 surplus hold cells
 leave the lookup stems and 8 get smaller; no cell is added or moved, and the clock tree is
 untouched. Standard-cell leakage falls from 0.910 to 0.290 mW at SS (-68%) and from 0.096 to
 0.027 mW at TT, setup in `func` at SS rises from +32.5 to +35.3 ps and hold at FF from +9.7 to
 +10.1 ps, and every port group keeps its margin or 30 ps. The final netlist is proved equal to
-release 1.2's. `signoff run signoff/bracer_ecc_eco2.toml` gave `SIGNOFF PASS bracer_ecc_eco2:
-30 passed` on the ECO's build in 25 minutes. Its views are in `views/eco2/` and are the hand-off.
+release 1.2's. `make signoff` from a clean checkout of commit b629d50 gave `SIGNOFF PASS
+bracer_ecc: 30 passed`, `SIGNOFF PASS bracer_ecc_eco1: 31 passed` and `SIGNOFF PASS
+bracer_ecc_eco2: 31 passed`, with every own check, view check, margin check and parent check
+passing on all three layouts, in 114 minutes, and `signoff run signoff/bracer_ecc_eco2.toml
+--release` on that build passed in 27 minutes (runs/power-1.rst). Release 1.3 is signed off and
+is the hand-off; its views are in `views/eco2/`.
 
-**Release 1.2** is commit 225ba8a: release 1.1's routed layout, unchanged, with hand-off views
+**Release 1.2** is commit 225ba8a (tag `v1.2`): release 1.1's routed layout, unchanged, with hand-off views
 that a parent can use. The LEF keeps every signal pin and supply strap clear of its
 obstructions, and Liberty views of the `shift` mode stand beside those of `func`
 (runs/views-1.rst). `make check-parent` places the block from its views in a parent, routes
