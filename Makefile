@@ -76,3 +76,4 @@ include flow/handoff.mk
 include flow/eco.mk
 include flow/eco_leakage.mk
 include flow/parent.mk
+include flow/derivative.mk

@@ -78,7 +78,11 @@ $(FLOW_DIR)/$(1).odb: $$(call digest_of,$(1))
 	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
 	FLOW_STAGE=$(1) FLOW_INPUT=$(3) $$(RUN_LAYOUT) $(FLOW_SCRIPTS)/$(2).tcl
 endef
-$(eval $(call stage,2_1_floorplan,floorplan,$(SYNTH_NETLIST),$(FLOW_SCRIPTS)/pins.tcl))
+# The floorplan sizes the outline from the synthesized area, or takes outline and pins from a
+# released abstract where FLOORPLAN_SCRIPT is floorplan_outline (FLOW_OUTLINE_LEF)
+FLOORPLAN_SCRIPT ?= floorplan
+FLOORPLAN_INPUTS ?= $(FLOW_SCRIPTS)/pins.tcl
+$(eval $(call stage,2_1_floorplan,$(FLOORPLAN_SCRIPT),$(SYNTH_NETLIST),$(FLOORPLAN_INPUTS)))
 $(eval $(call stage,2_2_macros,macros,$(FLOW_DIR)/2_1_floorplan.odb))
 $(eval $(call stage,2_3_taps,taps,$(FLOW_DIR)/2_2_macros.odb))
 $(eval $(call stage,2_4_pdn,pdn,$(FLOW_DIR)/2_3_taps.odb))
