@@ -13,6 +13,8 @@ DERIV_CONFIG := signoff/$(TOP)_$(DERIV_NAME).toml
 DERIV_OUTLINE := views/eco2/$(TOP).lef
 
 .PHONY: derivative-src derivative-synth derivative-place derivative derivative-function
+.PHONY: derivative-checks derivative-signoff derivative-handoff derivative-ci-parent check-dropin
+.PHONY: check-lanes congestion-map
 
 # patched copies of rtl/ and tb/
 derivative-src: $(DERIV_SRC)/applied
@@ -41,3 +43,53 @@ derivative: derivative-src
 # ci: lock, design, bench and mutants of the derivative's configuration
 derivative-function: derivative-src
 	signoff run $(DERIV_CONFIG) --only lock,design,bench,mutants -j $(JOBS) --out $(BUILD)/signoff/derivative_function
+
+# any target of the flow in the derivative's folder, such as DERIV_TARGETS="cts route"
+.PHONY: derivative-make
+derivative-make: derivative-src
+	$(DERIV_MAKE) $(DERIV_TARGETS)
+
+# A drop-in keeps release 1.3's outline, pins with their layers and shapes, supply straps and
+# upper-layer obstructions, so that a parent takes it by swapping views.
+check-dropin: $(DERIV_VIEWS)/$(TOP).lef
+	tclsh scripts/check_dropin.tcl $(DERIV_OUTLINE) $(DERIV_VIEWS)/$(TOP).lef
+
+# Lane k stands under its return slice, quarter k of the lane band, in order west to east.
+LANES_DEF ?= $(DERIV_FLOW)/3_3_detail_place.def
+check-lanes: $(LANES_DEF)
+	tclsh scripts/check_lanes.tcl $(LANES_DEF)
+
+# Routed wire fill of each signal layer by tile, with the lane quarters, the channels beside the
+# straddling retry macros R2 and R7, the ingress band and the west column read out. It reports
+# figures and judges none.
+CONGESTION_DIR = $(DERIV_DIR)/checks/congestion
+congestion-map: $(DERIV_FLOW)/6_final.def flow/scripts/congestion_map.py
+	@mkdir -p $(CONGESTION_DIR)
+	CONGESTION_LEFS="$(FLOW_TECH_LEF) $(FLOW_CELL_LEFS) $(MACRO_LEFS)" CONGESTION_DEF=$< \
+	  CONGESTION_OUTPUT=$(CONGESTION_DIR)/map.png CONGESTION_REPORT=$(CONGESTION_DIR)/report.txt \
+	  CONGESTION_CHANNELS="2 7" klayout -zz -r flow/scripts/congestion_map.py > $(CONGESTION_DIR)/map.log 2>&1 \
+	  || { tail -5 $(CONGESTION_DIR)/map.log; exit 1; }
+	@cat $(CONGESTION_DIR)/report.txt
+
+# own checks, view checks, parent check and drop-in check on release 2.0
+derivative-checks: derivative
+	$(DERIV_MAKE) check-gating check-vt CHECK_DEF=$(DERIV_FLOW)/6_final.def
+	$(DERIV_MAKE) check-scan SCAN_INPUT=$(DERIV_FLOW)/6_final.odb SCAN_DIR=$(DERIV_DIR)/checks/scan_final
+	$(DERIV_MAKE) check-xprop check-idle-power check-leakage
+	$(DERIV_MAKE) check-lef check-liberty check-netlist check-spef check-sdc check-parent
+	$(MAKE) --no-print-directory check-dropin check-lanes congestion-map
+
+derivative-signoff: derivative-checks
+	signoff run $(DERIV_CONFIG) -j $(JOBS)
+
+derivative-handoff:
+	$(DERIV_MAKE) handoff
+
+ifndef ECO_LEVEL
+handoff: derivative-handoff
+endif
+
+# ci: the parent check of the committed views of release 2.0
+derivative-ci-parent:
+	$(MAKE) --no-print-directory check-parent PARENT_VIEWS=views/$(DERIV_NAME) PARENT_NETLIST=none \
+	  PARENT_DIR=$(BUILD)/checks/parent_ci_$(DERIV_NAME)

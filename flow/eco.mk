@@ -25,10 +25,12 @@ $(ECO_SRC)/applied: $(call digest_of,eco_src)
 	cp $< $@
 
 # The ECO's own build runs in a second make whose flow folder is the ECO's. Its database is
-# never remade there from earlier stages, since the ECO has none.
+# never remade there from earlier stages, since the ECO has none. The second make takes the
+# stage digest of the database as old rather than the database itself, so that the views and
+# check netlists written from it are remade whenever the first make remakes it.
 ECO_MAKE = $(MAKE) --no-print-directory ECO_LEVEL=1 FLOW_DIR=$(ECO_FLOW) RTL_FILES="$(ECO_RTL)" \
 	VIEWS_DIR=$(ECO_VIEWS) CHECKS_DIR=$(ECO_DIR)/checks HANDOFF_DIR=$(ECO_DIR)/handoff \
-	-o $(ECO_FLOW)/6_final.odb
+	-o $(ECO_FLOW)/digests/6_final.sha256
 
 # synthesis of the patched rtl, with the release's script and settings, for the equivalence checks
 ECO_SYNTH = $(ECO_FLOW)/synth.v
