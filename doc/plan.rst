@@ -462,7 +462,8 @@ what is already past the hold point (``rr_ready`` low), and when the history
 update queue runs low. It stops the issue point and every lane stage through
 their clock gates. The skid buffer is deep enough for everything in flight when
 the hold rises, so nothing is lost. New bursts keep arriving and are written as
-backlog, so the DFI is never stalled.
+backlog, so the DFI is never stalled. In the four-lane derivative the hold is
+also raised while a history copy is late (see Four-lane derivative).
 
 Return order
 ------------
@@ -606,7 +607,8 @@ The slot table itself has no copy-valid bit, so the hardware would not detect a
 late copy, and one more cycle of delay on either side in normal mode with four
 lanes would let a read use a stale copy. This is a known weakness of the
 design. A copy-valid bit checked at the fetch, or a fetch one stage later,
-would remove it.
+would remove it. The four-lane derivative has both (see Four-lane derivative,
+Copy-valid bit).
 
 Memories
 ========
@@ -1280,7 +1282,8 @@ The models found three rules that this specification now states:
      - A lane verdict failed before the read's history copy had arrived, so
        the egress could not decide between retry and poison.
      - The copy must be in the slot table before the egress fetches it (Copy
-       and fetch). The margin is zero in the worst case with four lanes.
+       and fetch). The margin is zero in the worst case with four lanes. The
+       four-lane derivative has one cycle and waits for a late copy.
    * - F2
      - A lookup that waited for every change to its region kept waiting while
        new changes to the region arrived, and its copy came late.
@@ -1427,6 +1430,317 @@ by the project's own checks: the share of flops behind clock gates, the SLVT
 share, idle standard-cell power against full load, a four-state simulation of
 the control outputs after each reset, and a scan shift through every chain
 (``make own-checks`` and ``make check-idle-power``).
+
+
+Four-lane derivative
+====================
+
+Release 2.0 serves DDR5-6400 channels, which deliver 51.2 GB/s. It is the
+block built with ``LANES = 4``, 64 B per cycle, as a drop-in replacement for
+release 1.3: the top module, ports, pin positions, outline, macros, power
+grid, clocks, modes, port budgets and latency bounds are those of release 1.3.
+Its RTL is release 1.1's with the patch ``derivative/6400/rtl.patch``, which
+``make derivative-src`` applies to a copy in ``build/6400/src``. The patch sets
+``LANES = 4``, reduces the scheduler to the fixed four-lane one and adds the
+copy-valid bit. The configuration is ``signoff/bracer_ecc_6400.toml`` with the
+locked limits of ``signoff/bracer_ecc_6400.limits.toml``, and the testbench
+runs with ``+lanes=4``.
+
+Pipeline and scheduler
+----------------------
+
+Lane ``k`` always takes quarter ``k`` of a burst and fills
+``rr_data[128*k +: 128]``, so no unit moves between lanes and every cycle in
+which the lanes are loaded completes exactly one return, at lane 3. A normal
+burst enters the lanes in one cycle. A lockstep pair enters in two: the even
+beat pairs 0, 2, 4 and 6 first, beat pair ``2k`` in lane ``k``, and then the
+odd beat pairs, beat pair ``2k+1`` in lane ``k``. The odd half waits one cycle
+in the carry, and no new group is taken while it is there. A lockstep retry of
+the second half alone brings only the odd half and enters in one cycle. The
+issue order (retries, backlog, new burst) is that of the three-lane design,
+and the hold has one more cause, a late history copy (see Copy-valid bit).
+
+.. list-table:: Issue-point registers at four lanes
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Register
+     - Bits
+     - Use
+   * - ``carry_sym``
+     - 640
+     - the odd half of a pair, four units of 160 bits. Loaded when a group of
+       eight units is taken.
+   * - ``carry_slot``, ``carry_retry``, ``carry_suspect``, ``carry_pos``,
+       ``carry_era_valid``, ``carry_era_pos``
+     - 25
+     - the odd half's tag: slot, pass, suspect flag and position, erasures.
+       Loaded with ``carry_sym``.
+   * - ``carry_valid``
+     - 1
+     - the odd half waits. Set when a group of eight units is taken, cleared
+       in the next cycle without hold, reset by ``mrst_n``.
+
+The rotating scheduler's state is not built at four lanes: the carry of up to
+seven units with its count and per-unit tags, the multiplexers in front of
+each lane, and the lane and slice tags of the egress tag pipeline. Synthesis
+keeps every register as written, so these are left out in the RTL rather than
+by constant propagation. The egress takes each return straight from the four
+lane outputs and needs no slice registers.
+
+.. list-table:: Edges at four lanes, without contention
+   :header-rows: 1
+   :widths: 34 46 20
+
+   * - Read
+     - Lane input register loaded at edge
+     - Last return loaded at edge
+   * - normal, first pass
+     - 1
+     - 8
+   * - lockstep, first pass
+     - 1 (even half), 2 (odd half)
+     - 9
+   * - normal, retried
+     - 1, then 10 after the verdict at the lane output (edge 7), the retry
+       queued at edge 8 and the slot read at edge 9
+     - 17
+   * - lockstep, first half retried
+     - 1 and 2, then 11 and 12 after the verdict (edge 7), the retry queued
+       at edge 8 and the two slots read at edges 9 and 10
+     - 19
+   * - lockstep, second half retried alone
+     - 1 and 2, then 12 after the verdict (edge 8), the retry queued at edge
+       9 and the two slots read at edges 10 and 11
+     - 19
+
+The bounds of 10 and 24 cycles therefore hold with 1 and 5 cycles to spare.
+The testbench's latency run measures 9 and 19.
+
+Copy-valid bit
+--------------
+
+The slot table holds one copy-valid bit per slot (``copy_written[63:0]`` in
+``u_retry``). A bit is cleared at the edge that accepts a lookup for its slot
+(both slots of a lockstep lookup) and set at the edge that writes that read's
+history copy into its first slot. The bits are control registers behind their
+own clock gate and are cleared by ``mrst_n``. A slot is freed only after the
+last return of its read, so a bit is never cleared while its read is in the
+lanes.
+
+The egress fetches the ID, table and region when a return's last unit is in
+lane stage 5, as in the three-lane design, and the copy one stage later, when
+the unit is in stage 6. The retry plan is formed from the slot table's output
+and captured with the copy at the edge that loads the lane output register.
+The copy-valid bit of the return's slot must be set when the copy is
+captured. If it is clear, the hold rises and stops the issue point, the lanes
+and the tag pipeline, as ``rr_ready`` low does, and new bursts are written as
+backlog. The hold is a register, so it is set from the return that stage 6
+will hold in the next cycle (stage 5 while the tags move, stage 6 while they
+are held) and from that slot's bit including a copy written at the same edge.
+It falls at the edge that writes the copy, and the fetch reads the copy in
+the following cycle. A copy of the slot's previous read is never taken,
+because the bit was cleared when the slot was allocated again.
+
+.. list-table:: Signals of the copy fetch
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Signal
+     - From, to
+     - Meaning
+   * - ``copy_slot``
+     - egress, retry buffer
+     - slot of the return in stage 6, which selects ``info_copy0`` and
+       ``info_copy1``
+   * - ``copy_fetch``
+     - egress, retry buffer
+     - the copy is captured in this cycle. Read by the assertion
+       ``copy_before_fetch`` only.
+   * - ``check_slot``
+     - egress, retry buffer
+     - slot of the return that stage 6 will hold in the next cycle
+   * - ``check_written``
+     - retry buffer, egress
+     - the copy of ``check_slot`` is in the slot table in the next cycle. The
+       hold rises when it is low for a return due at the fetch.
+
+The copy takes at most 13 cycles from acceptance (Copy and fetch). The margin
+is the number of cycles by which a copy could come later than that without a
+wait:
+
+.. list-table:: Latest copy and earliest fetch at four lanes, after acceptance edge A
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Mode
+     - Copy written
+     - Copy captured
+     - Margin
+   * - normal
+     - A + 13
+     - A + 15
+     - 1
+   * - lockstep
+     - A + 12
+     - A + 16
+     - 3
+
+Without contention the copy is therefore always in the table when it is
+fetched, the hold never rises for it, and the edges above are unchanged. A
+copy later than the margin delays its return, and every return behind it, by
+one cycle for each cycle that it is late, and its retry decision still uses
+its own copy. The assertion ``copy_before_fetch`` checks the bit at every
+fetch. With the copy delayed by one ``mclk`` cycle on its way to the slot
+table, every testbench run must still pass at ``+lanes=4``.
+
+Rate against arrival time and retry share
+-----------------------------------------
+
+A slot turns over in T cycles. For a normal lookup accepted at edge A with
+its burst captured D cycles later, the return loads at edge A + D + 8, is
+accepted and frees the slot at A + D + 9, ``lk_ready`` rises at A + D + 10 and
+the next lookup for that slot is accepted at A + D + 11, so T = D + 11. In
+lockstep, with D counted to subchannel 1's burst, the second return loads one
+edge later and T = D + 12, with two slots and 128 B per read. The 64 slots
+then carry 64 / T bursts per cycle, and the lanes one burst per cycle.
+
+A retried read holds its slot 9 cycles longer in normal mode (17 against 8)
+and 10 in lockstep, and passes the lanes twice. With a share r of reads
+retried (a lockstep retry of the second half alone counts as one half), the
+rate in GB/s at 1.0 GHz is, in normal mode::
+
+    rate = min(64 / (1 + r), 64 x 64 / (D + 11 + 9r))
+
+and in lockstep the same with D + 12 + 10r. The slots give the full
+64 GB/s up to D = 53 in normal mode and D = 52 in lockstep. Above a retry
+share of 25% the lanes, not the slots, set the rate.
+
+.. list-table:: Rate in GB/s, normal mode (lockstep in parentheses where it differs)
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Retried share r
+     - D = 32
+     - D = 48
+     - D = 54
+     - D = 64
+   * - 0
+     - 64.0
+     - 64.0
+     - 63.0 (62.1)
+     - 54.6 (53.9)
+   * - 0.1
+     - 58.2
+     - 58.2
+     - 58.2
+     - 54.0 (53.2)
+   * - 0.25
+     - 51.2
+     - 51.2
+     - 51.2
+     - 51.2
+   * - 0.5
+     - 42.7
+     - 42.7
+     - 42.7
+     - 42.7
+   * - 1
+     - 32.0
+     - 32.0
+     - 32.0
+     - 32.0
+
+The channel's 51.2 GB/s is therefore served at every arrival time up to the
+interface's 64 cycles while at most a quarter of the reads are retried. The
+slots alone would carry 48.8 GB/s with every read retried at D = 64, but the
+lanes then take only 32 GB/s. The testbench's sustained workloads deliver
+bursts 12 to 23 cycles after their lookups and measure the full 64 GB/s. A run
+with every burst at the longest arrival time must read at least 51.2 GB/s
+with clean data.
+
+Floorplan and utilization
+-------------------------
+
+The outline is release 1.3's and is not sized again, since it is the slot that
+a parent has made for the block. The derivative's floorplan stage
+(``flow/scripts/floorplan_outline.tcl``) reads the die size and every signal
+pin, with its layer and shape, from release 1.3's abstract
+(``views/eco2/bracer_ecc.lef``) and keeps the flow's core margin of 2.16 um.
+The stages after it are the release's own, so the macros, taps and the power
+grid with its M9 straps land where release 1.3 has them. ``make check-dropin``
+compares the derivative's abstract with release 1.3's: outline, every pin with
+its direction, layer and shape, the M9 supply straps and the M8 and M9
+obstructions.
+
+At 46% the sizing rule would have given four lanes a larger die (about
+262.4 x 122.0 um for the four-lane trial's cells), so the derivative accepts
+a higher utilization in the same core:
+
+.. list-table:: Utilization in the 254.664 x 115.830 um core (29,498 um2)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Build
+     - Cells (um2)
+     - Macros (um2)
+     - Starting utilization
+   * - release 1.0, three lanes (run lanes-3)
+     - 8,417
+     - 5,150
+     - 46.0%
+   * - derivative, four lanes (run derivative-1)
+     - 8,882
+     - 5,150
+     - 47.6%
+
+Placement adds taps, port buffers and repair buffers, and run derivative-1
+records the placed utilization. Routability in this core is the test of the
+outline: no overflow at global routing, no router violation, and the routed
+wire fill read at the lane band and at the channels of R2 and R7
+(``make congestion-map``).
+
+The lanes stand side by side under their return slices, lane ``k`` in quarter
+``k`` of the lane band, the span of the ``rr_data`` pins from x = 72.14 to
+236.81 um. They are not fenced: lane ``k`` reads only DFI quarter ``k`` and
+drives only ``rr_data`` slice ``k``, so placement puts it there, and ``make
+check-lanes`` checks that each lane's registers centre in their quarter, in
+order from west to east. The retry macros keep release 1.3's places. Macro
+``m`` stores DFI bits 64m to 64m+63, so R2 (bits 128 to 191) feeds lanes 0 and
+1 and R7 (bits 448 to 511) lanes 2 and 3. R2 stands with its pin edge at x =
+113.30 um, on the boundary of lanes 0 and 1 (113.31 um), and R7 with its pin
+edge at x = 195.90 um, on the boundary of lanes 2 and 3 (195.64 um), so the
+channels in front of their pins serve both lanes that read them. The pair R4
+and R5 stands across the boundary of lanes 1 and 2.
+
+Leakage recovery and repair after routing
+-----------------------------------------
+
+The derivative's flow recovers leakage as a stage after detailed routing
+(``5_3_leakage``), with the rules of release 1.3 (Clock gating and power,
+Leakage recovery): swaps within an equal footprint and pins, the clock tree,
+clock gates and synchronizer flops left as they are, port groups held to
+their floors. Its reference is the derivative's own routed database, and its
+band is 4 ps over that database's worst setup slack: on the register paths
+within 100 ps of the worst, sign-off reads at least 2.7 ps less above the
+layout's figure than on the worst path, the derivative's timing views differ
+from its database by up to 1.25 ps, and the stage routes no net again. The
+lookup stems keep their hold cells. Where a port group's worst hold paths run
+through two buffers on one net, each a side load of the other's paths, the
+stage swaps them together when that raises the group's hold and keeps their
+setup floors. A repair stage (``5_4_eco``) follows on the routed database and
+repairs any setup or hold that the recovery leaves under the routing stage's
+margins, with gate inputs timed as sign-off times them. Fill comes last.
+
+What a parent keeps
+-------------------
+
+A parent built around release 1.3 takes the derivative by swapping its views:
+the top module, ports, pin positions, layers and order, the outline, the M9
+straps and their feed points, the clocks, modes, port budgets, scan chains and
+latency bounds are release 1.3's. What changes is the rate (64 B per cycle),
+the timing figures of the Liberty views within the same budgets, and the
+power, which the integration notes give.
 
 
 Releases

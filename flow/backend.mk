@@ -7,7 +7,9 @@ BACKEND_LOAD := $(FLOW_SCRIPTS)/load_corners.tcl
 $(eval $(call stage,4_1_cts,cts,$(FLOW_DIR)/3_3_detail_place.odb,$(BACKEND_LOAD)))
 $(eval $(call stage,5_1_grt,grt,$(FLOW_DIR)/4_1_cts.odb,$(BACKEND_LOAD)))
 $(eval $(call stage,5_2_drt,drt,$(FLOW_DIR)/5_1_grt.odb,$(BACKEND_LOAD) $(FLOW_ROUTED_REPAIR)))
-$(eval $(call stage,6_final,final,$(FLOW_DIR)/5_2_drt.odb,$(BACKEND_LOAD)))
+# fill and the final reports, on the routed database or on a later stage's where a flow adds one
+FINAL_INPUT ?= $(FLOW_DIR)/5_2_drt.odb
+$(eval $(call stage,6_final,final,$(FINAL_INPUT),$(BACKEND_LOAD)))
 
 BACKEND_STAGES := 4_1_cts 5_1_grt 5_2_drt 6_final
 $(BACKEND_STAGES:%=$(FLOW_DIR)/%.def): $(FLOW_DIR)/%.def: $(FLOW_DIR)/%.odb ;

@@ -14,7 +14,7 @@ DERIV_OUTLINE := views/eco2/$(TOP).lef
 
 .PHONY: derivative-src derivative-synth derivative-place derivative derivative-function
 .PHONY: derivative-checks derivative-signoff derivative-handoff derivative-ci-parent check-dropin
-.PHONY: check-lanes congestion-map
+.PHONY: check-lanes congestion-map slack-histograms
 
 # patched copies of rtl/ and tb/
 derivative-src: $(DERIV_SRC)/applied
@@ -29,7 +29,17 @@ $(DERIV_SRC)/applied: $(call digest_of,derivative_src)
 DERIV_MAKE = $(MAKE) --no-print-directory ECO_LEVEL=1 DERIV_LEVEL=1 FLOW_DIR=$(DERIV_FLOW) \
 	RTL_FILES="$(DERIV_RTL)" VIEWS_DIR=$(DERIV_VIEWS) CHECKS_DIR=$(DERIV_DIR)/checks \
 	HANDOFF_DIR=$(DERIV_DIR)/handoff FLOORPLAN_SCRIPT=floorplan_outline \
-	FLOORPLAN_INPUTS=$(DERIV_OUTLINE) FLOW_OUTLINE_LEF=$(DERIV_OUTLINE)
+	FLOORPLAN_INPUTS=$(DERIV_OUTLINE) FLOW_OUTLINE_LEF=$(DERIV_OUTLINE) \
+	FINAL_INPUT=$(DERIV_FLOW)/5_4_eco.odb
+
+# After detailed routing the derivative recovers leakage with release 1.3's rules and its own
+# band, then repairs what violations are left, before fill.
+DERIV_LEAKAGE_SETTINGS := derivative/$(DERIV_NAME)/leakage.tcl
+ifdef DERIV_LEVEL
+export LEAKAGE_SETTINGS := $(DERIV_LEAKAGE_SETTINGS)
+$(eval $(call stage,5_3_leakage,eco_leakage,$(FLOW_DIR)/5_2_drt.odb,$(BACKEND_LOAD) $(DERIV_LEAKAGE_SETTINGS) eco/leakage/settings.tcl $(FLOW_VIEW_TIMING)))
+$(eval $(call stage,5_4_eco,eco_repair,$(FLOW_DIR)/5_3_leakage.odb,$(BACKEND_LOAD) $(FLOW_ROUTED_REPAIR) $(FLOW_VIEW_TIMING)))
+endif
 
 derivative-synth: derivative-src
 	$(DERIV_MAKE) synth
@@ -71,13 +81,27 @@ congestion-map: $(DERIV_FLOW)/6_final.def flow/scripts/congestion_map.py
 	  || { tail -5 $(CONGESTION_DIR)/map.log; exit 1; }
 	@cat $(CONGESTION_DIR)/report.txt
 
+# Setup slack by endpoint and by cell before and after leakage recovery, so that the wall it
+# builds at its band shows
+HISTOGRAM_DIR = $(DERIV_DIR)/checks/histogram
+HISTOGRAM_STAGES := 5_2_drt 5_3_leakage
+slack-histograms: $(HISTOGRAM_STAGES:%=$(DERIV_FLOW)/%.odb)
+	@mkdir -p $(HISTOGRAM_DIR)
+	@for stage in $(HISTOGRAM_STAGES); do \
+	  FLOW_INPUT=$(DERIV_FLOW)/$$stage.odb SLACK_HISTOGRAM=$(HISTOGRAM_DIR)/$$stage.txt \
+	  $(RUN_LAYOUT_CHECK) $(HISTOGRAM_DIR)/$$stage.log scripts/slack_histogram.tcl > /dev/null \
+	  || { grep -h '^slack_histogram\|^Error' $(HISTOGRAM_DIR)/$$stage.log; exit 1; }; \
+	  echo "$$stage:"; cat $(HISTOGRAM_DIR)/$$stage.txt; \
+	done
+
 # own checks, view checks, parent check and drop-in check on release 2.0
 derivative-checks: derivative
 	$(DERIV_MAKE) check-gating check-vt CHECK_DEF=$(DERIV_FLOW)/6_final.def
 	$(DERIV_MAKE) check-scan SCAN_INPUT=$(DERIV_FLOW)/6_final.odb SCAN_DIR=$(DERIV_DIR)/checks/scan_final
 	$(DERIV_MAKE) check-xprop check-idle-power check-leakage
 	$(DERIV_MAKE) check-lef check-liberty check-netlist check-spef check-sdc check-parent
-	$(MAKE) --no-print-directory check-dropin check-lanes congestion-map
+	$(MAKE) --no-print-directory check-dropin check-lanes congestion-map slack-histograms
+	$(MAKE) --no-print-directory bench-6400-arrival check-late-copy
 
 derivative-signoff: derivative-checks
 	signoff run $(DERIV_CONFIG) -j $(JOBS)

@@ -1,4 +1,12 @@
-source eco/leakage/settings.tcl
+# release 1.3's settings unless the stage names its own
+set lookup_stems 1
+set place_fill 1
+set hold_joint_swaps 0
+set settings eco/leakage/settings.tcl
+if {[info exists env(LEAKAGE_SETTINGS)]} {
+    set settings $env(LEAKAGE_SETTINGS)
+}
+source $settings
 set reports $env(FLOW_REPORTS)
 set rules $env(PLATFORM_DIR)/rcx_patterns.rules
 
@@ -289,7 +297,10 @@ lassign [dict get $groups_before lookup_in] lookup_setup lookup_hold
 set hold_floor [expr {$lookup_hold + $hold_guard}]
 # the stems: buffer and inverter trees from the lookup ports up to the first logic gate
 set stem_cells {}
-set nets [lmap port [get_ports {lk_valid lk_data[*]}] {sta::sta_to_db_net [get_nets -of_objects $port]}]
+set nets {}
+if {$lookup_stems} {
+    set nets [lmap port [get_ports {lk_valid lk_data[*]}] {sta::sta_to_db_net [get_nets -of_objects $port]}]
+}
 while {[llength $nets]} {
     set next {}
     foreach net $nets {
@@ -693,6 +704,46 @@ foreach {group direction patterns} $port_groups {
                 }
             }
         }
+
+        # Side loads that sit on these paths themselves, such as two buffers on one input net,
+        # keep each other's paths fast while either is kept. Where no single swap helped, they
+        # are swapped together and kept only if the group's worst hold rises.
+        if {$hold_swaps == $before_round && $hold_joint_swaps} {
+            set joint {}
+            foreach path $paths {
+                dict for {name cell} [path_cells $path] {
+                    if {$name eq "" || [dict exists $swapped_cells $name] || ![dict exists $hold_protected $name]} continue
+                    set master [get_property $cell ref_name]
+                    if {[regexp {^(SDF|DFF|DHL|DLL|ICG)} $master] || [drives_clock [sta::sta_to_db_inst $cell]]} continue
+                    set target [twin_of $master R]
+                    if {$target ne ""} {
+                        dict set joint $name [list $cell $master $target]
+                    }
+                }
+            }
+            set group_hold [worst_path_slack $side [get_ports $patterns] -path_delay min -scenes ff]
+            dict for {name item} $joint {
+                replace_cell [lindex $item 0] [lindex $item 2]
+            }
+            set kept_setup 1
+            dict for {name item} $joint {
+                if {[cell_slack [lindex $item 0]] < [floor_of $name]} {
+                    set kept_setup 0
+                }
+            }
+            set group_now [worst_path_slack $side [get_ports $patterns] -path_delay min -scenes ff]
+            puts [format "eco: %s hold side loads swapped together %d, hold %.3f -> %.3f ps" $group [dict size $joint] $group_hold $group_now]
+            dict for {name item} $joint {
+                lassign $item cell master target
+                if {$kept_setup && $group_now > $group_hold} {
+                    record swapped $name $master $target
+                    dict set swapped_cells $name $master
+                    incr hold_swaps
+                } else {
+                    replace_cell $cell $master
+                }
+            }
+        }
         if {$hold_swaps == $before_round} break
     }
 }
@@ -732,7 +783,9 @@ if {[llength $faults]} {
 }
 
 # Fill gives way to the removed cells' gaps and is placed again, as the flow fills.
-filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+if {$place_fill} {
+    filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+}
 global_connect
 check_placement
 detailed_route -check_only -output_drc $reports/final_drc.rpt
