@@ -22,6 +22,47 @@ set hold_margin 8
 set setup_margin 0
 
 report_stage eco_before
+
+# Sign-off extracts the wires again and reads slews on long nets up to about 4% above the
+# layout's figures, so a slew within 5% of the kit's 320 ps limit at SS counts as a violation
+# here. Its driver goes back to the LVT twin that the leakage stage took it from, which keeps
+# footprint and pins.
+set slew_limit 320.0
+set slew_margin 0.05
+proc slew_violators {limit} {
+    set_max_transition $limit [current_design]
+    with_output_to_variable report {report_check_types -max_slew -scenes ss -violators}
+    set pins {}
+    foreach line [split $report "\n"] {
+        if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    return [lsort -unique $pins]
+}
+set slew_floor [expr {$slew_limit * (1.0 - $slew_margin)}]
+set slow_drivers {}
+foreach pin [slew_violators $slew_floor] {
+    foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"] {
+        dict set slow_drivers [get_full_name [get_cells -of_objects $driver]] $pin
+    }
+}
+set slew_swaps 0
+dict for {name pin} $slow_drivers {
+    set cell [get_cells $name]
+    set master [get_property $cell ref_name]
+    if {![regexp {^(.*)_ASAP7_75t_(R|SL)$} $master -> base flavour]} {
+        error "eco: slew [format %.0f $slew_floor] ps exceeded at $pin, driven by $name ($master), which has no faster twin"
+    }
+    replace_cell $cell ${base}_ASAP7_75t_L
+    puts "eco: $pin over [format %.0f $slew_floor] ps, driver $name $master to ${base}_ASAP7_75t_L"
+    incr slew_swaps
+}
+set left [slew_violators $slew_floor]
+if {[llength $left]} {
+    error "eco: slews still within [expr {round($slew_margin * 100)}]% of the limit at [join $left {, }]"
+}
+puts "eco: drivers swapped back for slew $slew_swaps"
 set setup_worst [worst_slack -scene ss -max]
 set hold_worst [expr {min([worst_slack -scene ff -min], [worst_slack -scene ss -min])}]
 set cells_before [llength [$block getInsts]]
