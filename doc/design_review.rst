@@ -17,6 +17,12 @@ scheduler that DR-11 called for was built after both reviews (commit 4fa4633)
 and was then read the same way across its unit boundaries, with random runs at
 three and four lanes (T1 to T3).
 
+The four-lane derivative of release 2.0 changes the architecture, so the plan's
+derivative section was reviewed as the plan was, by a reviewer who was given
+only the requirements, the specification and the interface (DR-14 and DR-15).
+Once the derivative's specification was written, it was reviewed once more in
+the same way, before its layout was signed off (D-1 to D-9).
+
 Runs named ``+test=...`` are the testbench's runs, selected by that plusarg.
 Model tests are those of the reference model, and the Murphi models run under
 ``make model``.
@@ -146,6 +152,33 @@ Model tests are those of the reference model, and the Murphi models run under
      - The column is 70 um wide, with 1 um halos and a 5 um keep-out on each
        macro's pin side.
      - floorplan check and placed layout picture
+   * - DR-14
+     - Four lanes in the released outline: (8,826 + 5,150) um2 of cells and
+       macros in the 29,497 um2 core is 47.4% at the start and about 52%
+       placed. At 46% the sizing rule would make the die 262.44 x 122.04 um,
+       which breaks the drop-in outline of 258.984 x 120.150 um.
+     - serious
+     - The outline is the parent's slot and is not sized again. The
+       derivative's floorplan reads release 1.3's outline and pins, and its
+       utilization is recorded. Routability in that outline is the test.
+     - Run derivative-1: 59,948 cells and 8,882 um2 at synthesis, 47.6%
+       starting and 52% placed utilization, no overflow at global routing, no
+       router violation, DRC clean, ``make congestion-map`` (no tile of the
+       lane band, the R2 and R7 channels or the ingress band over 80%),
+       ``make check-lanes``, ``make check-dropin``, routed layout picture
+   * - DR-15
+     - Normal mode, clean data, a lookup every cycle, every burst 64 cycles
+       after its lookup: a slot turns over in about 74 cycles, so the 64
+       slots carry 64 reads in 74 cycles, 55.4 GB/s and not 64. The 64 GB/s
+       goal holds only at shorter arrival times.
+     - serious
+     - The DDR5-6400 channel needs 51.2 GB/s, which clean reads meet at every
+       arrival time up to 64 cycles. The specification states the rate
+       against arrival time and retry share (Four-lane derivative).
+     - ``make bench-6400-arrival``: every burst at 64 cycles, clean 54.78
+       GB/s normal and 53.94 lockstep (bound 51.2), every read retried 32.11
+       and 32.00 GB/s, which the lanes limit (the slot count alone would
+       allow about 48.8)
    * - R2-1
      - The history tables start random. A stored suspect 12 was erased on a
        retry, a two-error codeword with S1 = alpha^12 S0 then passed its one
@@ -311,3 +344,95 @@ Model tests are those of the reference model, and the Murphi models run under
      - ``+test=review_timing`` (a burst captured up to one edge less than the
        first-pass latency after a retried read's burst returns before it, a
        later one after it)
+   * - D-1
+     - The derivative's cells and macros take 47.6% of release 1.3's core at
+       the start, against the 46% that sized it. 46% in this core would allow
+       8,419 um2 of cells, 463 um2 fewer, and 46% for the derivative's cells
+       would need a die of about 262.7 x 122.2 um.
+     - serious
+     - None in the design. The outline is fixed at RTL freeze and is the
+       parent's slot, so the derivative keeps it (DR-14). Its utilization is
+       recorded, and the README lists the 46% sizing rule as one that the
+       derivative's cells do not meet in that outline.
+     - Run derivative-1 (47.6% starting, 52% placed), ``make check-dropin``,
+       sign-off goals (die area and width)
+   * - D-2
+     - Lockstep at 64 cycles with half the reads retried in their second half
+       only: the formula counted each as half a read in the slot term and gave
+       51.2 GB/s, but both slots are held 10 cycles longer, so the slots carry
+       50.6 GB/s. At 64 cycles the lanes limit the rate above 20% (normal) and
+       22% (lockstep) of reads retried, not 25%.
+     - minor
+     - The specification counts retried reads (slots) and retried lane cycles
+       (lanes) apart, states the crossover at 64 cycles, and claims the
+       channel's rate up to a fifth of the reads retried, at 52.5 GB/s or more.
+     - ``make bench-6400-arrival`` at no retries and at every read retried.
+       Shares in between are not run.
+   * - D-3
+     - Every return corrected and queueing a change: the update queue applies
+       one change every two cycles, so ``lk_ready`` falls and the rate drops
+       to 32 GB/s, or 21.3 GB/s with every read on one table.
+     - minor
+     - None in the design. The released block has the same bound. The
+       specification states it with its duration (until the regions of a
+       failed device saturate).
+     - Not measured at four lanes. ``+test=review_history`` streams changes to
+       one region without recording its rate.
+   * - D-4
+     - With the copy one cycle late, the copy margin of 1 cycle (3 in
+       lockstep) absorbs the delay, so no run raises the hold for a late
+       copy, and its corners (``rr_ready`` low, a lockstep second return, an
+       ``mrst_n`` reset) are never simulated.
+     - minor
+     - ``make check-late-copy-hold``: the copy delayed past both margins in a
+       copy of the RTL, every run but the exact-latency case of
+       ``review_timing`` passing, and the hold counted at each corner. The
+       runs at 64 cycles are an own check beside the twelve runs.
+     - ``make check-late-copy-hold``, ``make check-late-copy``
+   * - D-5
+     - "The lookup register holds ``lk_ready`` low until two cycles before the
+       copy is written" read for every lookup allows one lookup in two cycles,
+       32 GB/s in normal mode.
+     - minor
+     - The specification says that only a lookup that waits for changes to
+       its region holds ``lk_ready`` low.
+     - ``+test=workload_normal`` at ``+lanes=4`` (one lookup a cycle, 64 GB/s)
+   * - D-6
+     - The list of what a parent keeps gave the rate as 64 B per cycle without
+       the arrival-time condition, called the scan chains release 1.3's
+       although their lengths change, and gave no IR drop.
+     - minor
+     - The list gives the rate with its condition, keeps the 16 chains, their
+       ports and clocks but states the new lengths (847 or 846 flops on
+       ``mclk``), and the integration notes give release 2.0's IR drop and its
+       share of the limit.
+     - ``make check-scan``, sign-off (ir), doc/integration.rst
+   * - D-7
+     - The leakage band's basis said sign-off reads "at least 2.7 ps" less
+       above the layout than on the worst path, where a bound from above is
+       needed, and sampled only paths within 100 ps of the worst, while the
+       stage can bring paths with more slack into the band.
+     - minor
+     - The basis is stated as at most 2.7 ps, with the check after the stage
+       on every register endpoint that ended within 40 ps of the worst (at
+       least 4.1 ps over the layout at sign-off, first layout of run
+       derivative-1).
+     - Sign-off (slack), ``make slack-histograms``
+   * - D-8
+     - The specification did not say which slot's copy-valid bit a lockstep
+       read's returns check. The second slot's bit is cleared and never set,
+       so a check there would hold the lanes for good.
+     - minor
+     - Every tag carries the read's first slot, for both halves and every
+       pass, and the specification says so. The second slot's bit is never
+       read.
+     - Assertion ``copy_before_fetch`` (the fetched slot's bit) in every run,
+       lockstep runs at ``+lanes=4``, ``make check-late-copy-hold``
+   * - D-9
+     - The lane-count section said that removing a lane saves 9,900 cells less
+       5,500 of scheduler registers, 2,955 instances, and 9,900 - 5,500 is
+       4,400.
+     - minor
+     - The specification and runs/lanes.rst give the measured 2,955 and its
+       cause without the two estimates.
+     - Runs lanes-3 and lanes-4

@@ -10,7 +10,9 @@ Bracer-ECC specification. These notes give what the chip team needs to place,
 connect, clock, reset, test and power it. Figures name the run that measured
 them, recorded in ``runs/``.
 
-Release 1.3 is the hand-off. It is release 1.2's routed layout with its
+Release 1.3 is the hand-off for DDR5-5600 channels, and release 2.0, the
+four-lane derivative, that for DDR5-6400 channels (section Release 2.0, the
+four-lane derivative). Release 1.3 is release 1.2's routed layout with its
 leakage recovered: cells swapped to a higher Vt in their own footprint and
 surplus hold cells taken off the lookup stems, with no cell added or moved and
 the clock tree untouched (runs/power-1.rst). Its function, pins, outline and
@@ -30,7 +32,7 @@ Outline and orientation
 The die is 258.984 x 120.150 um (31,117 um2), with the core at (2.160,
 2.160) to (256.824, 117.990) um, 254.664 x 115.830 um. The LEF's origin is the
 die's lower-left corner. The outline was fixed at RTL freeze and holds 46%
-starting utilization.
+starting utilization, and 47.6% with release 2.0's four lanes.
 
 The block is placed unrotated (R0), with its south edge towards the PHY and its
 north edge towards the fabric. A mirror about the vertical axis (MY) keeps
@@ -543,8 +545,132 @@ release 1.3's under ``views/eco2/``, and every sign-off run rebuilds and
 compares its own. The netlist, SPEF and SDC views are built and handed off but
 not committed. Release 1.3's LEF has release 1.2's pins and metal
 obstructions, with the RVT implant layers obstructed beside the others. The
-views released with 1.0, 1.1 and 1.2 stay in the tags ``v1.0``, ``v1.1`` and
-``v1.2``.
+views released with 1.0, 1.1 and 1.2 stay in their release commits, cffcd82,
+a3843db and 225ba8a.
+
+Release 2.0, the four-lane derivative
+=====================================
+
+Release 2.0 serves DDR5-6400 channels. It has four decode lanes and returns
+64 B per cycle while bursts arrive within 53 cycles of their lookup (52 in
+lockstep), and at least 53.9 GB/s at the longest arrival time of 64 cycles
+(run derivative-1). It is a drop-in for release 1.3: the outline, every pin
+with its layer, shape and order, the M9 straps, the clocks, modes, budgets,
+resets, register map and latency bounds are release 1.3's, and ``make
+check-dropin`` compares its LEF with release 1.3's. A parent built around
+release 1.3 takes it by replacing the LEF, the Liberty views, the GDS, the
+netlist and the SPEF, and changes nothing in its floorplan, grid or
+constraints. ``make check-parent`` passes in the same parent as release 1.3,
+without a change to the parent. The views are committed under
+``views/6400/``, and ``make handoff`` gathers them into
+``build/6400/handoff/``.
+
+What the parent must take into account:
+
+* Scan keeps 16 chains on the same ports and clocks, but the ``mclk`` chains
+  hold 846 or 847 flops (release 1.3: 828 to 830), so tester patterns must be
+  generated again from the derivative's netlist.
+* Four lanes carry more data at once, but the block's power in the sustained
+  workload is about that of release 1.3 (125.5 mW, release 1.3 126.8 mW,
+  macros included at their assumed figures), and its static IR drop at the
+  worst rail is 1.28% with the same pads (release 1.3 1.33%). Like release
+  1.3 the block uses that much of the chip's drop budget, which the parent
+  must leave it.
+* Idle standard-cell power is 5.60% of full load (1.546 mW against 27.630 mW
+  at TT), and standard-cell leakage 0.315 mW at SS and 0.030 mW at TT.
+
+Port margins, setup at SS and hold at FF, against release 1.3's (``make
+check-liberty``, run derivative-1). In function:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 12 15 15 14 14
+
+   * - Ports
+     - Dir
+     - Budget
+     - Setup 1.3
+     - Setup 2.0
+     - Hold 1.3
+     - Hold 2.0
+   * - DFI read data
+     - in
+     - 550 ps
+     - 92.2 ps
+     - 102.5 ps
+     - 26.4 ps
+     - 28.4 ps
+   * - ``lk_valid``, ``lk_data``
+     - in
+     - 400 ps
+     - 40.8 ps
+     - 52.4 ps
+     - 26.7 ps
+     - 19.8 ps
+   * - ``lk_ready``
+     - out
+     - 400 ps
+     - 93.3 ps
+     - 132.1 ps
+     - 78.9 ps
+     - 85.7 ps
+   * - read return
+     - out
+     - 450 ps
+     - 174.4 ps
+     - 200.7 ps
+     - 33.8 ps
+     - 51.5 ps
+   * - ``rr_ready``
+     - in
+     - 450 ps
+     - 67.2 ps
+     - 83.6 ps
+     - 47.1 ps
+     - 26.6 ps
+   * - AHB
+     - in
+     - 800 ps
+     - 637.7 ps
+     - 567.2 ps
+     - 17.5 ps
+     - 19.5 ps
+   * - AHB
+     - out
+     - 800 ps
+     - 148.6 ps
+     - 49.0 ps
+     - 101.9 ps
+     - 115.7 ps
+   * - ``irq``
+     - out
+     - 800 ps
+     - 778.9 ps
+     - 761.9 ps
+     - 130.0 ps
+     - 147.9 ps
+   * - ``mrst_n``
+     - in
+     - 500 ps
+     - 251.6 ps
+     - 247.1 ps
+     - 30.0 ps
+     - 35.2 ps
+   * - ``hrst_n``
+     - in
+     - 1000 ps
+     - 804.6 ps
+     - 800.2 ps
+     - 25.6 ps
+     - 29.2 ps
+
+In scan shift every group keeps more than 4,000 ps of setup against the
+tester's 4 ns. The least shift hold margins are 19.5 ps (``hclk`` inputs),
+19.8 ps (``mclk`` inputs), 23.6 ps (``scan_in``) and 38.0 ps (``scan_en``).
+The least setup margin is 49.0 ps (AHB outputs), the least hold margin 19.5
+ps (AHB inputs). The AHB outputs lost setup margin to the leakage stage, which
+holds each port group to its own margin or 30 ps, whichever is smaller.
+
 
 Estimates
 =========

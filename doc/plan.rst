@@ -352,9 +352,10 @@ floorplan that the flow sizes from the synthesized area (``runs/lanes.rst``):
      - +27.7
 
 Three lanes come nearer the estimate, so three are built, and their measured
-count is the planned size from then on. A lane is about
-9,900 cells, but the scheduler's carry and the egress slice registers add
-about 5,500, so the fourth lane's removal saves only 2,955 instances. Both
+count is the planned size from then on. The two trials differ by only 2,955
+placed instances, less than a lane, because the three-lane build's rotating
+scheduler carries up to seven units at the issue point where four lanes carry
+four, and adds slice registers in the egress. Both
 counts lie well above the estimate although the cell area is close to the
 planned 9,000 um2: the kit's scan flip-flops have only an inverted output, so
 synthesis adds about 11,800 inverters, and the 25 um tap pitch adds over 5,000
@@ -593,9 +594,11 @@ a normal burst enters the lanes one cycle after the first three, and the last
 unit of a lockstep pair's first return one cycle after its first three units.
 
 The testbench run ``+test=review_timing`` reaches each row of the table, and
-the longest copy it sees is 13 cycles. The lookup register holds ``lk_ready``
-low until two cycles before the copy is written, so a lookup whose copy comes
-at A + 13 keeps it low for 11 cycles after its acceptance, which the run uses
+the longest copy it sees is 13 cycles. A lookup that waits for changes
+to its region holds ``lk_ready`` low from the cycle after its acceptance until
+two cycles before its copy is written, and a lookup that does not wait leaves
+``lk_ready`` as it is. A lookup whose copy comes at A + 13 therefore keeps it
+low for 11 cycles after its acceptance, which the run uses
 to show that it reached the bound. Two assertions in the RTL, read by
 simulation only, hold in every run: ``copy_before_fetch`` in the retry buffer
 (every fetch comes after the copy of its own read, not of the slot's previous
@@ -1528,9 +1531,13 @@ own clock gate and are cleared by ``mrst_n``. A slot is freed only after the
 last return of its read, so a bit is never cleared while its read is in the
 lanes.
 
-The egress fetches the ID, table and region when a return's last unit is in
-lane stage 5, as in the three-lane design, and the copy one stage later, when
-the unit is in stage 6. The retry plan is formed from the slot table's output
+Every tag of a read carries the read's first slot, for both halves of a
+lockstep read and for every pass, so the egress always checks and fetches the
+first slot's bit and copy. The second slot of a lockstep read has its bit
+cleared at acceptance and never set, and no fetch reads it. The egress
+fetches the ID, table and region when a return's last unit is in lane stage
+5, as in the three-lane design, and the copy one stage later, when the unit is
+in stage 6. The retry plan is formed from the slot table's output
 and captured with the copy at the edge that loads the lane output register.
 The copy-valid bit of the return's slot must be set when the copy is
 captured. If it is clear, the hold rises and stops the issue point, the lanes
@@ -1606,15 +1613,18 @@ edge later and T = D + 12, with two slots and 128 B per read. The 64 slots
 then carry 64 / T bursts per cycle, and the lanes one burst per cycle.
 
 A retried read holds its slot 9 cycles longer in normal mode (17 against 8)
-and 10 in lockstep, and passes the lanes twice. With a share r of reads
-retried (a lockstep retry of the second half alone counts as one half), the
-rate in GB/s at 1.0 GHz is, in normal mode::
+and 10 in lockstep, whichever half is retried, and passes the lanes again for
+each retried half. Let q be the share of reads with a retry and h the retried
+lane cycles per read over the lane cycles of a first pass (h = q in normal
+mode; in lockstep a retry of the second half alone counts one half in h and a
+whole read in q). The rate in GB/s at 1.0 GHz is, in normal mode::
 
-    rate = min(64 / (1 + r), 64 x 64 / (D + 11 + 9r))
+    rate = min(64 / (1 + h), 64 x 64 / (D + 11 + 9q))
 
-and in lockstep the same with D + 12 + 10r. The slots give the full
-64 GB/s up to D = 53 in normal mode and D = 52 in lockstep. Above a retry
-share of 25% the lanes, not the slots, set the rate.
+and in lockstep the same with D + 12 + 10q. The slots give the full
+64 GB/s up to D = 53 in normal mode and D = 52 in lockstep. At D = 64 the
+lanes, not the slots, set the rate above a retry share of 20% in normal mode
+and 22% in lockstep, and below D = 53 at every share.
 
 .. list-table:: Rate in GB/s, normal mode (lockstep in parentheses where it differs)
    :header-rows: 1
@@ -1652,9 +1662,23 @@ share of 25% the lanes, not the slots, set the rate.
      - 32.0
 
 The channel's 51.2 GB/s is therefore served at every arrival time up to the
-interface's 64 cycles while at most a quarter of the reads are retried. The
-slots alone would carry 48.8 GB/s with every read retried at D = 64, but the
-lanes then take only 32 GB/s. The testbench's sustained workloads deliver
+interface's 64 cycles while at most a fifth of the reads are retried, at 52.5
+GB/s or more. A quarter gives exactly 51.2 GB/s from the lanes, with no margin
+for the cycle that a change to backlog can cost, and a lockstep share of
+second-half retries counts at its whole q in the slot term. The slots alone
+would carry 48.8 GB/s with every read retried at D = 64, but the lanes then
+take only 32 GB/s.
+
+The history update queue bounds the rate as well. It applies one change every
+two cycles, as a read-modify-write of a single-port table, so when a share c
+of the returns queues a change the rate is at most 32 / c GB/s, and with every
+read on one table, whose port also serves the lookup reads, at most
+64 / (1 + 2c) GB/s. The queue's reserve then lowers ``lk_ready``. The channel's
+rate holds for c up to 0.625, or 0.125 on one table. A change is queued only
+while a region does not yet show its device at full confidence, so one failed
+device loads the queue only until its regions saturate. Errors that move
+between devices keep loading it. The released three-lane block has the same
+bound. No run measures the rate under this load at four lanes. The testbench's sustained workloads deliver
 bursts 12 to 23 cycles after their lookups and measure the full 64 GB/s. A run
 with every burst at the longest arrival time must read at least 51.2 GB/s
 with clean data.
@@ -1721,10 +1745,16 @@ The derivative's flow recovers leakage as a stage after detailed routing
 Leakage recovery): swaps within an equal footprint and pins, the clock tree,
 clock gates and synchronizer flops left as they are, port groups held to
 their floors. Its reference is the derivative's own routed database, and its
-band is 4 ps over that database's worst setup slack: on the register paths
-within 100 ps of the worst, sign-off reads at least 2.7 ps less above the
-layout's figure than on the worst path, the derivative's timing views differ
-from its database by up to 1.25 ps, and the stage routes no net again. The
+band is 4 ps over that database's worst setup slack. Sign-off reads the
+worst path 6.2 ps above the layout's figure, and on the register paths within
+100 ps of the worst at least 3.5 ps above it, so no path sampled there gains
+more than 2.7 ps less than the worst. The derivative's timing views differ
+from its database by at most 1.25 ps, and the stage routes no net again. The
+sample leaves out paths with more slack that the stage may bring into the
+band. On the first layout of run derivative-1, before the copy-valid bit, the
+597 register endpoints that ended within 40 ps of the worst after the stage
+read at least 4.1 ps more at sign-off than in the layout, so the band held
+there too. Sign-off's setup slack of the finished layout is the final test. The
 lookup stems keep their hold cells. Where a port group's worst hold paths run
 through two buffers on one net, each a side load of the other's paths, the
 stage swaps them together when that raises the group's hold and keeps their
@@ -1737,10 +1767,14 @@ What a parent keeps
 
 A parent built around release 1.3 takes the derivative by swapping its views:
 the top module, ports, pin positions, layers and order, the outline, the M9
-straps and their feed points, the clocks, modes, port budgets, scan chains and
-latency bounds are release 1.3's. What changes is the rate (64 B per cycle),
-the timing figures of the Liberty views within the same budgets, and the
-power, which the integration notes give.
+straps and their feed points, the clocks, modes, port budgets, the 16 scan
+chains with their ports and clocks, and the latency bounds are release 1.3's.
+What changes is the rate, 64 B per cycle up to 53 cycles of DFI arrival time
+(52 in lockstep) and as given above beyond it, the timing figures of the
+Liberty views within the same budgets, the lengths of the mclk chains (847 or
+846 flops against 828 to 830), so that tester patterns must be generated
+again, and the power and static IR drop, which the integration notes give
+with the share of the drop limit that the block uses.
 
 
 Releases

@@ -117,3 +117,12 @@ endif
 derivative-ci-parent:
 	$(MAKE) --no-print-directory check-parent PARENT_VIEWS=views/$(DERIV_NAME) PARENT_NETLIST=none \
 	  PARENT_DIR=$(BUILD)/checks/parent_ci_$(DERIV_NAME)
+
+# the derivative's routed layout picture in doc/, at 0.2 um a pixel
+doc/routed_6400.png: $(DERIV_FLOW)/6_final.odb $(FLOW_SCRIPTS)/picture.py
+	PICTURE_DEF=$(DERIV_FLOW)/6_final.def PICTURE_OUTPUT=$@ \
+	$(PICTURE) > $(DERIV_FLOW)/logs/picture_routed.log 2>&1 || { tail -20 $(DERIV_FLOW)/logs/picture_routed.log; exit 1; }
+
+# the routed wire fill map in doc/
+doc/congestion_6400.png: congestion-map
+	cp $(CONGESTION_DIR)/map.png $@

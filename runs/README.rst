@@ -124,7 +124,7 @@ figure is sign-off's count of cells without fill and taps.
    * - `views-1 <views-1.rst>`_ (before)
      - af0a5ce
      - 3
-     - parent check on release 1.1's views (tag v1.1): FAIL, 1,329 pins unreached, 94 straps unjoined, no shift view
+     - parent check on release 1.1's views (commit a3843db): FAIL, 1,329 pins unreached, 94 straps unjoined, no shift view
      -
      -
      -
@@ -165,3 +165,25 @@ figure is sign-off's count of cells without fill and taps.
      - 0
      - 10,580
      - 71,267 cells
+   * - `derivative-1 <derivative-1.rst>`_ (placed)
+     - 00872c5
+     - 4
+     - release 2.0 placed in release 1.3's outline, 47.6% starting and 52% placed utilization, lanes in order under their slices
+     - +33.9
+     - 0
+     -
+     -
+     -
+     - 10,295
+     - 68,774
+   * - `derivative-1 <derivative-1.rst>`_
+     - a3f1b49
+     - 4
+     - release 2.0 routed, leakage stage and repair stage, own, view, parent and drop-in checks PASS, signoff run of bracer_ecc_6400: SIGNOFF PASS; SS leakage 0.954 -> 0.315 mW
+     - +49.5
+     - 0
+     - +9.0 (FF)
+     - 0
+     - 0
+     - 10,943
+     - 73,181 cells

@@ -43,9 +43,9 @@ setup at SS with 5% OCV and 30 ps uncertainty and ideal clocks, as the placement
 it.
 
 Three lanes come nearer the planned count (16,294 over, against 19,249), so ``LANES`` is 3.
-Removing a lane saves about 9,900 cells, but the rotating scheduler adds a seven-unit carry at
-the issue point and three slice registers in the egress (about 5,500 cells together), so the
-saving is only 2,955 instances.
+The four-lane trial has only 2,955 placed instances more than the three-lane one, less than a
+lane, because the three-lane build's rotating scheduler carries up to seven units at the issue
+point where four lanes carry four, and adds slice registers in the egress.
 
 Both counts lie well above the plan's estimate although the cell area is close to the plan's
 9,000 um2. The kit's scan-ready flip-flops have only an inverted output, so synthesis adds about

@@ -16,6 +16,23 @@ bracer_ecc,setup_slack_ns,0.032546
 bracer_ecc,synth_cells,56230
 bracer_ecc,timed_endpoints,68225
 bracer_ecc,wire_length_um,509578
+bracer_ecc_6400,bench_cycles,2651
+bracer_ecc_6400,bench_first_pass_cycles,9
+bracer_ecc_6400,bench_read_gbps,64
+bracer_ecc_6400,bench_retry_cycles,19
+bracer_ecc_6400,cell_area_um2,10943.2
+bracer_ecc_6400,core_area_um2,29497.7
+bracer_ecc_6400,die_area_um2,31116.9
+bracer_ecc_6400,excepted_endpoints,2387
+bracer_ecc_6400,exceptions,10
+bracer_ecc_6400,hold_slack_ns,0.008965
+bracer_ecc_6400,max_delays_ns,11
+bracer_ecc_6400,period_ns,1
+bracer_ecc_6400,power_mw,125.519
+bracer_ecc_6400,setup_slack_ns,0.049505
+bracer_ecc_6400,synth_cells,59930
+bracer_ecc_6400,timed_endpoints,69602
+bracer_ecc_6400,wire_length_um,450114
 bracer_ecc_eco1,bench_cycles,3319
 bracer_ecc_eco1,bench_first_pass_cycles,10
 bracer_ecc_eco1,bench_read_gbps,48

@@ -17,7 +17,7 @@ signal pins a port on its interface edge at the pin's coordinate, lays M9 straps
 supply straps tied by M8 straps north and south of the block, routes every net globally and in
 detail, and times the parent in ``func`` and ``shift`` at SS and FF from the block's Liberty and
 the interface budgets counted from the view's clock insertion delay. Run at af0a5ce on release
-1.1's views as tagged (``v1.1:views/eco1/``), with release 1.1's netlist for the list of pins
+1.1's views as released (``a3843db:views/eco1/``), with release 1.1's netlist for the list of pins
 that need no arc::
 
     unreached pins: 1329

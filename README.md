@@ -5,12 +5,30 @@ the coherent fabric. It takes each BL16 read burst from the DFI, corrects it wit
 Reed-Solomon code over GF(2^8) (RS(10,8) per subchannel, or RS(20,16) over both subchannels
 in lockstep after a device is spared), retries a failed burst with the suspect device from its
 error history as an erasure, and returns 64-byte lines with an ID and a status. The block is
-`bracer_ecc`, flat, on ASAP7 at 1.0 GHz, with three decode lanes, ten 64x64 retry macros and
-eight 256x32 history macros.
+`bracer_ecc`, flat, on ASAP7 at 1.0 GHz, with ten 64x64 retry macros and eight 256x32 history
+macros. There are two products, drop-ins for one another in the same outline and pins:
 
-![routed layout: cells in grey, signal routing on M2 to M7, macros outlined; power not drawn](doc/routed.png)
+| Product | Channel | Lanes, rate | Release | Views |
+|---|---|---|---|---|
+| release 1.3 | DDR5-5600, 44.8 GB/s | 3, 48 B per cycle | commit b629d50 | `views/eco2/` |
+| release 2.0, the four-lane derivative | DDR5-6400, 51.2 GB/s | 4, 64 B per cycle up to 53 cycles of DFI arrival time | commit a3f1b49 (layout), `derivative/6400/` | `views/6400/` |
 
-**Release 1.3** is commit b629d50 (tag `v1.3`): release 1.2's routed layout with its leakage recovered by an
+![routed layout of release 2.0: cells in grey, signal routing on M2 to M7, macros outlined; power not drawn](doc/routed_6400.png)
+
+**Release 2.0** is the four-lane derivative for DDR5-6400 channels (runs/derivative-1.rst,
+specification section Four-lane derivative). Its RTL is release 1.1's with
+`derivative/6400/rtl.patch`: the fixed four-lane scheduler and a copy-valid bit in the slot
+table, so that the egress waits for a late history copy and never reads a stale one. It is laid
+out by the whole flow in `build/6400/`, with release 1.3's outline and pins read from release
+1.3's abstract, a leakage recovery stage and a repair stage after routing. The twelve locked
+runs at `+lanes=4` read 64.0 GB/s in both workloads, first pass 9 and retry 19 cycles, and clean
+reads at the longest arrival time of 64 cycles give 54.78 and 53.94 GB/s. `signoff run
+signoff/bracer_ecc_6400.toml` on the working build of commit a3f1b49 gave `SIGNOFF PASS
+bracer_ecc_6400: 28 passed`, with every own check, view check, drop-in check and parent check
+passing. A clean `make signoff` of all four configurations and `--release` of release 2.0 have
+not been run yet, so release 2.0 is not yet released.
+
+**Release 1.3** is commit b629d50: release 1.2's routed layout with its leakage recovered by an
 ECO (`eco/leakage/`, runs/power-1.rst). 59,831 cells change to a higher Vt in their own footprint
 where their paths keep release 1.2's worst setup slack plus a 6 ps band, and 8 surplus hold cells
 leave the lookup stems and 8 get smaller; no cell is added or moved, and the clock tree is
@@ -22,9 +40,9 @@ bracer_ecc: 30 passed`, `SIGNOFF PASS bracer_ecc_eco1: 31 passed` and `SIGNOFF P
 bracer_ecc_eco2: 31 passed`, with every own check, view check, margin check and parent check
 passing on all three layouts, in 114 minutes, and `signoff run signoff/bracer_ecc_eco2.toml
 --release` on that build passed in 27 minutes (runs/power-1.rst). Release 1.3 is signed off and
-is the hand-off; its views are in `views/eco2/`.
+is the hand-off for DDR5-5600 channels; its views are in `views/eco2/`.
 
-**Release 1.2** is commit 225ba8a (tag `v1.2`): release 1.1's routed layout, unchanged, with hand-off views
+**Release 1.2** is commit 225ba8a: release 1.1's routed layout, unchanged, with hand-off views
 that a parent can use. The LEF keeps every signal pin and supply strap clear of its
 obstructions, and Liberty views of the `shift` mode stand beside those of `func`
 (runs/views-1.rst). `make check-parent` places the block from its views in a parent, routes
@@ -35,17 +53,48 @@ own check, view check and parent check passing on both layouts, in 62 minutes, a
 `signoff run signoff/bracer_ecc_eco1.toml --release` on that build passed in 22 minutes
 (runs/views-1.rst). Release 1.2 is signed off; its views are in `views/eco1/`.
 
-**Release 1.1** is commit a3843db (tag `v1.1`): release 1.0's routed layout with one
+**Release 1.1** is commit a3843db: release 1.0's routed layout with one
 functional ECO, which makes IRQ_STATUS[4] see log entries lost in consecutive `mclk` cycles
 (`eco/lost-irq/`, runs/eco-1.rst). The ECO adds 11 cells by script and moves, removes or
 resizes none. Its clean `make signoff` and `--release` passed (runs/eco-1.rst).
 
-**Release 1.0** is commit cffcd82 (tag `v1.0`). Its RTL, testbench and layout scripts are unchanged since,
+**Release 1.0** is commit cffcd82. Its RTL, testbench and layout scripts are unchanged since,
 so `make` still rebuilds its database. `make signoff` from a clean checkout of it gave
 `SIGNOFF PASS bracer_ecc: 30 passed` in 28 minutes, and `--release` passed on the same commit
 (runs/release-1.rst).
 
-## Targets
+## Targets of release 2.0
+
+Figures of run derivative-1 (commit a3f1b49), against `signoff/bracer_ecc_6400.limits.toml` and
+the release's own targets.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Throughput | at least 64.0 GB/s | 64.0 GB/s in both workloads | bench at `+lanes=4`, sign-off |
+| Rate at the longest DFI arrival time (64 cycles) | at least 51.2 GB/s with clean reads | 54.78 (normal), 53.94 (lockstep); every read retried 32.11 and 32.00, which the lanes limit | `make bench-6400-arrival` |
+| First-pass latency | at most 10 cycles | 9 | bench `+test=latency`, sign-off |
+| Latency with a retry | at most 24 cycles | 19 | bench `+test=latency`, sign-off |
+| Late history copy | never read stale, within the bounds | copy one cycle late: all twelve runs pass (release 1.1 at four lanes fails `copy_before_fetch`) | `make check-late-copy` |
+| Setup, every mode at SS with 5% OCV and 30 ps | met | func +49.5 ps, shift +508.8 ps, `scan_en` margin 4,101.6 ps in the shift views | sign-off, `make check-liberty` |
+| Hold at SS and FF with 8 ps | met | FF +9.0 ps, SS +29.8 ps | sign-off |
+| Port budgets | met in both modes | least setup margin 49.0 ps (AHB out), least hold 19.5 ps (AHB in); table beside release 1.3's in doc/integration.rst | `make check-liberty` |
+| Drop-in | pins, layers, M9 straps equal to release 1.3's | equal (1,331 pins, 94 straps) | `make check-dropin`, `make check-parent` |
+| Standard-cell leakage at SS | at most 0.40 mW | 0.315 mW (0.954 before recovery); TT 0.030 mW | `make check-leakage` |
+| Leakage at TT, macros included | at most 2.40 mW | 2.349 mW | sign-off (goals) |
+| SLVT share of instances | at most 32% | 0.21% | `make check-vt` |
+| Flops behind clock gates | at least 90% | 98.41% | `make check-gating` |
+| Idle standard-cell power | at most 15% of full load | 5.60% (1.546 against 27.630 mW, TT) | `make check-idle-power` |
+| Static IR drop per rail | at most 2% | 1.28% (VSS), 1.20% (VDD) | sign-off |
+| DRC and LVS | clean | clean | sign-off |
+| Scan shift through all 16 chains | every chain | 16 of 16 (846 or 847 flops on `mclk`) | `make check-scan` |
+| Four-state control outputs after each reset | never unknown | none unknown | `make check-xprop` |
+| Cells | under the locked ceiling of 100,000 | 59,948 at synthesis, 68,774 placed instances, 73,181 cells at sign-off | runs/derivative-1.rst |
+| Outline | release 1.3's, not sized again | die 258.984 x 120.150 um; 47.6% starting, 52% placed utilization | runs/derivative-1.rst |
+| Routability | no overflow, the lane band and R2/R7 channels read | no overflow, no router violation, no tile of the lane band or channels over 80% | `make congestion-map` |
+| Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 19 of 20 | sign-off, `make test` |
+| Coverage | 90% of lines and branches | 100% and 100% | sign-off |
+
+## Targets of release 1.3
 
 Figures are those of release 1.3 (run power-1), with release 1.2's in parentheses where they
 differ; releases 1.1 and 1.2 share one layout (runs eco-1 and views-1). Figures marked
@@ -87,10 +136,10 @@ The project needs the `signoff` command installed on the machine, the ASAP7 plat
 
 | Command | What it does |
 |---|---|
-| `make test` | the continuous-integration checks: model tests, lock, design, bench, coverage and mutants in `signoff`, lock, design and bench of the configurations of releases 1.1 to 1.3, the parent check of the committed views of releases 1.2 and 1.3, the flow through detailed placement with its constraint, floorplan and macro-list checks, equivalence of the placed netlist with the RTL, `signoff --early` on the placed DEF, and the own checks |
+| `make test` | the continuous-integration checks: model tests, lock, design, bench, coverage and mutants in `signoff`, lock, design and bench of the configurations of releases 1.1 to 1.3, lock, design, bench and mutants of release 2.0, the parent check of the committed views of releases 1.2, 1.3 and 2.0, the flow through detailed placement with its constraint, floorplan and macro-list checks, equivalence of the placed netlist with the RTL, `signoff --early` on the placed DEF, and the own checks |
 | `make place` | synthesis and the layout flow through detailed placement, in `build/flow/` |
 | `make final gds views` | clock trees, routing, fill, the GDS and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) |
-| `make signoff` | the whole sign-off of every layout: layout to GDS and views, the own checks on the routed design, the view checks and `signoff run` for release 1.0, the same for the ECO of releases 1.1 and 1.2 (`make eco-signoff`) and for release 1.3 (`make eco-leakage-signoff`), then `make handoff` |
+| `make signoff` | the whole sign-off of every layout: layout to GDS and views, the own checks on the routed design, the view checks and `signoff run` for release 1.0, the same for the ECO of releases 1.1 and 1.2 (`make eco-signoff`), for release 1.3 (`make eco-leakage-signoff`) and for release 2.0 (`make derivative-signoff`), then `make handoff` |
 | `make eco` | the layout of releases 1.1 and 1.2: the patches of `eco/lost-irq/` applied to a copy, its synthesis, the ECO script on release 1.0's routed database, the GDS and the views, in `build/eco/lost-irq/` |
 | `make eco-checks` | the own checks, leakage, view checks and parent check on the lost-irq ECO's layout |
 | `make eco-leakage` | the layout of release 1.3: the leakage ECO on release 1.2's routed database, the GDS and the views, in `build/eco/leakage/` |
@@ -101,6 +150,10 @@ The project needs the `signoff` command installed on the machine, the ASAP7 plat
 | `make check-parent` | the LEF and Liberty views in a parent floorplan: ports on the interface edges, the M9 straps on the block's, routing to every pin, timing of both modes at SS and FF |
 | `make handoff` | the views, the parent check's summary, the idle-power figure and the macro-list check of release 1.0's layout in `build/handoff/`, of release 1.2's in `build/eco/lost-irq/handoff/` and of release 1.3's in `build/eco/leakage/handoff/`, with their checksums |
 | `make bench-lanes4` | the bench against a four-lane copy of the RTL |
+| `make derivative` | release 2.0: the patches of `eco/lost-irq/` and `derivative/6400/` applied to a copy, the whole flow with the leakage and repair stages, the GDS and the views, in `build/6400/` |
+| `make derivative-checks` | the own checks, view checks, parent check, drop-in and lane checks, slack histograms, congestion map, the runs at 64 cycles and the late-copy check on release 2.0 |
+| `make bench-6400-arrival` | both workloads with every burst 64 cycles after its lookup, clean and with every read retried |
+| `make check-late-copy` | the bench on copies of the RTL with the history copy one cycle late |
 | `make own-checks` | clock-gated flop share, SLVT share, four-state reset check, scan shift through all chains |
 | `make model` | the reference model's tests and the two protocol models (needs Debian's `rumur`) |
 | `make cases` | regenerates the bench's directed cases in `tests/cases/` |
@@ -120,19 +173,34 @@ changes, not its date.
 | `scripts/` | the project's own checks |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, design review and integration notes, pictures |
-| `views/` | the LEF and the SS and FF Liberty of both modes, written by `make views` from release 1.0's layout; those of the lost-irq ECO's layout (release 1.2) in `views/eco1/`, and those of release 1.3, the hand-off, in `views/eco2/` |
+| `views/` | the LEF and the SS and FF Liberty of both modes, written by `make views` from release 1.0's layout; those of the lost-irq ECO's layout (release 1.2) in `views/eco1/`, those of release 1.3 in `views/eco2/`, and those of release 2.0 in `views/6400/` |
 | `eco/` | each ECO's RTL and testbench patches and its design description, or its settings |
+| `derivative/6400/` | release 2.0: its RTL patch, design description, leakage settings and the patches of its own bench checks |
 | `runs/` | the table of runs and the record of each run that decided something |
 | `tools/` | everything that names a particular tool |
 
 ## Open items
 
-- The rate meets 48.0 GB/s with no margin, and the lockstep first pass sits on its 10-cycle
+- Release 2.0 has been signed off on a working build only. A clean `make signoff` of all four
+  configurations and `signoff run signoff/bracer_ecc_6400.toml --release` are still to be run.
+- Release 2.0's cells and macros take 47.6% of release 1.3's core at the start, above the 46%
+  that sized that outline at RTL freeze. The outline is kept so that the derivative stays a
+  drop-in (doc/design_review.rst, DR-14 and D-1).
+- Release 2.0's rate is 64 B per cycle only while bursts arrive within 53 cycles of their lookup
+  (52 in lockstep); at 64 cycles clean reads give 53.9 to 54.8 GB/s. With every read retried the
+  lanes limit it to 32 GB/s, and a stream of history changes can limit it to 32 GB/s (21.3 on
+  one table). Retry shares between none and all, and the change-limited rate, are derived and
+  not measured (specification, Four-lane derivative).
+- The late-copy hold of release 2.0 never rises in the locked runs, since the copy margin is one
+  cycle; it has been raised only in scratch copies with longer delays.
+- Release 2.0's lanes are not fenced, and lane 2 centres 3.3 um inside its quarter.
+
+- Release 1.3 meets 48.0 GB/s with no margin, and its lockstep first pass sits on its 10-cycle
   bound, because three lanes come nearest the planned instance count (runs/lanes.rst).
-- The history copy reaches the slot table with no copy-valid bit. The assertion
-  `copy_before_fetch` holds in every run, and the margin in the worst case is 1 cycle in normal
-  mode at three lanes (0 at four lanes), 3 in lockstep (2 at four lanes)
-  (doc/design_review.rst, F1, M1 and T1).
+  Release 2.0 serves the faster channel.
+- Release 1.3's slot table has no copy-valid bit. The assertion `copy_before_fetch` holds in
+  every run, and the margin in the worst case is 1 cycle in normal mode and 3 in lockstep
+  (doc/design_review.rst, F1, M1 and T1). Release 2.0 adds the bit.
 - Release 1.0 keeps its IRQ_STATUS[4] fault (closed in release 1.1, below), so `make bench-lanes4`
   on the frozen RTL still fails `+test=latency`.
 - The macro views are the kit's abstract models with typical tables only, so macro timing,
@@ -147,6 +215,15 @@ changes, not its date.
   corner rules. The views' clock-pin arcs are checked for presence, not value (runs/views-1.rst).
 
 ## Closed items
+
+- A four-lane build had no copy-valid bit, and a history copy one cycle late made the fetch read
+  a stale copy (`copy_before_fetch` fails on release 1.1's RTL at four lanes). Release 2.0 waits
+  for the copy (`make check-late-copy`).
+- The lost-irq ECO's views were not remade when release 1.0's database was remade in an
+  existing build, because its sub-make took that database as old. It now takes the database's
+  stage digest as old, so the views follow the database.
+- The README named releases by tags, which a fresh clone does not hold. Releases are named by
+  their commits.
 
 - Release 1.2 had no leakage recovery and kept more hold cells on the lookup stems than it
   needed. Release 1.3 swaps 59,831 cells to a higher Vt and takes 8 hold cells off the stems
