@@ -384,11 +384,18 @@ Model tests are those of the reference model, and the Murphi models run under
        copy, and its corners (``rr_ready`` low, a lockstep second return, an
        ``mrst_n`` reset) are never simulated.
      - minor
-     - ``make check-late-copy-hold``: the copy delayed past both margins in a
-       copy of the RTL, every run but the exact-latency case of
-       ``review_timing`` passing, and the hold counted at each corner. The
-       runs at 64 cycles are an own check beside the twelve runs.
-     - ``make check-late-copy-hold``, ``make check-late-copy``
+     - ``make check-late-copy-hold``: the copy delayed by 13 cycles, past both
+       margins, in a copy of the RTL with counters, every run but the
+       exact-latency case of ``review_timing`` passing, and an own run that
+       resets ``mclk`` in a late-copy hold. A lockstep read's second return is
+       never itself late, since its tag carries the first slot, so that corner
+       is the second return waiting behind a held first return. The runs at
+       64 cycles are an own check beside the twelve runs.
+     - ``make check-late-copy-hold``: hold raised in normal mode (145
+       cycles), in lockstep (114), with ``rr_ready`` low (1), with a second
+       return waiting (114) and around ``mrst_n`` (5); no second return held
+       for its own copy; ``copy_before_fetch`` never fired.
+       ``make check-late-copy``
    * - D-5
      - "The lookup register holds ``lk_ready`` low until two cycles before the
        copy is written" read for every lookup allows one lookup in two cycles,

@@ -101,7 +101,7 @@ derivative-checks: derivative
 	$(DERIV_MAKE) check-xprop check-idle-power check-leakage
 	$(DERIV_MAKE) check-lef check-liberty check-netlist check-spef check-sdc check-parent
 	$(MAKE) --no-print-directory check-dropin check-lanes congestion-map slack-histograms
-	$(MAKE) --no-print-directory bench-6400-arrival check-late-copy
+	$(MAKE) --no-print-directory bench-6400-arrival check-late-copy check-late-copy-hold
 
 derivative-signoff: derivative-checks
 	signoff run $(DERIV_CONFIG) -j $(JOBS)

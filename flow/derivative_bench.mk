@@ -103,3 +103,111 @@ check-late-copy: derivative-src eco-src
 	if grep -q 'with the late copy: FAIL' $(LATE_COPY_DIR)/summary.txt; then echo 'check-late-copy: FAIL'; exit 1; fi; \
 	grep -c 'with the late copy: PASS' $(LATE_COPY_DIR)/summary.txt | grep -qx 2 || { echo 'check-late-copy: FAIL, no verdict'; exit 1; }; \
 	echo 'check-late-copy: PASS'
+
+# The history copy delayed 13 cycles, past the margins of both modes, so that the hold rises for
+# it. At 13 the hold rises in seven of the locked runs, one of them with rr_ready low, and every
+# first pass stays within the 10-cycle bound, which 15 cycles break in the latency run. Counters
+# in the scratch copy print how long the hold stood for a late copy and in which corners.
+# Every run but review_timing must pass, review_timing must fail on its exact F1 latency and
+# nothing else, copy_before_fetch must never fire, and every corner must be reached.
+#
+# Both returns of a lockstep read carry the slot of its first half, and the first return is
+# checked a cycle ahead of the second, so a second return is never itself late. Its corner is
+# therefore the hold with the second return waiting in stage 5 behind the held first return, and
+# a second return held for its own copy must never be counted.
+#
+# No locked run resets mclk near the hold, so the check adds a run of its own, late_copy_reset,
+# from a patch to its copy of the bench. The run sets a configuration, drives mrst_n low for 64
+# cycles in the first held cycle of a read at DFI latency 8, in each mode, and checks that the
+# reads in flight never return, that bursts during the reset and in the cycle after it are
+# ignored, and that a lookup offered in that cycle waits for the clear and the reload and returns
+# in the restored mode.
+.PHONY: check-late-copy-hold
+
+LATE_COPY_HOLD_PATCH ?= derivative/$(DERIV_NAME)/late_copy_hold.patch
+LATE_COPY_HOLD_TB_PATCH ?= derivative/$(DERIV_NAME)/late_copy_hold_tb.patch
+LATE_COPY_HOLD_DIR = $(DERIV_DIR)/checks/late_copy_hold
+LATE_COPY_HOLD_RESET_RUN := +test=late_copy_reset +lanes=4
+LATE_COPY_HOLD_F1 := no normal-mode copy race kept lk_ready low 11 cycles with the lookup issued at once
+LATE_COPY_HOLD_FETCH := copy_before_fetch\|fetched the history copy before
+HOLD_COUNT = sed -n "s/^late copy hold: .*, $(2) \([0-9]*\).*/\1/p" $(1)
+
+check-late-copy-hold: derivative-src
+	rm -rf $(LATE_COPY_HOLD_DIR)
+	mkdir -p $(LATE_COPY_HOLD_DIR)
+	python3 -c "import json, sys; runs = json.load(open('derivative/$(DERIV_NAME)/design.json'))['bench']['plusargs']; \
+	  sys.exit('no run at +lanes=4') if not runs or any('+lanes=4' not in r.split() for r in runs) else print('\n'.join(runs))" \
+	  > $(LATE_COPY_HOLD_DIR)/runs.txt
+	echo '$(LATE_COPY_HOLD_RESET_RUN)' >> $(LATE_COPY_HOLD_DIR)/runs.txt
+
+	cp -r $(DERIV_SRC)/rtl $(DERIV_SRC)/tb $(LATE_COPY_HOLD_DIR)/
+	patch -s -p1 -d $(LATE_COPY_HOLD_DIR) < $(LATE_COPY_HOLD_PATCH)
+	patch -s -p1 -d $(LATE_COPY_HOLD_DIR) < $(LATE_COPY_HOLD_TB_PATCH)
+	$(BENCH_BUILD) -Mdir $(LATE_COPY_HOLD_DIR)/obj $(addprefix $(LATE_COPY_HOLD_DIR)/,$(RTL_FILES)) \
+	  $(LATE_COPY_HOLD_DIR)/tb/bracer_tb_pkg.sv $(LATE_COPY_HOLD_DIR)/tb/bracer_ecc_tb.sv > $(LATE_COPY_HOLD_DIR)/build.log 2>&1 \
+	  || { grep -A4 '%Error' $(LATE_COPY_HOLD_DIR)/build.log | head -20; exit 1; }
+
+# runs
+	@summary=$(LATE_COPY_HOLD_DIR)/summary.txt; status=0; \
+	cycles=0; lockstep=0; ready=0; waiting=0; held=0; reset=0; bypass=0; \
+	printf '%-24s %7s %7s %9s %9s %8s %7s %7s %7s  %s\n' run cycles raised lockstep rr_ready waiting held mrst_n bypass verdict > $$summary; \
+	while read -r args; do \
+	  name=$${args%% *}; name=$${name#+test=}; log=$(LATE_COPY_HOLD_DIR)/$$name.log; \
+	  timeout 300 $(LATE_COPY_HOLD_DIR)/obj/bench $$args +period_ns=1 < /dev/null > $$log 2>&1; code=$$?; \
+	  counted=$$($(call HOLD_COUNT,$$log,cycles)); \
+	  if grep -q '$(LATE_COPY_HOLD_FETCH)' $$log; then \
+	    verdict="FAIL, $$(grep -m 1 '$(LATE_COPY_HOLD_FETCH)' $$log)"; \
+	  elif [ -z "$$counted" ]; then \
+	    verdict="FAIL, no counts, $$($(call BENCH_FIRST_ERROR,$$log) || tail -1 $$log)"; \
+	  elif [ $$name != review_timing ]; then \
+	    if [ $$code -eq 0 ] && $(call BENCH_PASSED,$$log); then \
+	      verdict=PASS; \
+	    else \
+	      verdict="FAIL, $$($(call BENCH_FIRST_ERROR,$$log) || tail -1 $$log)"; \
+	    fi; \
+	  else \
+	    shown=$$(grep -c '^ERROR at' $$log); \
+	    reported=$$(sed -n 's/^\([0-9]*\) errors$$/\1/p' $$log); \
+	    other=$$(grep '^ERROR\|%Error' $$log | grep -vc '$(LATE_COPY_HOLD_F1)'); \
+	    if [ $$code -eq 0 ] && $(call BENCH_PASSED,$$log); then \
+	      verdict="FAIL, passed, so the hold did not delay the F1 reference read"; \
+	    elif [ $$code -ne 0 ] || ! grep -qx 'BENCH FAIL' $$log || [ "$$reported" != "$$shown" ] || [ $$other -ne 0 ]; then \
+	      verdict="FAIL, $$(grep '^ERROR\|%Error' $$log | grep -v -m 1 '$(LATE_COPY_HOLD_F1)' || tail -1 $$log)"; \
+	    else \
+	      verdict="PASS, fails on the F1 latency alone"; \
+	    fi; \
+	  fi; \
+	  case $$verdict in PASS*) ;; *) status=1;; esac; \
+	  row="$$counted"; \
+	  for field in raised 'in lockstep' 'rr_ready low' 'second waiting' 'second held' mrst_n bypass; do \
+	    row="$$row $$($(call HOLD_COUNT,$$log,$$field))"; \
+	  done; \
+	  set -- $$row; \
+	  printf '%-24s %7s %7s %9s %9s %8s %7s %7s %7s  %s\n' $$name $${1:--} $${2:--} $${3:--} $${4:--} $${5:--} $${6:--} $${7:--} $${8:--} "$$verdict" >> $$summary; \
+	  cycles=$$((cycles + $${1:-0})); lockstep=$$((lockstep + $${3:-0})); ready=$$((ready + $${4:-0})); \
+	  waiting=$$((waiting + $${5:-0})); held=$$((held + $${6:-0})); reset=$$((reset + $${7:-0})); bypass=$$((bypass + $${8:-0})); \
+	done < $(LATE_COPY_HOLD_DIR)/runs.txt; \
+	failed=$$(grep -c '  FAIL' $$summary); \
+	delay=$$(sed -n 's/^late copy hold: delay \([0-9]*\),.*/\1/p' $(LATE_COPY_HOLD_DIR)/*.log | sort -u | paste -sd ' '); \
+	echo >> $$summary; \
+	echo "copy delay in cycles: $${delay:-unknown}" >> $$summary; \
+	missed=0; \
+	for corner in "hold in normal mode:$$((cycles - lockstep))" "hold in lockstep:$$lockstep" \
+	  "hold with rr_ready low:$$ready" "hold with a lockstep second return waiting behind the first:$$waiting" \
+	  "mrst_n during or right after the hold:$$reset"; do \
+	    count=$${corner##*:}; \
+	    if [ $$count -gt 0 ]; then \
+	      echo "$${corner%:*}: reached, cycles $$count" >> $$summary; \
+	    else \
+	      echo "$${corner%:*}: not reached" >> $$summary; missed=$$((missed + 1)); status=1; \
+	    fi; \
+	done; \
+	if [ $$held -ne 0 ]; then \
+	  echo "second return held for its own copy: FAIL, cycles $$held" >> $$summary; status=1; \
+	else \
+	  echo "second return held for its own copy: never" >> $$summary; \
+	fi; \
+	echo "same-edge bypass of check_written: cycles $$bypass" >> $$summary; \
+	[ $$status -eq 0 ] && verdict=PASS || verdict="FAIL, failed runs: $$failed, corners not reached: $$missed"; \
+	echo "check-late-copy-hold: $$verdict" >> $$summary; \
+	cat $$summary; exit $$status

@@ -253,6 +253,28 @@ derivative passes all twelve runs, and release 1.1 at four lanes fails ``review_
 Before the copy-valid bit was in the patch the same check failed on the derivative's side with
 that message, and a delay of zero failed it on the release's side.
 
+The one-cycle delay never raises the hold, since the derivative's copy margin is one cycle (D-4).
+``make check-late-copy-hold`` delays the copy by 13 cycles in a copy of the RTL with counters,
+runs the twelve locked runs and an own run, ``late_copy_reset``, that resets ``mclk`` in the
+first cycle of a late-copy hold and then checks that the reads in flight are dropped, bursts
+during and right after the reset are ignored, ``lk_ready`` rises 258 cycles after the reset,
+and the first lookup returns correctly::
+
+    hold in normal mode: reached, cycles 145
+    hold in lockstep: reached, cycles 114
+    hold with rr_ready low: reached, cycles 1
+    hold with a lockstep second return waiting behind the first: reached, cycles 114
+    mrst_n during or right after the hold: reached, cycles 5
+    second return held for its own copy: never
+    check-late-copy-hold: PASS
+
+Every run but ``review_timing`` passes, and that one fails only on its exact-latency check of
+F1, whose reference read now waits for its copy. The check failed with a delay of 2 (four
+corners not reached), with the reset 5 cycles early (``mrst_n`` corner not reached), and on an
+RTL change that lets the DFI register take a burst during reset (``CNT_DROP 1, expected 0``).
+The locked ``resets`` run passes on that change, since it sends no burst in the first cycle
+after the reset.
+
 Sign-off
 --------
 
@@ -305,11 +327,11 @@ Own checks on the same build (``make derivative-checks``): gating, Vt, scan thro
 four-state, idle power, leakage, LEF, Liberty of both modes at both corners (largest gap 1.10 ps),
 netlist equivalence with the RTL, SPEF, SDC, the parent check in release 1.3's parent, the
 drop-in and lane checks, the slack histograms, the congestion map, the runs at 64 cycles and
-the late-copy check all passed.
+the late-copy check all passed; ``make check-late-copy-hold`` passed on its own.
 
 Not checked
 -----------
 
 The rate at retry shares between none and all, and under a stream of history changes
-(D-3), was not run. The late-copy hold itself was raised only by copy delays longer than
-one cycle in scratch copies. The macros' figures are estimates, as for release 1.3.
+(D-3), was not run. A reset that cuts a long late-copy hold while the copy is still on its way
+is not covered, and the hold with ``rr_ready`` low rests on one cycle. The macros' figures are estimates, as for release 1.3.

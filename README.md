@@ -74,7 +74,7 @@ the release's own targets.
 | Rate at the longest DFI arrival time (64 cycles) | at least 51.2 GB/s with clean reads | 54.78 (normal), 53.94 (lockstep); every read retried 32.11 and 32.00, which the lanes limit | `make bench-6400-arrival` |
 | First-pass latency | at most 10 cycles | 9 | bench `+test=latency`, sign-off |
 | Latency with a retry | at most 24 cycles | 19 | bench `+test=latency`, sign-off |
-| Late history copy | never read stale, within the bounds | copy one cycle late: all twelve runs pass (release 1.1 at four lanes fails `copy_before_fetch`) | `make check-late-copy` |
+| Late history copy | never read stale, within the bounds | copy one cycle late: all twelve runs pass (release 1.1 at four lanes fails `copy_before_fetch`); 13 cycles late: the hold rises at every corner, no stale copy | `make check-late-copy`, `make check-late-copy-hold` |
 | Setup, every mode at SS with 5% OCV and 30 ps | met | func +49.5 ps, shift +508.8 ps, `scan_en` margin 4,101.6 ps in the shift views | sign-off, `make check-liberty` |
 | Hold at SS and FF with 8 ps | met | FF +9.0 ps, SS +29.8 ps | sign-off |
 | Port budgets | met in both modes | least setup margin 49.0 ps (AHB out), least hold 19.5 ps (AHB in); table beside release 1.3's in doc/integration.rst | `make check-liberty` |
@@ -154,6 +154,7 @@ The project needs the `signoff` command installed on the machine, the ASAP7 plat
 | `make derivative-checks` | the own checks, view checks, parent check, drop-in and lane checks, slack histograms, congestion map, the runs at 64 cycles and the late-copy check on release 2.0 |
 | `make bench-6400-arrival` | both workloads with every burst 64 cycles after its lookup, clean and with every read retried |
 | `make check-late-copy` | the bench on copies of the RTL with the history copy one cycle late |
+| `make check-late-copy-hold` | the bench on a copy of release 2.0's RTL with the copy 13 cycles late and counters, plus a run that resets `mclk` in a late-copy hold |
 | `make own-checks` | clock-gated flop share, SLVT share, four-state reset check, scan shift through all chains |
 | `make model` | the reference model's tests and the two protocol models (needs Debian's `rumur`) |
 | `make cases` | regenerates the bench's directed cases in `tests/cases/` |
@@ -192,7 +193,12 @@ changes, not its date.
   one table). Retry shares between none and all, and the change-limited rate, are derived and
   not measured (specification, Four-lane derivative).
 - The late-copy hold of release 2.0 never rises in the locked runs, since the copy margin is one
-  cycle; it has been raised only in scratch copies with longer delays.
+  cycle. `make check-late-copy-hold` raises it with the copy 13 cycles late, at every corner,
+  but a reset that cuts a long hold while the copy is still on its way is not covered, and its
+  corner with `rr_ready` low rests on one cycle.
+- The locked bench's `resets` run sends no DFI burst in the first cycle after `mrst_n` rises.
+  Release 2.0's own run `late_copy_reset` (in `make check-late-copy-hold`) does, and checks that
+  it is ignored.
 - Release 2.0's lanes are not fenced, and lane 2 centres 3.3 um inside its quarter.
 
 - Release 1.3 meets 48.0 GB/s with no margin, and its lockstep first pass sits on its 10-cycle
