@@ -323,6 +323,11 @@ commit a3f1b49)::
      - 0.18%
      - 0.21%
 
+``signoff run signoff/bracer_ecc_6400.toml --release`` on the same build, with the views of
+``views/6400/`` committed and rebuilt, at commit cc4e8b3, took 22 minutes::
+
+    SIGNOFF PASS bracer_ecc_6400: 30 passed; not applicable: frozen, antenna, levels, faults
+
 Own checks on the same build (``make derivative-checks``): gating, Vt, scan through 16 chains,
 four-state, idle power, leakage, LEF, Liberty of both modes at both corners (largest gap 1.10 ps),
 netlist equivalence with the RTL, SPEF, SDC, the parent check in release 1.3's parent, the
