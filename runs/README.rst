@@ -187,3 +187,14 @@ figure is sign-off's count of cells without fill and taps.
      - 0
      - 10,943
      - 73,181 cells
+   * - `derivative-1 <derivative-1.rst>`_ (release)
+     - a1fe76b
+     - 4
+     - clean-checkout make signoff of all four configurations: SIGNOFF PASS; --release of bracer_ecc_6400 on the working build (cc4e8b3): SIGNOFF PASS
+     - +49.5
+     - 0
+     - +9.0 (FF)
+     - 0
+     - 0
+     - 10,943
+     - 73,181 cells

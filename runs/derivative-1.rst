@@ -328,6 +328,13 @@ commit a3f1b49)::
 
     SIGNOFF PASS bracer_ecc_6400: 30 passed; not applicable: frozen, antenna, levels, faults
 
+``make signoff`` from a clean checkout of commit a1fe76b (empty HOME, JOBS=6) took 144 minutes::
+
+    SIGNOFF PASS bracer_ecc: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS bracer_ecc_eco1: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS bracer_ecc_eco2: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS bracer_ecc_6400: 30 passed; not applicable: frozen, antenna, levels, faults
+
 Own checks on the same build (``make derivative-checks``): gating, Vt, scan through 16 chains,
 four-state, idle power, leakage, LEF, Liberty of both modes at both corners (largest gap 1.10 ps),
 netlist equivalence with the RTL, SPEF, SDC, the parent check in release 1.3's parent, the

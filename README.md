@@ -25,9 +25,13 @@ runs at `+lanes=4` read 64.0 GB/s in both workloads, first pass 9 and retry 19 c
 reads at the longest arrival time of 64 cycles give 54.78 and 53.94 GB/s. `signoff run
 signoff/bracer_ecc_6400.toml` on the working build of commit a3f1b49 gave `SIGNOFF PASS
 bracer_ecc_6400: 28 passed`, with every own check, view check, drop-in check and parent check
-passing, and `--release` on the same build passed (30 passed) in 22 minutes. A clean `make
-signoff` of all four configurations from a fresh checkout has not yet completed, so release 2.0
-is not yet released.
+passing, and `--release` on the same build passed (30 passed) in 22 minutes. `make signoff`
+from a clean checkout of commit a1fe76b (empty HOME, JOBS=6, 144 minutes) gave `SIGNOFF PASS
+bracer_ecc: 30 passed`, `SIGNOFF PASS bracer_ecc_eco1: 31 passed`, `SIGNOFF PASS
+bracer_ecc_eco2: 31 passed` and `SIGNOFF PASS bracer_ecc_6400: 30 passed`, with every own check,
+view check, drop-in check and parent check passing. Release 2.0 is signed off; its views are in
+`views/6400/`. The late-copy hold check (`make check-late-copy-hold`) came after that commit and
+was run on the working build.
 
 **Release 1.3** is commit b629d50: release 1.2's routed layout with its leakage recovered by an
 ECO (`eco/leakage/`, runs/power-1.rst). 59,831 cells change to a higher Vt in their own footprint
@@ -183,9 +187,8 @@ changes, not its date.
 
 ## Open items
 
-- Release 2.0 has been signed off on a working build only (`SIGNOFF PASS`, and `--release`
-  PASS). A clean `make signoff` of all four configurations from a fresh checkout has still to
-  complete.
+- `signoff run signoff/bracer_ecc_6400.toml --release` was run on the working build, not on the
+  clean checkout's build.
 - Release 2.0's cells and macros take 47.6% of release 1.3's core at the start, above the 46%
   that sized that outline at RTL freeze. The outline is kept so that the derivative stays a
   drop-in (doc/design_review.rst, DR-14 and D-1).
