@@ -48,8 +48,9 @@ early: $(PLACED_DEF)
 	signoff run $(CONFIG) --early $(PLACED_DEF) -j $(JOBS) --out $(BUILD)/signoff/early
 
 # the whole sign-off: layout to GDS and views, the own checks on the routed design and the
-# views, the command itself, the same for the ECOs of releases 1.1 and 1.3 and for the
-# four-lane derivative of release 2.0, then the hand-off of all four
+# views, the command itself, the same for the ECOs of releases 1.1 and 1.3, for the four-lane
+# derivative of release 2.0 and for its layout with spare cells of release 2.1, then the
+# hand-off of all five
 signoff: final gds views
 	$(MAKE) check-gating check-vt CHECK_DEF=$(FLOW_DIR)/6_final.def
 	$(MAKE) check-scan SCAN_INPUT=$(FLOW_DIR)/6_final.odb SCAN_DIR=$(BUILD)/checks/scan_final
@@ -59,15 +60,16 @@ signoff: final gds views
 	$(MAKE) eco-signoff
 	$(MAKE) eco-leakage-signoff
 	$(MAKE) derivative-signoff
+	$(MAKE) spare-signoff
 	$(MAKE) handoff
 
 # continuous integration: function checks of every release, mutants of the derivative too, the
-# parent check of the committed views of releases 1.2, 1.3 and 2.0, the flow through global
+# parent check of the committed views of releases 1.2, 1.3, 2.0 and 2.1, the flow through global
 # placement, equivalence of its netlist, early constraint checks, the floorplan check and the
 # own checks
 
 ci: model-test lock function eco-function eco-leakage-function derivative-function \
-	ci-parent eco-leakage-ci-parent derivative-ci-parent \
+	ci-parent eco-leakage-ci-parent derivative-ci-parent spare-ci-parent \
 	ci-flow ci-equiv early floorplan-check own-checks
 
 clean:
@@ -81,3 +83,4 @@ include flow/eco_leakage.mk
 include flow/parent.mk
 include flow/derivative.mk
 include flow/derivative_bench.mk
+include flow/spare.mk

@@ -9,7 +9,8 @@ $(eval $(call stage,5_1_grt,grt,$(FLOW_DIR)/4_1_cts.odb,$(BACKEND_LOAD)))
 $(eval $(call stage,5_2_drt,drt,$(FLOW_DIR)/5_1_grt.odb,$(BACKEND_LOAD) $(FLOW_ROUTED_REPAIR)))
 # fill and the final reports, on the routed database or on a later stage's where a flow adds one
 FINAL_INPUT ?= $(FLOW_DIR)/5_2_drt.odb
-$(eval $(call stage,6_final,final,$(FINAL_INPUT),$(BACKEND_LOAD)))
+FINAL_SCRIPT ?= final
+$(eval $(call stage,6_final,$(FINAL_SCRIPT),$(FINAL_INPUT),$(BACKEND_LOAD)))
 
 BACKEND_STAGES := 4_1_cts 5_1_grt 5_2_drt 6_final
 $(BACKEND_STAGES:%=$(FLOW_DIR)/%.def): $(FLOW_DIR)/%.def: $(FLOW_DIR)/%.odb ;

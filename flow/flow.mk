@@ -85,7 +85,9 @@ FLOORPLAN_INPUTS ?= $(FLOW_SCRIPTS)/pins.tcl
 $(eval $(call stage,2_1_floorplan,$(FLOORPLAN_SCRIPT),$(SYNTH_NETLIST),$(FLOORPLAN_INPUTS)))
 $(eval $(call stage,2_2_macros,macros,$(FLOW_DIR)/2_1_floorplan.odb))
 $(eval $(call stage,2_3_taps,taps,$(FLOW_DIR)/2_2_macros.odb))
-$(eval $(call stage,2_4_pdn,pdn,$(FLOW_DIR)/2_3_taps.odb))
+# The power grid follows the taps, or a stage between them where a flow adds one (PDN_INPUT)
+PDN_INPUT ?= $(FLOW_DIR)/2_3_taps.odb
+$(eval $(call stage,2_4_pdn,pdn,$(PDN_INPUT)))
 $(eval $(call stage,2_5_scan_swap,scan_swap,$(FLOW_DIR)/2_4_pdn.odb))
 $(eval $(call stage,3_1_global_place,global_place,$(FLOW_DIR)/2_5_scan_swap.odb))
 $(eval $(call stage,3_2_scan_stitch,scan_stitch,$(FLOW_DIR)/3_1_global_place.odb,$(FLOW_SCRIPTS)/scan_lib.tcl))

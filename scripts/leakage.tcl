@@ -384,7 +384,9 @@ foreach inst $cells {
         fail "no threshold flavour in the name of $master ([$inst getName])"
     }
     set vt_of($inst) $vt
-    if {$class($inst) ne ""} {
+    if {[string match spare_g* [$inst getName]]} {
+        set row($inst) spares
+    } elseif {$class($inst) ne ""} {
         set row($inst) $class($inst)
     } elseif {[info exists unit_of($inst)]} {
         set row($inst) $unit_of($inst)
@@ -427,7 +429,15 @@ foreach inst $cells {
     set bucket_of($inst) [slack_bucket $inst]
 }
 
-set rows {ingress lane0 lane1 lane2 history retry egress registers clock scan_hold other}
+# a fourth lane and spare cells where the layout has them
+foreach inst $cells {
+    dict set used_rows $row($inst) 1
+}
+set rows {ingress lane0 lane1 lane2}
+if {[dict exists $used_rows lane3]} { lappend rows lane3 }
+lappend rows history retry egress registers clock scan_hold
+if {[dict exists $used_rows spares]} { lappend rows spares }
+lappend rows other
 set buckets {>100 50-100 <50 unconstrained}
 set summary {}
 set totals [dict create]

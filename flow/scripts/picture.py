@@ -44,6 +44,9 @@ lefdef.produce_pins = not grid
 lefdef.produce_special_routing = grid
 lefdef.produce_net_names = grid
 lefdef.net_property_name = "net"
+# instances whose names begin with PICTURE_MARK are drawn over the wires
+mark = os.environ.get("PICTURE_MARK", "")
+lefdef.instance_property_name = "instance"
 lefdef.produce_cell_outlines = True
 lefdef.cell_outline_layer = "DIEAREA"
 
@@ -100,8 +103,12 @@ for instance in top.each_inst():
         core += box
         if not grid and kind not in ("CORE SPACER", "CORE WELLTAP"):
             shapes("cells").insert(box)
+        if mark and str(instance.property("instance")).startswith(mark):
+            shapes("marked").insert(box.enlarged(0.4, 0.4))
 if macro_count == 0:
     fail("no macro found")
+if mark and "marked" not in layers:
+    fail(f"no instance named {mark}*")
 print(f"picture: {macro_count} macros, core {core}")
 
 # wires, in the grid view split by net
@@ -158,6 +165,7 @@ else:
         ("M4", 0x3f6f96, 0, "M4"), ("M5", 0x8fb33a, 0, "M5"), ("M6", 0xd9862a, 0, "M6"),
         ("M7", 0xff4848, 0, "M7"),
         ("macros", 0x202020, 2, None), ("labels", 0xffffff, 0, None),
+        ("marked", 0x00ffff, 0, "spare cells"),
     ]
 styles.append(("die", 0x808080, 1, None))
 frames = {"macros": 0xffffff, "pads VDD": 0xffc8a0, "pads VSS": 0xb0d4ff}
