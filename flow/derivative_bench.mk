@@ -7,7 +7,7 @@ BENCH_BUILD = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-li
 BENCH_PASSED = { grep -qx 'BENCH PASS' $(1) && ! grep -q 'BENCH FAIL\|%Error' $(1); }
 BENCH_FIRST_ERROR = grep -m 1 '^ERROR\|%Error' $(1)
 
-.PHONY: bench-6400-arrival check-late-copy
+.PHONY: bench-6400-arrival bench-6400-rate check-late-copy
 
 # Reads at the longest DFI arrival time, clean and with every read retried, in both modes.
 # The lost-irq bench gets its own copy, so the locked copy in the source folder stays as it is.
@@ -43,6 +43,77 @@ bench-6400-arrival: derivative-src
 	  case $$verdict in PASS) ;; *) status=1;; esac; \
 	  echo "$${run%_retried} $$load: $${reads:-no read count}, read_gbps $${gbps:-none}, bound $$bound, $$verdict" \
 	    | tee -a $(ARRIVAL_CHECKS)/summary.txt; \
+	done; exit $$status
+
+# Rate against retry share and against the history changes queued, one run per entry of
+# RATE_RUNS (run:share:arrival time). Each line gives the measured share and rate beside the
+# specification's bound at the measured share, and for retries the rate of retried reads one
+# ring of slots apart. A run fails on a share more than RATE_SHARE_TOLERANCE off its own, a
+# rate more than 2% over the bound, or, for a run in RATE_CLAIMED, a rate below the channel's
+# 51.2 GB/s. The change runs use 32 cycles of arrival time, at which the slots carry
+# 64 x 64 / 43 = 95 GB/s, well clear of the lanes' 64.
+RATE_DIR = $(DERIV_DIR)/rate
+RATE_CHECKS = $(DERIV_DIR)/checks/rate
+RATE_PATCH = derivative/$(SPARE_NAME)/rate_tb.patch
+RATE_BENCH = $(RATE_DIR)/tb/bracer_tb_pkg.sv $(RATE_DIR)/tb/bracer_ecc_tb.sv
+RATE_RUNS := retry_normal:0.05:64 retry_lockstep:0.05:64 retry_normal:0.2:64 retry_lockstep:0.2:64 \
+	retry_normal:0.25:64 retry_lockstep:0.25:64 retry_normal:0.2:52 retry_lockstep:0.2:52 \
+	change_spread:0.625:32 change_spread:0.75:32 change_spread:1:32 change_table:0.125:32 change_table:0.25:32
+RATE_CLAIMED := retry_normal:0.2:52 retry_lockstep:0.2:52 change_spread:0.625:32 change_spread:0.75:32 \
+	change_spread:1:32 change_table:0.125:32
+RATE_CHANNEL_GBPS := 51.2
+RATE_SHARE_TOLERANCE := 0.01
+RATE_OVER_BOUND := 1.02
+
+# bound in GB/s at 1.0 GHz for a run, share and arrival time, and with $(4) set to ring, the
+# rate with retried reads one ring apart
+RATE_FORMULA = awk -v run=$(1) -v s=$(2) -v d=$(3) -v ring=$(4) 'function min(a, b) { return a < b ? a : b } BEGIN { \
+	  extra = ring == "ring" && s > 0; \
+	  if (run == "retry_normal") r = min(64 / (1 + s), 4096 / (d + 11 + (extra ? 9 : 9 * s))); \
+	  else if (run == "retry_lockstep") r = min(64 / (1 + s), 4096 / (d + 12 + (extra ? 10 : 10 * s))); \
+	  else if (ring == "ring") exit 0; \
+	  else if (run == "change_spread" && s > 0) r = min(min(64, 4096 / (d + 11)), 64 / s); \
+	  else if (run == "change_table") r = min(min(64, 4096 / (d + 11)), 64 / (1 + 2 * s)); \
+	  else exit 1; \
+	  printf "%.2f", r }'
+
+bench-6400-rate: derivative-src
+	rm -rf $(RATE_DIR) $(RATE_CHECKS)
+	mkdir -p $(RATE_DIR) $(RATE_CHECKS)
+	cp -r $(DERIV_SRC)/tb $(RATE_DIR)/
+	patch -s -p1 -d $(RATE_DIR) < $(ARRIVAL_PATCH)
+	patch -s -p1 -d $(RATE_DIR) < $(RATE_PATCH)
+	$(BENCH_BUILD) -Mdir $(RATE_CHECKS)/obj $(DERIV_RTL) $(RATE_BENCH) > $(RATE_CHECKS)/build.log 2>&1 \
+	  || { grep -A4 '%Error' $(RATE_CHECKS)/build.log | head -20; exit 1; }
+	@status=0; for entry in $(RATE_RUNS); do \
+	  run=$${entry%%:*}; share=$${entry#*:}; arrival=$${share#*:}; share=$${share%%:*}; \
+	  case $$run in retry_*) symbol=q;; *) symbol=c;; esac; \
+	  case " $(RATE_CLAIMED) " in *" $$entry "*) claim=$(RATE_CHANNEL_GBPS);; *) claim=none;; esac; \
+	  log=$(RATE_CHECKS)/$$run-$$share-$$arrival.log; \
+	  timeout 600 $(RATE_CHECKS)/obj/bench +test=rate_$$run +share=$$share +arrival=$$arrival +lanes=4 +period_ns=1 \
+	    < /dev/null > $$log 2>&1; code=$$?; \
+	  gbps=$$(awk '$$1 == "FIGURE" && $$2 == "read_gbps" { print $$3 }' $$log); \
+	  measured=$$(awk '$$1 == "FIGURE" && $$2 == "share" { print $$3 }' $$log); \
+	  formula=$$($(call RATE_FORMULA,$$run,$${measured:-$$share},$$arrival,bound)); \
+	  ring=$$($(call RATE_FORMULA,$$run,$${measured:-$$share},$$arrival,ring)); \
+	  if [ $$code -ne 0 ] || ! $(call BENCH_PASSED,$$log); then \
+	    verdict="FAIL, $$($(call BENCH_FIRST_ERROR,$$log) || tail -1 $$log)"; \
+	  elif [ -z "$$gbps" ] || [ -z "$$measured" ]; then \
+	    verdict="FAIL, no read_gbps or share figure"; \
+	  elif [ -z "$$formula" ]; then \
+	    verdict="FAIL, no bound for $$run"; \
+	  elif awk -v x=$$measured -v y=$$share -v t=$(RATE_SHARE_TOLERANCE) 'BEGIN { exit !(x - y > t || y - x > t) }'; then \
+	    verdict="FAIL, share $$measured is off $$share by more than $(RATE_SHARE_TOLERANCE)"; \
+	  elif [ $$claim != none ] && awk -v x=$$gbps -v y=$$claim 'BEGIN { exit !(x < y) }'; then \
+	    verdict="FAIL, below $$claim GB/s"; \
+	  elif awk -v x=$$gbps -v y=$$formula -v k=$(RATE_OVER_BOUND) 'BEGIN { exit !(x > y * k) }'; then \
+	    verdict="FAIL, more than 2% over the bound"; \
+	  else \
+	    verdict=PASS; \
+	  fi; \
+	  case $$verdict in PASS) ;; *) status=1;; esac; \
+	  echo "$$run $$symbol $$share at $$arrival cycles: share $${measured:-none}, read_gbps $${gbps:-none}, bound $${formula:-none}$${ring:+, ring $$ring}, claim $$claim, $$verdict" \
+	    | tee -a $(RATE_CHECKS)/summary.txt; \
 	done; exit $$status
 
 # The history copy delayed by one cycle on its way to the slot table. The derivative must pass
