@@ -37,8 +37,8 @@ DERIV_MAKE = $(MAKE) --no-print-directory ECO_LEVEL=1 DERIV_LEVEL=1 FLOW_DIR=$(D
 DERIV_LEAKAGE_SETTINGS := derivative/$(DERIV_NAME)/leakage.tcl
 ifdef DERIV_LEVEL
 export LEAKAGE_SETTINGS := $(DERIV_LEAKAGE_SETTINGS)
-LEAKAGE_INPUT ?= $(FLOW_DIR)/5_2_drt.odb
-$(eval $(call stage,5_3_leakage,eco_leakage,$(LEAKAGE_INPUT),$(BACKEND_LOAD) $(DERIV_LEAKAGE_SETTINGS) eco/leakage/settings.tcl $(FLOW_VIEW_TIMING)))
+LEAKAGE_STAGE_INPUT ?= $(FLOW_DIR)/5_2_drt.odb
+$(eval $(call stage,5_3_leakage,eco_leakage,$(LEAKAGE_STAGE_INPUT),$(BACKEND_LOAD) $(DERIV_LEAKAGE_SETTINGS) eco/leakage/settings.tcl $(FLOW_VIEW_TIMING)))
 $(eval $(call stage,5_4_eco,eco_repair,$(FLOW_DIR)/5_3_leakage.odb,$(BACKEND_LOAD) $(FLOW_ROUTED_REPAIR) $(FLOW_VIEW_TIMING)))
 endif
 

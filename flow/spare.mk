@@ -15,7 +15,7 @@ SPARE_MAKE = $(MAKE) --no-print-directory ECO_LEVEL=1 DERIV_LEVEL=1 SPARE_LEVEL=
 	HANDOFF_DIR=$(SPARE_DIR)/handoff FLOORPLAN_SCRIPT=floorplan_outline \
 	FLOORPLAN_INPUTS=$(DERIV_OUTLINE) FLOW_OUTLINE_LEF=$(DERIV_OUTLINE) \
 	PDN_INPUT=$(SPARE_FLOW)/2_3_spares.odb FINAL_INPUT=$(SPARE_FLOW)/5_4_eco.odb FINAL_SCRIPT=final_decap \
-	DERIV_LEAKAGE_SETTINGS=derivative/$(SPARE_NAME)/leakage.tcl LEAKAGE_INPUT=$(SPARE_FLOW)/5_2_repair.odb
+	DERIV_LEAKAGE_SETTINGS=derivative/$(SPARE_NAME)/leakage.tcl LEAKAGE_STAGE_INPUT=$(SPARE_FLOW)/5_2_repair.odb
 
 .PHONY: spare-synth spare-place spare spare-make spare-function spare-checks spare-signoff
 .PHONY: spare-handoff spare-ci-parent check-spares
@@ -26,10 +26,15 @@ export SPARE_SETTINGS := $(SPARE_SETTINGS_FILE)
 $(eval $(call stage,2_3_spares,spares,$(FLOW_DIR)/2_3_taps.odb,$(SPARE_SETTINGS_FILE)))
 $(FLOW_DIR)/2_3_spares.v: $(FLOW_DIR)/2_3_spares.odb ;
 
+# Timing repair after the tree left a gate beside the buffer of an input port, so such a port
+# gets a buffer of its own on the routed database.
+$(eval $(call stage,5_2_ports,port_buffers,$(FLOW_DIR)/5_2_drt.odb,$(BACKEND_LOAD)))
+
 # The routing stage's repair takes a gate's inputs as switching together, and left hold at the
-# lookup inputs under the margin where sign-off times them one by one. The repair stage of
-# release 2.0 then runs once before leakage recovery too, which holds every hold to its start.
-$(eval $(call stage,5_2_repair,eco_repair,$(FLOW_DIR)/5_2_drt.odb,$(BACKEND_LOAD) $(FLOW_ROUTED_REPAIR) $(FLOW_VIEW_TIMING)))
+# lookup inputs under its margin where sign-off times them one by one. The repair stage of
+# release 2.0 therefore runs before leakage recovery too, since that stage starts only from a
+# layout that meets hold.
+$(eval $(call stage,5_2_repair,eco_repair,$(FLOW_DIR)/5_2_ports.odb,$(BACKEND_LOAD) $(FLOW_ROUTED_REPAIR) $(FLOW_VIEW_TIMING)))
 endif
 
 spare-synth: derivative-src
