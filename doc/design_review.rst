@@ -23,6 +23,11 @@ only the requirements, the specification and the interface (DR-14 and DR-15).
 Once the derivative's specification was written, it was reviewed once more in
 the same way, before its layout was signed off (D-1 to D-9).
 
+Release 2.1 lays the derivative out again with spare-cell groups and decap
+fill. Its plan was reviewed in the same way before the layout (DR-16 to
+DR-18). The runs of release 2.1 that measure the derivative's rate claims
+contradicted two of them (D-10 and D-11), and the specification was corrected.
+
 Runs named ``+test=...`` are the testbench's runs, selected by that plusarg.
 Model tests are those of the reference model, and the Murphi models run under
 ``make model``.
@@ -179,6 +184,50 @@ Model tests are those of the reference model, and the Murphi models run under
        GB/s normal and 53.94 lockstep (bound 51.2), every read retried 32.11
        and 32.00 GB/s, which the lanes limit (the slot count alone would
        allow about 48.8)
+   * - DR-16
+     - Spare flops enter the netlist before the floorplan. A plain flop behind
+       a gate with both enables tied low passes no shift edge, so every
+       ``mclk`` chain holding one fails the shift simulation, and a master
+       without a scan twin stops the scan swap. The lost-irq ECO added four
+       scan flops (one on ``mclk``, three on ``hclk``) and seven gates, not
+       one flop.
+     - serious
+     - Spare flops are SDFHx1, stitched by location into their own domain's
+       chains. The spare gate's test enable is on ``scan_en``. Groups near
+       the register column and the register block carry two ``hclk`` flops
+       and an ``hclk`` gate. The mix is derived from the lost-irq ECO and the
+       derivative's netlist (specification, Spare cells).
+     - ``make check-scan`` through all 16 chains with 210 spare flops in
+       them (run spare-1), the scan swap's own check (no flop without a scan
+       twin), chain lengths in the integration notes
+   * - DR-17
+     - 60 groups on a 12 x 5 grid over the 254.7 x 115.8 um core stand 21.2 x
+       23.2 um apart, so the corner of a cell of the grid is 22.2 um from its
+       group, and a 16-cell group spreads its types over about 7 um of row.
+     - minor
+     - The grid is sized from the core's sides, the macros and the group's
+       width: a staggered lattice of 15 um, whose Manhattan reach is 15 um,
+       groups of two rows of about 4 um, narrower stacks in the gaps between
+       the history macros, and more groups wherever a sampled site is still
+       more than 19 um from a type.
+     - ``make check-spares`` on the placed and final layouts (every type
+       within 20 um of every core site outside the macros and halos, and
+       every spare unchanged), seen to fail with one group removed
+   * - DR-18
+     - With the gate's functional enable tied low and ``scan_en`` low, the
+       gate's latch holds 0, so the timer reads a constant clock at the spare
+       flops in the functional mode, and the plan called them clocked and
+       constrained.
+     - minor
+     - The plan's fix, spare flops held off and untimed in ``func``, failed
+       sign-off's constraint check: an early run on the stitched placement
+       found 142 endpoints unconstrained in each mode (the chain inputs that
+       follow a spare flop, and scan outputs). The functional enable is tied
+       high instead, so the spare flops take their tied-low D on every edge
+       and are clocked and timed in both modes, at a small cost in clock
+       power (specification, Spare cells).
+     - Sign-off of run spare-1 (constrained, slack, clocks),
+       ``make check-scan``, ``make check-idle-power``
    * - R2-1
      - The history tables start random. A stored suspect 12 was erased on a
        retry, a two-error codeword with S1 = alpha^12 S0 then passed its one
@@ -366,8 +415,9 @@ Model tests are those of the reference model, and the Murphi models run under
      - The specification counts retried reads (slots) and retried lane cycles
        (lanes) apart, states the crossover at 64 cycles, and claims the
        channel's rate up to a fifth of the reads retried, at 52.5 GB/s or more.
-     - ``make bench-6400-arrival`` at no retries and at every read retried.
-       Shares in between are not run.
+     - ``make bench-6400-arrival`` at no retries and at every read retried,
+       and ``make bench-6400-rate`` in between, which refuted the claim
+       (D-10).
    * - D-3
      - Every return corrected and queueing a change: the update queue applies
        one change every two cycles, so ``lk_ready`` falls and the rate drops
@@ -376,8 +426,9 @@ Model tests are those of the reference model, and the Murphi models run under
      - None in the design. The released block has the same bound. The
        specification states it with its duration (until the regions of a
        failed device saturate).
-     - Not measured at four lanes. ``+test=review_history`` streams changes to
-       one region without recording its rate.
+     - ``make bench-6400-rate`` refuted the bound spread over the tables
+       (D-11). Every return queueing a change read 54.59 GB/s, not 32. The
+       bound on one table held.
    * - D-4
      - With the copy one cycle late, the copy margin of 1 cycle (3 in
        lockstep) absorbs the delay, so no run raises the hold for a late
@@ -443,3 +494,27 @@ Model tests are those of the reference model, and the Murphi models run under
      - The specification and runs/lanes.rst give the measured 2,955 and its
        cause without the two estimates.
      - Runs lanes-3 and lanes-4
+   * - D-10
+     - Lockstep at 64 cycles with every fifth read retried: the formula gave
+       52.5 GB/s and the channel's rate, but slots are taken in ring order, so
+       each lookup waits for the read 32 reads earlier and the retried reads
+       set the turn of the ring (D + 22 cycles). The testbench reads 46.48
+       GB/s (47.96 in normal mode), and 50.21 (50.29) with a twentieth
+       retried.
+     - minor
+     - None in the design. The specification gives the formula as a bound,
+       adds the ring figure 64 x 64 / (D + 20) (D + 22 in lockstep), and
+       claims the channel's rate with at most a fifth retried up to 52 cycles
+       of arrival time, and at 64 cycles only without retries.
+     - ``make bench-6400-rate``: q = 0.05, 0.2 and 0.25 at 64 cycles, q = 0.2
+       at 52 cycles (53.33 GB/s in both modes)
+   * - D-11
+     - Changes spread over the tables at c = 0.625 and 0.75: the bound 32 / c
+       gave 51.2 and 42.7 GB/s, but the queue starts one table read and one
+       table write each cycle, so changes to different tables go at up to one
+       a cycle. The testbench reads 63.89 and 63.31 GB/s, and 54.59 at c = 1.
+     - minor
+     - None in the design. The specification gives 64 / c spread over the
+       tables and 64 / (1 + 2c) on one table (51.28 GB/s at c = 0.125, 42.90
+       at 0.25).
+     - ``make bench-6400-rate``

@@ -10,9 +10,10 @@ Bracer-ECC specification. These notes give what the chip team needs to place,
 connect, clock, reset, test and power it. Figures name the run that measured
 them, recorded in ``runs/``.
 
-Release 1.3 is the hand-off for DDR5-5600 channels, and release 2.0, the
-four-lane derivative, that for DDR5-6400 channels (section Release 2.0, the
-four-lane derivative). Release 1.3 is release 1.2's routed layout with its
+Release 1.3 is the hand-off for DDR5-5600 channels, and release 2.1, the
+four-lane derivative with spare cells and decap fill, that for DDR5-6400
+channels (sections Release 2.0, the four-lane derivative, and Release 2.1,
+spare cells and decap fill). Release 2.0 is kept as built. Release 1.3 is release 1.2's routed layout with its
 leakage recovered: cells swapped to a higher Vt in their own footprint and
 surplus hold cells taken off the lookup stems, with no cell added or moved and
 the clock tree untouched (runs/power-1.rst). Its function, pins, outline and
@@ -538,10 +539,13 @@ unconstrained endpoint (runs/views-1.rst).
 figure and the macro-list check of each layout, release 1.0's into
 ``build/handoff/``, that of releases 1.1 and 1.2 into
 ``build/eco/lost-irq/handoff/`` and release 1.3's into
-``build/eco/leakage/handoff/``, each with a list of checksums. The LEF and
+``build/eco/leakage/handoff/``, those of releases 2.0 and 2.1 into
+``build/6400/handoff/`` and ``build/6400-spare/handoff/``, each with a list of
+checksums. The LEF and
 Liberty views are also committed, those of release 1.0's layout under
 ``views/``, those of the lost-irq ECO's layout under ``views/eco1/`` and
-release 1.3's under ``views/eco2/``, and every sign-off run rebuilds and
+release 1.3's under ``views/eco2/``, release 2.0's under ``views/6400/`` and
+release 2.1's under ``views/6400-spare/``, and every sign-off run rebuilds and
 compares its own. The netlist, SPEF and SDC views are built and handed off but
 not committed. Release 1.3's LEF has release 1.2's pins and metal
 obstructions, with the RVT implant layers obstructed beside the others. The
@@ -553,8 +557,11 @@ Release 2.0, the four-lane derivative
 
 Release 2.0 serves DDR5-6400 channels. It has four decode lanes and returns
 64 B per cycle while bursts arrive within 53 cycles of their lookup (52 in
-lockstep), and at least 53.9 GB/s at the longest arrival time of 64 cycles
-(run derivative-1). It is a drop-in for release 1.3: the outline, every pin
+lockstep), and at least 53.9 GB/s with clean reads at the longest arrival
+time of 64 cycles (run derivative-1). At that arrival time a twentieth of the
+reads retried already takes it below the channel's 51.2 GB/s (50.2 GB/s in
+lockstep, run spare-1), while with a fifth retried it holds up to 52 cycles
+(specification, Rate against arrival time and retry share). It is a drop-in for release 1.3: the outline, every pin
 with its layer, shape and order, the M9 straps, the clocks, modes, budgets,
 resets, register map and latency bounds are release 1.3's, and ``make
 check-dropin`` compares its LEF with release 1.3's. A parent built around
@@ -670,6 +677,155 @@ tester's 4 ns. The least shift hold margins are 19.5 ps (``hclk`` inputs),
 The least setup margin is 49.0 ps (AHB outputs), the least hold margin 19.5
 ps (AHB inputs). The AHB outputs lost setup margin to the leakage stage, which
 holds each port group to its own margin or 30 ps, whichever is smaller.
+
+
+Release 2.1, spare cells and decap fill
+=======================================
+
+Release 2.1 is release 2.0 laid out again with 82 groups of spare cells and
+with decap fill, so that a logic fix found after tape-out can be made in
+metal and vias alone (specification, Spare cells and decap fill). It is the
+hand-off for DDR5-6400 channels, and a drop-in for releases 1.3 and 2.0: the
+outline, every pin with its layer, shape and order, the M9 straps, the
+clocks, modes, budgets, resets, register map, latency bounds and rate are
+release 2.0's, and ``make check-dropin`` compares its LEF with release 1.3's.
+A parent takes it by replacing the LEF, the Liberty views, the GDS, the
+netlist and the SPEF, and changes nothing in its floorplan, grid or
+constraints. ``make check-parent`` passes in release 1.3's parent unchanged.
+The views are committed under ``views/6400-spare/``, and ``make handoff``
+gathers them into ``build/6400-spare/handoff/`` beside releases 1.3 and 2.0.
+
+What the parent must take into account:
+
+* Scan keeps 16 chains on the same ports and clocks. The spare flops lengthen
+  them to 858 flops on 14 ``mclk`` chains, 856 on the last ``mclk`` chain and
+  499 on the ``hclk`` chain (release 2.0: 847, 846 and 463), so tester
+  patterns must be generated again from release 2.1's netlist.
+* The spare flops are clocked in ``func`` and take a constant, so idle
+  standard-cell power rises to 8.12% of full load (2.355 against 29.008 mW
+  at TT; release 2.0: 5.60%). The spare flops draw 0.23 mW of it and their
+  gates 0.17 mW, and the clock group's idle power rises by 0.42 mW more
+  (1.37 to 1.95 mW with the gates), in the tree that now reaches them.
+* Power in the sustained workload is 126.8 mW (release 2.0: 125.5 mW),
+  macros included at their assumed figures, and the static IR drop at the
+  worst rail 1.29% (VSS, 1.20% VDD) with the same pads (release 2.0: 1.28%).
+  Standard-cell leakage is 0.329 mW at SS and 0.032 mW at TT, and 2.351 mW
+  at TT with the macros (release 2.0: 2.349 mW).
+* The decap cells have no Liberty view in the kit, so their leakage and
+  capacitance are in none of these figures.
+
+Port margins, setup at SS and hold at FF, against release 2.0's (``make
+check-liberty``, run spare-1). In function:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 12 15 15 14 14
+
+   * - Ports
+     - Dir
+     - Budget
+     - Setup 2.0
+     - Setup 2.1
+     - Hold 2.0
+     - Hold 2.1
+   * - DFI read data
+     - in
+     - 550 ps
+     - 102.5 ps
+     - 131.6 ps
+     - 28.4 ps
+     - 27.1 ps
+   * - ``lk_valid``, ``lk_data``
+     - in
+     - 400 ps
+     - 52.4 ps
+     - 52.8 ps
+     - 19.8 ps
+     - 25.9 ps
+   * - ``lk_ready``
+     - out
+     - 400 ps
+     - 132.1 ps
+     - 79.5 ps
+     - 85.7 ps
+     - 131.9 ps
+   * - read return
+     - out
+     - 450 ps
+     - 200.7 ps
+     - 90.4 ps
+     - 51.5 ps
+     - 60.4 ps
+   * - ``rr_ready``
+     - in
+     - 450 ps
+     - 83.6 ps
+     - 64.2 ps
+     - 26.6 ps
+     - 54.8 ps
+   * - AHB
+     - in
+     - 800 ps
+     - 567.2 ps
+     - 677.0 ps
+     - 19.5 ps
+     - 17.7 ps
+   * - AHB
+     - out
+     - 800 ps
+     - 49.0 ps
+     - 44.4 ps
+     - 115.7 ps
+     - 112.7 ps
+   * - ``irq``
+     - out
+     - 800 ps
+     - 761.9 ps
+     - 779.1 ps
+     - 147.9 ps
+     - 132.7 ps
+   * - ``mrst_n``
+     - in
+     - 500 ps
+     - 247.1 ps
+     - 286.4 ps
+     - 35.2 ps
+     - 24.8 ps
+   * - ``hrst_n``
+     - in
+     - 1000 ps
+     - 800.2 ps
+     - 762.3 ps
+     - 29.2 ps
+     - 40.0 ps
+
+In scan shift every group keeps more than 4,500 ps of setup against the
+tester's 4 ns. The least shift hold margins are 17.7 ps (``hclk`` inputs),
+24.8 ps (``mclk`` inputs), 29.7 ps (``scan_in``) and 63.3 ps (``scan_en``).
+The least setup margin is 44.4 ps (AHB outputs), the least hold margin 17.7
+ps (AHB inputs).
+
+Metal-only changes
+------------------
+
+A later fix uses the spares nearest the logic that it changes.
+``build/6400-spare/flow/reports/spares.txt`` lists every group with its
+clock and place, and every spare is named ``spare_gNNN_TYPE`` (for example
+``spare_g017_nand1``). The fix takes each chosen spare's inputs off its
+group's tie net and onto its own nets, connects the spare's output, and
+routes the changed nets again on the routed database, with every other cell
+in its place and of its master. A spare flop keeps its scan links, so the
+chains keep their lengths and order. Its D input goes to the new logic, and
+its gate's functional enable stays high or goes to the fix's enable. A fix
+that opens a spare gate's enable is timed in ``func`` like any other gate.
+
+Such a change may touch the signal routing on M2 to M7 and the vias V1 to
+V6 between them and down to the cells' M1 pins. The cells, their M1 and all that
+lies below, the M1 and M2 rails, the power grid on M5 to M9 and the pins
+stay as they are, so the base masks are kept. Its sign-off configuration
+freezes ``base_layers``, ``pins``, ``pin_order`` and ``outline`` against
+release 2.1's routed layout, with the reconnected spares as the only
+cells whose connections change.
 
 
 Estimates

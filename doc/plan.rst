@@ -1617,71 +1617,185 @@ and 10 in lockstep, whichever half is retried, and passes the lanes again for
 each retried half. Let q be the share of reads with a retry and h the retried
 lane cycles per read over the lane cycles of a first pass (h = q in normal
 mode; in lockstep a retry of the second half alone counts one half in h and a
-whole read in q). The rate in GB/s at 1.0 GHz is, in normal mode::
+whole read in q). The rate in GB/s at 1.0 GHz is at most, in normal mode::
 
-    rate = min(64 / (1 + h), 64 x 64 / (D + 11 + 9q))
+    rate <= min(64 / (1 + h), 64 x 64 / (D + 11 + 9q))
 
-and in lockstep the same with D + 12 + 10q. The slots give the full
-64 GB/s up to D = 53 in normal mode and D = 52 in lockstep. At D = 64 the
-lanes, not the slots, set the rate above a retry share of 20% in normal mode
-and 22% in lockstep, and below D = 53 at every share.
+and in lockstep the same with D + 12 + 10q. The slot term takes the mean hold
+time over the 64 slots, and the rate reaches it only without retries. The
+slots are taken in ring order (see Lookups and slots), so a lookup waits for
+the slot at the pointer, which the read 64 slots earlier holds (32 reads
+earlier in lockstep), even while other slots are free. A retried read
+therefore delays every lookup behind it. When the retried reads fall one ring
+apart, as with every fourth read retried, each turn of the ring takes D + 20
+cycles, and the rate is::
 
-.. list-table:: Rate in GB/s, normal mode (lockstep in parentheses where it differs)
+    rate = min(64 / (1 + h), 64 x 64 / (D + 20))
+
+with D + 22 in lockstep. This ring figure is what the slots carry once
+retried reads are frequent. With rarer retries a turn of the ring meets a
+retried read less often, and the rate lies between the ring figure and the
+bound. Retry passes also go into the lanes ahead of new bursts, which then
+wait as backlog and hold their slots longer, and the rate measured with a
+fifth or a quarter of the reads retried at D = 64 lies up to 2.4% below the
+ring figure.
+
+Without retries the slots give the full 64 GB/s up to D = 53 in normal mode
+and D = 52 in lockstep. With retries the ring figure gives it up to D = 44
+(42 in lockstep), and there the lanes set the rate at every share. At D = 64
+the slots set the rate up to h = 0.31 (0.34 in lockstep) and the lanes above
+it.
+
+.. list-table:: Rate with retries in GB/s (make bench-6400-arrival for q = 0 and 1, make bench-6400-rate for the others)
    :header-rows: 1
-   :widths: 16 21 21 21 21
+   :widths: 16 12 12 20 20 20
 
-   * - Retried share r
-     - D = 32
-     - D = 48
-     - D = 54
-     - D = 64
-   * - 0
+   * - Mode
+     - q
+     - D
+     - Bound
+     - Ring figure
+     - Measured
+   * - normal
+     - 0
+     - 64
+     - 54.6
+     - 54.6
+     - 54.78
+   * - lockstep
+     - 0
+     - 64
+     - 53.9
+     - 53.9
+     - 53.94
+   * - normal
+     - 0.05
+     - 64
+     - 54.3
+     - 48.8
+     - 50.29
+   * - lockstep
+     - 0.05
+     - 64
+     - 53.5
+     - 47.6
+     - 50.21
+   * - normal
+     - 0.2
+     - 64
+     - 53.3
+     - 48.8
+     - 47.96
+   * - lockstep
+     - 0.2
+     - 64
+     - 52.5
+     - 47.6
+     - 46.48
+   * - normal
+     - 0.25
+     - 64
+     - 51.2
+     - 48.8
+     - 47.70
+   * - lockstep
+     - 0.25
+     - 64
+     - 51.2
+     - 47.6
+     - 46.55
+   * - normal
+     - 0.2
+     - 52
+     - 53.3
+     - 53.3
+     - 53.33
+   * - lockstep
+     - 0.2
+     - 52
+     - 53.3
+     - 53.3
+     - 53.33
+   * - normal
+     - 1
+     - 64
+     - 32.0
+     - 32.0
+     - 32.11
+   * - lockstep
+     - 1
+     - 64
+     - 32.0
+     - 32.0
+     - 32.00
+
+The channel's 51.2 GB/s is therefore served while at most a fifth of the
+reads are retried at every arrival time up to 52 cycles, where the lanes set
+53.3 GB/s or more and the ring figure is 55.4 GB/s or more. At 64 cycles it
+is served without retries, but not with a twentieth of the reads retried or
+more. A twentieth gives 50.3 GB/s there (50.2 in lockstep), a fifth 48.0 GB/s
+(46.5), and a quarter 47.7 GB/s (46.6). A lockstep share of second-half
+retries counts at its whole q in the slot term. With every read retried at
+D = 64 the slots alone would carry 48.8 GB/s, but the lanes then take only
+32 GB/s.
+
+The history update queue bounds the rate as well. Each change is a
+read-modify-write that holds its single-port table for two cycles, and the
+queue starts at most one table read and one table write in each cycle.
+Changes spread over the tables are therefore applied at up to one a cycle, so
+when a share c of the returns queues a change the rate is at most 64 / c GB/s.
+With every read on one table, whose port also serves the lookup reads, it is
+at most 64 / (1 + 2c) GB/s. Changes that merge count once. The queue's
+reserve then lowers ``lk_ready`` and raises the lane hold. Lookup reads and
+changes that meet on one table keep the spread queue below one change a
+cycle, so with every return queueing a change the rate falls to 54.6 GB/s.
+The channel's rate therefore held at every share measured with the changes
+spread over the tables (c up to 1 at D = 32), and holds for c up to 0.125 on
+one table, which leaves no margin. A change is queued only while a region
+does not yet show its device at full confidence, so one failed device loads
+the queue only until its regions saturate. Errors that move between devices
+keep loading it. The released three-lane block has the same queue.
+
+.. list-table:: Rate with history changes in GB/s at D = 32 (make bench-6400-rate)
+   :header-rows: 1
+   :widths: 34 14 26 26
+
+   * - Changes
+     - c
+     - Bound
+     - Measured
+   * - spread over the eight tables
+     - 0.625
      - 64.0
+     - 63.89
+   * - spread over the eight tables
+     - 0.75
      - 64.0
-     - 63.0 (62.1)
-     - 54.6 (53.9)
-   * - 0.1
-     - 58.2
-     - 58.2
-     - 58.2
-     - 54.0 (53.2)
-   * - 0.25
+     - 63.31
+   * - spread over the eight tables
+     - 1
+     - 64.0
+     - 54.59
+   * - every read on one table
+     - 0.125
      - 51.2
-     - 51.2
-     - 51.2
-     - 51.2
-   * - 0.5
+     - 51.28
+   * - every read on one table
+     - 0.25
      - 42.7
-     - 42.7
-     - 42.7
-     - 42.7
-   * - 1
-     - 32.0
-     - 32.0
-     - 32.0
-     - 32.0
+     - 42.90
 
-The channel's 51.2 GB/s is therefore served at every arrival time up to the
-interface's 64 cycles while at most a fifth of the reads are retried, at 52.5
-GB/s or more. A quarter gives exactly 51.2 GB/s from the lanes, with no margin
-for the cycle that a change to backlog can cost, and a lockstep share of
-second-half retries counts at its whole q in the slot term. The slots alone
-would carry 48.8 GB/s with every read retried at D = 64, but the lanes then
-take only 32 GB/s.
+These runs read every burst 32 cycles after its lookup, where the slots carry
+64 x 64 / 43 = 95 GB/s and do not bind. Each read that queues a change has one
+corrected symbol, and every read takes the next region of its table, so no
+lookup waits for a change and no change merges. The testbench counts the
+changes that the queue takes within the measurement window.
 
-The history update queue bounds the rate as well. It applies one change every
-two cycles, as a read-modify-write of a single-port table, so when a share c
-of the returns queues a change the rate is at most 32 / c GB/s, and with every
-read on one table, whose port also serves the lookup reads, at most
-64 / (1 + 2c) GB/s. The queue's reserve then lowers ``lk_ready``. The channel's
-rate holds for c up to 0.625, or 0.125 on one table. A change is queued only
-while a region does not yet show its device at full confidence, so one failed
-device loads the queue only until its regions saturate. Errors that move
-between devices keep loading it. The released three-lane block has the same
-bound. No run measures the rate under this load at four lanes. The testbench's sustained workloads deliver
-bursts 12 to 23 cycles after their lookups and measure the full 64 GB/s. A run
-with every burst at the longest arrival time must read at least 51.2 GB/s
-with clean data.
+The testbench's sustained workloads deliver bursts 12 to 23 cycles after
+their lookups and measure the full 64 GB/s. A run with every burst at the
+longest arrival time must read at least 51.2 GB/s with clean data. A run at a
+share for which this section claims the channel's rate must read at least
+51.2 GB/s, and no run may read more than 2% over its bound.
 
 Floorplan and utilization
 -------------------------
@@ -1777,6 +1891,183 @@ again, and the power and static IR drop, which the integration notes give
 with the share of the drop limit that the block uses.
 
 
+Spare cells and decap fill
+==========================
+
+Release 2.1 is release 2.0's RTL laid out again with groups of spare cells
+and with decap fill, so that a logic fix found after tape-out can be made in
+metal and vias alone. The RTL, the locked limits, the outline, pins, grid,
+clocks, modes, budgets and latency bounds are release 2.0's, and a parent
+takes release 2.1 by swapping views. ``make spare`` builds it in
+``build/6400-spare`` with the derivative's stages and four of its own: the
+spare groups after the taps (``2_3_spares``), a buffer for each input port
+that meets a gate beside its port buffer (``5_2_ports``), a repair on the
+routed database before leakage recovery (``5_2_repair``, the script of the
+derivative's repair stage), and decap fill in the final stage.
+The configuration is ``signoff/bracer_ecc_6400_spare.toml``, with the locked
+limits of release 2.0 and its goal of at most 2.40 mW of leakage at TT.
+
+Group
+-----
+
+A group holds the cells below, with every input tied low by the group's own
+TIELO and every output open. The mix follows the one functional ECO that this
+block has needed and the derivative's netlist. The lost-irq ECO of release 1.1
+added four scan flops (one on ``mclk``, three on ``hclk``) and seven gates:
+two AND2, two inverters, an XNOR2, a NOR2 and an XOR2. In the derivative's
+synthesized netlist of 59,930 cells, 13,167 are flops, 12,386 inverters,
+11,812 complex AND-OR and OR-AND gates, 8,716 two-input AND and OR gates,
+5,016 XOR and XNOR gates, 4,375 adders and 1,319 NAND2 and NOR2 gates. A NAND2 or NOR2 with an inverter
+gives AND2 or OR2, an XOR2 with an inverter gives XNOR2, and AOI22 and OAI22
+give a two-way multiplexer or a wider AND-OR. Two of each simple gate let one
+group build an AND2 and keep an inverter, and two groups are within reach of
+most sites, so a change of the lost-irq ECO's size finds its cells within
+20 um.
+
+.. list-table:: Cells of a group
+   :header-rows: 1
+   :widths: 22 30 10 38
+
+   * - Type
+     - Master
+     - Count
+     - Connections
+   * - tie low, tie high
+     - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - TIELO drives every tied input, TIEHI the gate's functional enable
+   * - inverter, buffer
+     - ``INVx1``, ``BUFx2``
+     - 2 each
+     - inputs low, outputs open
+   * - NAND2, NOR2
+     - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - inputs low, outputs open
+   * - AOI22, OAI22, XOR2
+     - ``AOI22x1``, ``OAI22x1``, ``XOR2x2``
+     - 1 each
+     - inputs low, outputs open
+   * - scan flop on ``mclk``
+     - ``SDFHx1``
+     - 2
+     - clock from the group's gate, D low, SE on ``scan_en``, SI and QN in
+       an ``mclk`` chain
+   * - clock gate on ``mclk``
+     - ``ICGx2_ASAP7_75t_L``
+     - 1
+     - clock from the ``mclk`` tree, functional enable high, test enable on
+       ``scan_en``
+   * - scan flop and clock gate on ``hclk``
+     - ``SDFHx1``, ``ICGx2_ASAP7_75t_L``
+     - 2 and 1
+     - as on ``mclk``, in groups near the hclk registers only
+
+Every master but the clock gate is RVT, the flavour that most cells end in
+after leakage recovery, so that no later stage has cause to swap a spare. The
+clock gate is the design's own master, which every model of the project
+covers. A group is 16 cells in two rows of about 4 um, 19 with the ``hclk``
+row, and no type lies more than about 2.2 um from the group's centre.
+
+The plan held the spare flops off in ``func``, with the functional enable of
+their gate tied low. The timer then takes their clock as constant, and an
+early sign-off run on the stitched placement found 142 endpoints
+unconstrained in each mode: the chain inputs that follow a spare flop and the
+scan outputs behind one (run spare-1). The functional enable is therefore tied
+high. The spare flops take their tied-low D on every clock edge, so their QN
+holds 1, they are clocked and timed in both modes, and in ``shift`` they
+shift with their chains. A fix that uses them connects their gate's enable to
+its own signal, or keeps it high.
+
+Grid and reach
+--------------
+
+Every core site outside the macros and their 1 um halos must lie within 20 um
+(Manhattan) of a spare of every type, and every site of the ``hclk``
+regions within 20 um of a spare ``hclk`` flop and gate. The ``hclk`` regions
+are the register column (the east 20 um of the core) and the register block,
+x 110 to 136 um and y 48 to 110 um, where release 2.0's placement put its
+``hclk`` registers (x 112 to 134 um, y 50 to 109 um).
+
+The groups stand on a staggered lattice. Rows lie 14.48 um apart, with the
+first and last on the core's south and north edges, and the points of a row
+29.96 um apart, each row shifted by half that against the next. The
+Manhattan reach of such a lattice is its row pitch, 15 um, which leaves 5 um
+for a type's place in its group and for the macros. A point under a macro and
+its halo is skipped. Each group takes the free place nearest its point,
+outside the macros, halos, pin keepouts and taps, as two rows of about 4 um or,
+in the 3.1 um gaps between the history macros, as a narrower stack. The stage
+then samples the core sites (every row, every 0.54 um) and adds a group at the
+site farthest from some type until every type is within 19 um.
+
+In run spare-1 the lattice gave 67 groups and the stage added 15, 82 in all,
+18 of them with the ``hclk`` row: 1,366 cells and 192.7 um2, 2.2% of the
+synthesized cell area, 1.9% of the 70,494 placed instances and 0.65% of the
+core.
+They raise the starting utilization from 47.6% to 48.2%, and the placed
+utilization is 53.2% (52.5% without them).
+
+The spares enter the netlist in this stage, after the macros and taps are
+placed, since the grid follows them, and before the power grid and the
+design's placement. The stage writes the netlist with the spares
+(``2_3_spares.v``), which sign-off compares as the synthesis netlist, so the
+synthesis and final netlists both hold them.
+
+``make check-spares`` measures the reach of every type over every core site,
+exactly to the site, on the placed and the final layout, and checks that
+every spare keeps its master, place and orientation and stays fixed from
+placement to the final database. It fails on a layout with one group removed.
+
+Chains, checks and leakage
+--------------------------
+
+The scan stitch chains the spare flops by location with the other flops of
+their clock, so the ``mclk`` chains hold 858 or 856 flops and the ``hclk``
+chain 499 (release 2.0: 847 or 846, and 463). The own checks count
+the spares as follows:
+
+* ``make check-gating`` counts the spare flops as gated, since they sit
+  behind a clock gate, although their gate is always open in ``func``.
+* ``make check-vt`` counts every spare as a logic instance.
+* ``make check-scan`` shifts through all 16 chains, spare flops included.
+* The four-state check runs on the RTL, which holds no spares. A spare's
+  output reaches only the next flop's scan input, which ``scan_en`` holds
+  off in ``func``, or a scan output.
+* ``make check-leakage`` gives the spares a row of their own.
+
+Their leakage at SS is 0.0043 mW (0.0004 mW at TT), and
+their clock gates and flops add to the idle power, which
+``make check-idle-power`` measures with them.
+
+Routing, repair and leakage recovery
+------------------------------------
+
+Timing repair after the clock tree left ``rr_ready`` on a gate beside its
+port buffer, which sign-off does not accept, so the ``5_2_ports`` stage
+gives such a port a buffer of its own at its pin and routes the changed nets
+again. The routing stage's repair takes a gate's inputs as switching
+together, and left the lookup inputs' hold 4.1 ps short where sign-off times
+them one by one, so the derivative's repair stage runs once more before
+leakage recovery, which starts only from a layout that meets hold. The
+leakage stage keeps release 2.0's band of 4 ps. Sign-off read the worst
+path of run spare-1's first layout 4.1 ps above the layout's figure, and of
+its final layout 7.5 ps (51.3 against 43.8 ps), both more than the 2.7 ps by
+which release 2.0's register paths near the wall gained less than its worst
+path. The spares are RVT, so none is a swap candidate, and the stage
+keeps every clock gate.
+
+Decap fill
+----------
+
+The final stage fills every gap in the rows as the kit's own flow fills: the
+widest decap cell that fits (``DECAPx10`` down to ``DECAPx1``), then fillers
+(``FILLER``, ``FILLERxp5``), each in its neighbours' flavour. Decap cells are
+fill to the netlist and carry no signal pin. The kit has no Liberty view of
+them, so their leakage and capacitance are in no power, timing or IR figure.
+``build/6400-spare/flow/reports/decap.txt`` gives their count and area by
+region.
+
+
 Releases
 ========
 
@@ -1828,3 +2119,13 @@ and resizes.
        power): cells swapped to a higher Vt in their own footprint and
        surplus hold cells taken off the lookup stems, configuration
        ``signoff/bracer_ecc_eco2.toml``, views in ``views/eco2/``
+   * - 2.0
+     - ``make derivative``
+     - the four-lane derivative for DDR5-6400 (see Four-lane derivative),
+       laid out again from the RTL in release 1.3's outline, configuration
+       ``signoff/bracer_ecc_6400.toml``, views in ``views/6400/``
+   * - 2.1
+     - ``make spare``
+     - release 2.0's RTL laid out again with spare cells and decap fill (see
+       Spare cells and decap fill), configuration
+       ``signoff/bracer_ecc_6400_spare.toml``, views in ``views/6400-spare/``

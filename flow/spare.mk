@@ -64,7 +64,8 @@ spare-checks: spare
 	$(SPARE_MAKE) check-scan SCAN_INPUT=$(SPARE_FLOW)/6_final.odb SCAN_DIR=$(SPARE_DIR)/checks/scan_final
 	$(SPARE_MAKE) check-xprop check-idle-power check-leakage
 	$(SPARE_MAKE) check-lef check-liberty check-netlist check-spef check-sdc check-parent
-	$(MAKE) --no-print-directory DERIV_NAME=$(SPARE_NAME) check-dropin check-lanes congestion-map slack-histograms
+	$(MAKE) --no-print-directory DERIV_NAME=$(SPARE_NAME) HISTOGRAM_STAGES="5_2_repair 5_3_leakage" \
+	  check-dropin check-lanes congestion-map slack-histograms
 	$(MAKE) --no-print-directory check-spares bench-6400-rate
 
 spare-signoff: spare-checks

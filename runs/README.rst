@@ -198,3 +198,36 @@ figure is sign-off's count of cells without fill and taps.
      - 0
      - 10,943
      - 73,181 cells
+   * - `spare-1 <spare-1.rst>`_ (plan's form)
+     - 2bd6063
+     - 4
+     - release 2.1 stitched placement with the spare gates' functional enable tied low: signoff --early FAIL, 142 endpoints unconstrained in each mode
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `spare-1 <spare-1.rst>`_ (placed)
+     - b79b0a3
+     - 4
+     - release 2.1 placed with 82 spare groups (1,366 cells), 48.2% starting and 53.2% placed utilization, lanes in their quarters
+     - +38.4
+     - 0
+     -
+     -
+     -
+     - 10,510
+     - 70,494
+   * - `spare-1 <spare-1.rst>`_
+     - b79b0a3
+     - 4
+     - release 2.1 routed, port-buffer, repair, leakage and repair stages, decap fill, own, view, parent, drop-in, lane and spare checks PASS, signoff run of bracer_ecc_6400_spare: SIGNOFF PASS; SS leakage 0.982 -> 0.329 mW
+     - +51.3
+     - 0
+     - +10.4 (FF)
+     - 0
+     - 0
+     - 11,325
+     - 77,500 cells

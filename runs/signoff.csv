@@ -33,6 +33,23 @@ bracer_ecc_6400,setup_slack_ns,0.049505
 bracer_ecc_6400,synth_cells,59930
 bracer_ecc_6400,timed_endpoints,69602
 bracer_ecc_6400,wire_length_um,450114
+bracer_ecc_6400_spare,bench_cycles,2651
+bracer_ecc_6400_spare,bench_first_pass_cycles,9
+bracer_ecc_6400_spare,bench_read_gbps,64
+bracer_ecc_6400_spare,bench_retry_cycles,19
+bracer_ecc_6400_spare,cell_area_um2,11324.9
+bracer_ecc_6400_spare,core_area_um2,29497.7
+bracer_ecc_6400_spare,die_area_um2,31116.9
+bracer_ecc_6400_spare,excepted_endpoints,2549
+bracer_ecc_6400_spare,exceptions,10
+bracer_ecc_6400_spare,hold_slack_ns,0.010366
+bracer_ecc_6400_spare,max_delays_ns,11
+bracer_ecc_6400_spare,period_ns,1
+bracer_ecc_6400_spare,power_mw,126.824
+bracer_ecc_6400_spare,setup_slack_ns,0.051282
+bracer_ecc_6400_spare,synth_cells,61296
+bracer_ecc_6400_spare,timed_endpoints,70302
+bracer_ecc_6400_spare,wire_length_um,472732
 bracer_ecc_eco1,bench_cycles,3319
 bracer_ecc_eco1,bench_first_pass_cycles,10
 bracer_ecc_eco1,bench_read_gbps,48

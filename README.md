@@ -6,14 +6,30 @@ Reed-Solomon code over GF(2^8) (RS(10,8) per subchannel, or RS(20,16) over both 
 in lockstep after a device is spared), retries a failed burst with the suspect device from its
 error history as an erasure, and returns 64-byte lines with an ID and a status. The block is
 `bracer_ecc`, flat, on ASAP7 at 1.0 GHz, with ten 64x64 retry macros and eight 256x32 history
-macros. There are two products, drop-ins for one another in the same outline and pins:
+macros. The hand-offs are drop-ins for one another in the same outline and pins:
 
 | Product | Channel | Lanes, rate | Release | Views |
 |---|---|---|---|---|
 | release 1.3 | DDR5-5600, 44.8 GB/s | 3, 48 B per cycle | commit b629d50 | `views/eco2/` |
-| release 2.0, the four-lane derivative | DDR5-6400, 51.2 GB/s | 4, 64 B per cycle up to 53 cycles of DFI arrival time | commit a3f1b49 (layout), `derivative/6400/` | `views/6400/` |
+| release 2.1, the four-lane derivative with spare cells | DDR5-6400, 51.2 GB/s | 4, 64 B per cycle up to 53 cycles of DFI arrival time | layout scripts at commit b79b0a3, release commit in runs/spare-1.rst; `derivative/6400/`, `derivative/6400-spare/` | `views/6400-spare/` |
+| release 2.0, kept | DDR5-6400, 51.2 GB/s | as release 2.1 | commit a3f1b49 (layout), `derivative/6400/` | `views/6400/` |
 
-![routed layout of release 2.0: cells in grey, signal routing on M2 to M7, macros outlined; power not drawn](doc/routed_6400.png)
+![routed layout of release 2.1: cells in grey, signal routing on M2 to M7, macros outlined, spare-cell groups in cyan; power not drawn](doc/routed_6400_spare.png)
+
+**Release 2.1** is release 2.0's RTL laid out again with 82 groups of spare cells (1,366 cells,
+192.7 um2) and decap fill, so that a logic fix after tape-out can be made in metal alone
+(runs/spare-1.rst, specification section Spare cells and decap fill). Every core site outside
+the macros lies within 19.3 um of a spare of every type (`make check-spares`, at most 20), and
+every spare keeps its master and place from placement to the final layout. The spare flops sit
+in the scan chains behind their group's clock gate, whose functional enable is tied high, since
+tied low it left 142 endpoints unconstrained at sign-off. The gaps hold 53,632 decap cells
+(10,775 um2) and 42,850 fillers. `signoff run signoff/bracer_ecc_6400_spare.toml --record` on
+the working build gave `SIGNOFF PASS bracer_ecc_6400_spare: 29 passed`, with every own check,
+view check, drop-in, lane, spare and parent check passing: setup `func` +51.3 ps and `shift`
++510.4 ps at SS, hold +10.4 ps at FF, standard-cell leakage 0.329 mW at SS. The clean `make
+signoff` of the release commit and `--release` follow in runs/spare-1.rst. The same release
+measured the derivative's rate claims (`make bench-6400-rate`) and corrected two of them
+(design review D-10, D-11).
 
 **Release 2.0** is the four-lane derivative for DDR5-6400 channels (runs/derivative-1.rst,
 specification section Four-lane derivative). Its RTL is release 1.1's with
@@ -67,6 +83,36 @@ resizes none. Its clean `make signoff` and `--release` passed (runs/eco-1.rst).
 so `make` still rebuilds its database. `make signoff` from a clean checkout of it gave
 `SIGNOFF PASS bracer_ecc: 30 passed` in 28 minutes, and `--release` passed on the same commit
 (runs/release-1.rst).
+
+## Targets of release 2.1
+
+Figures of run spare-1 (working build of commit b79b0a3), against
+`signoff/bracer_ecc_6400.limits.toml` and the release's own targets.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Throughput | at least 64.0 GB/s | 64.0 GB/s in both workloads | bench at `+lanes=4`, sign-off |
+| First-pass latency, with a retry | at most 10, at most 24 cycles | 9, 19 | bench `+test=latency`, sign-off |
+| Setup, every mode at SS with 5% OCV and 30 ps | met | func +51.3 ps, shift +510.4 ps, `scan_en` margin 4,535.3 ps in the shift views | sign-off, `make check-liberty` |
+| Hold at SS and FF with 8 ps | met | FF +10.4 ps, SS +31.2 ps | sign-off |
+| Port budgets | met in both modes | least setup margin 44.4 ps (AHB out), least hold 17.7 ps (AHB in); table beside release 2.0's in doc/integration.rst | `make check-liberty` |
+| Drop-in | pins, layers, M9 straps equal to release 1.3's | equal (1,331 pins, 94 straps); parent check passes in release 1.3's parent | `make check-dropin`, `make check-parent` |
+| Spare reach | every type within 20 um of every core site outside the macros and halos | at most 19.28 um (`hclk` gate), 18.68 um for the other types | `make check-spares` |
+| Spares kept | every spare's master and place unchanged from placement to final | 1,366 of 1,366 unchanged | `make check-spares` |
+| Standard-cell leakage at SS | at most 0.40 mW, spares counted | 0.329 mW (0.982 before recovery; spares 0.004); TT 0.032 mW | `make check-leakage` |
+| Leakage at TT, macros included | at most 2.40 mW | 2.351 mW | sign-off (goals) |
+| SLVT share of instances | at most 32% | 0.24% | `make check-vt` |
+| Flops behind clock gates | at least 90% | 98.44% (the spare flops counted) | `make check-gating` |
+| Idle standard-cell power | at most 15% of full load | 8.12% (2.355 against 29.008 mW, TT) | `make check-idle-power` |
+| Static IR drop per rail | at most 2% | 1.29% (VSS), 1.20% (VDD) | sign-off |
+| DRC and LVS | clean | clean, with the decap fill | sign-off |
+| Scan shift through all 16 chains | every chain, spare flops in them | 16 of 16 (858 or 856 flops on `mclk`, 499 on `hclk`) | `make check-scan` |
+| Four-state control outputs after each reset | never unknown | none unknown (on the RTL) | `make check-xprop` |
+| Cells | under the locked ceiling of 100,000 | 61,296 in the synthesis netlist with the spares, 70,494 placed instances, 77,500 cells at sign-off | runs/spare-1.rst |
+| Outline | release 1.3's, not sized again | 47.6% starting utilization, 48.2% with the spares, 53.2% placed | runs/spare-1.rst |
+| Routability | no overflow, lane band and R2/R7 channels read | no overflow, no router violation, lane tiles at most 51.7% | `make congestion-map` |
+| Rate against retry share and history changes | recorded beside the specification's bound | 13 runs, figures in runs/spare-1.rst; two claims corrected | `make bench-6400-rate` |
+| Mutants, coverage | 26 of 30, 14 of 20 in control; 90% | 27 of 30, 19 of 20; 100% and 100% | sign-off |
 
 ## Targets of release 2.0
 
@@ -141,10 +187,10 @@ The project needs the `signoff` command installed on the machine, the ASAP7 plat
 
 | Command | What it does |
 |---|---|
-| `make test` | the continuous-integration checks: model tests, lock, design, bench, coverage and mutants in `signoff`, lock, design and bench of the configurations of releases 1.1 to 1.3, lock, design, bench and mutants of release 2.0, the parent check of the committed views of releases 1.2, 1.3 and 2.0, the flow through detailed placement with its constraint, floorplan and macro-list checks, equivalence of the placed netlist with the RTL, `signoff --early` on the placed DEF, and the own checks |
+| `make test` | the continuous-integration checks: model tests, lock, design, bench, coverage and mutants in `signoff`, lock, design and bench of the configurations of releases 1.1 to 1.3, lock, design, bench and mutants of release 2.0, the parent check of the committed views of releases 1.2, 1.3, 2.0 and 2.1, the flow through detailed placement with its constraint, floorplan and macro-list checks, equivalence of the placed netlist with the RTL, `signoff --early` on the placed DEF, and the own checks |
 | `make place` | synthesis and the layout flow through detailed placement, in `build/flow/` |
 | `make final gds views` | clock trees, routing, fill, the GDS and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) |
-| `make signoff` | the whole sign-off of every layout: layout to GDS and views, the own checks on the routed design, the view checks and `signoff run` for release 1.0, the same for the ECO of releases 1.1 and 1.2 (`make eco-signoff`), for release 1.3 (`make eco-leakage-signoff`) and for release 2.0 (`make derivative-signoff`), then `make handoff` |
+| `make signoff` | the whole sign-off of every layout: layout to GDS and views, the own checks on the routed design, the view checks and `signoff run` for release 1.0, the same for the ECO of releases 1.1 and 1.2 (`make eco-signoff`), for release 1.3 (`make eco-leakage-signoff`), for release 2.0 (`make derivative-signoff`) and for release 2.1 (`make spare-signoff`), then `make handoff` |
 | `make eco` | the layout of releases 1.1 and 1.2: the patches of `eco/lost-irq/` applied to a copy, its synthesis, the ECO script on release 1.0's routed database, the GDS and the views, in `build/eco/lost-irq/` |
 | `make eco-checks` | the own checks, leakage, view checks and parent check on the lost-irq ECO's layout |
 | `make eco-leakage` | the layout of release 1.3: the leakage ECO on release 1.2's routed database, the GDS and the views, in `build/eco/leakage/` |
@@ -153,13 +199,17 @@ The project needs the `signoff` command installed on the machine, the ASAP7 plat
 | `make eco-bench-lanes4` | the patched bench against a four-lane copy of the patched RTL |
 | `make check-views` | the hand-off views against the routed layout: LEF, the Liberty of both modes at both corners, the netlist's equivalence with the RTL, SPEF and each mode's SDC, and the parent check |
 | `make check-parent` | the LEF and Liberty views in a parent floorplan: ports on the interface edges, the M9 straps on the block's, routing to every pin, timing of both modes at SS and FF |
-| `make handoff` | the views, the parent check's summary, the idle-power figure and the macro-list check of release 1.0's layout in `build/handoff/`, of release 1.2's in `build/eco/lost-irq/handoff/` and of release 1.3's in `build/eco/leakage/handoff/`, with their checksums |
+| `make handoff` | the views, the parent check's summary, the idle-power figure and the macro-list check of release 1.0's layout in `build/handoff/`, of release 1.2's in `build/eco/lost-irq/handoff/`, of release 1.3's in `build/eco/leakage/handoff/` and of releases 2.0 and 2.1 in `build/6400/handoff/` and `build/6400-spare/handoff/`, with their checksums |
 | `make bench-lanes4` | the bench against a four-lane copy of the RTL |
 | `make derivative` | release 2.0: the patches of `eco/lost-irq/` and `derivative/6400/` applied to a copy, the whole flow with the leakage and repair stages, the GDS and the views, in `build/6400/` |
 | `make derivative-checks` | the own checks, view checks, parent check, drop-in and lane checks, slack histograms, congestion map, the runs at 64 cycles and the late-copy check on release 2.0 |
 | `make bench-6400-arrival` | both workloads with every burst 64 cycles after its lookup, clean and with every read retried |
 | `make check-late-copy` | the bench on copies of the RTL with the history copy one cycle late |
 | `make check-late-copy-hold` | the bench on a copy of release 2.0's RTL with the copy 13 cycles late and counters, plus a run that resets `mclk` in a late-copy hold |
+| `make spare` | release 2.1: release 2.0's patched RTL, the whole flow with the spare, port-buffer, repair, leakage and repair stages and decap fill, the GDS and the views, in `build/6400-spare/` |
+| `make spare-checks` | the own checks, view checks, parent, drop-in, lane and spare checks, congestion map, slack histograms and the rate runs on release 2.1 |
+| `make check-spares` | every spare type's reach over the core sites of the placed and final layouts, and every spare unchanged between them |
+| `make bench-6400-rate` | the derivative's rate with a share of the reads retried and with a share of history changes, beside the specification's bound |
 | `make own-checks` | clock-gated flop share, SLVT share, four-state reset check, scan shift through all chains |
 | `make model` | the reference model's tests and the two protocol models (needs Debian's `rumur`) |
 | `make cases` | regenerates the bench's directed cases in `tests/cases/` |
@@ -179,9 +229,10 @@ changes, not its date.
 | `scripts/` | the project's own checks |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, design review and integration notes, pictures |
-| `views/` | the LEF and the SS and FF Liberty of both modes, written by `make views` from release 1.0's layout; those of the lost-irq ECO's layout (release 1.2) in `views/eco1/`, those of release 1.3 in `views/eco2/`, and those of release 2.0 in `views/6400/` |
+| `views/` | the LEF and the SS and FF Liberty of both modes, written by `make views` from release 1.0's layout; those of the lost-irq ECO's layout (release 1.2) in `views/eco1/`, those of release 1.3 in `views/eco2/`, those of release 2.0 in `views/6400/` and those of release 2.1 in `views/6400-spare/` |
 | `eco/` | each ECO's RTL and testbench patches and its design description, or its settings |
 | `derivative/6400/` | release 2.0: its RTL patch, design description, leakage settings and the patches of its own bench checks |
+| `derivative/6400-spare/` | release 2.1: the spare settings, its leakage settings and the rate runs' bench patch |
 | `runs/` | the table of runs and the record of each run that decided something |
 | `tools/` | everything that names a particular tool |
 
@@ -192,11 +243,22 @@ changes, not its date.
 - Release 2.0's cells and macros take 47.6% of release 1.3's core at the start, above the 46%
   that sized that outline at RTL freeze. The outline is kept so that the derivative stays a
   drop-in (doc/design_review.rst, DR-14 and D-1).
-- Release 2.0's rate is 64 B per cycle only while bursts arrive within 53 cycles of their lookup
-  (52 in lockstep); at 64 cycles clean reads give 53.9 to 54.8 GB/s. With every read retried the
-  lanes limit it to 32 GB/s, and a stream of history changes can limit it to 32 GB/s (21.3 on
-  one table). Retry shares between none and all, and the change-limited rate, are derived and
-  not measured (specification, Four-lane derivative).
+- The four-lane rate is 64 B per cycle only while bursts arrive within 53 cycles of their lookup
+  (52 in lockstep); at 64 cycles clean reads give 53.9 to 54.8 GB/s, but a twentieth of the
+  reads retried already gives 50.2 to 50.3 GB/s, below the channel's 51.2, and a fifth 46.5 to
+  48.0 GB/s. With a fifth retried the channel's rate holds up to 52 cycles. Changes spread over
+  the history tables held the rate at every share measured (54.6 GB/s with every return
+  queueing one); on one table it holds up to a share of 0.125 with no margin. The runs use one
+  seed, and change runs in lockstep or at 64 cycles were not made (runs/spare-1.rst, D-10, D-11).
+- Release 2.1's spare flops are clocked in `func` (their gates' functional enable is tied high,
+  see above), which raises idle power from 5.60% to 8.12% of full load. The `hclk` spares cover
+  the register column and the region where release 2.0 placed its `hclk` registers; the reach
+  check does not trace this layout's `hclk` registers. No metal-only change has been made with
+  the spares, and the four-state check runs on the RTL, which has no spares.
+- The decap cells have no Liberty view in the kit, so their leakage and capacitance are in no
+  power, timing or IR figure.
+- Release 2.1's clean `make signoff` and `--release` runs are recorded in runs/spare-1.rst once
+  made; until then release 2.1 rests on the working build's sign-off.
 - The late-copy hold of release 2.0 never rises in the locked runs, since the copy margin is one
   cycle. `make check-late-copy-hold` raises it with the copy 13 cycles late, at every corner,
   but a reset that cuts a long hold while the copy is still on its way is not covered, and its
@@ -204,7 +266,8 @@ changes, not its date.
 - The locked bench's `resets` run sends no DFI burst in the first cycle after `mrst_n` rises.
   Release 2.0's own run `late_copy_reset` (in `make check-late-copy-hold`) does, and checks that
   it is ignored.
-- Release 2.0's lanes are not fenced, and lane 2 centres 3.3 um inside its quarter.
+- The lanes are not fenced; lane 2 centres 3.3 um inside its quarter in release 2.0 and 2.8 um
+  in release 2.1.
 
 - Release 1.3 meets 48.0 GB/s with no margin, and its lockstep first pass sits on its 10-cycle
   bound, because three lanes come nearest the planned instance count (runs/lanes.rst).
