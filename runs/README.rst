@@ -231,3 +231,14 @@ figure is sign-off's count of cells without fill and taps.
      - 0
      - 11,325
      - 77,500 cells
+   * - `spare-1 <spare-1.rst>`_ (release)
+     - c7639e9
+     - 4
+     - clean-checkout make signoff of all five configurations: SIGNOFF PASS; --release of bracer_ecc_6400_spare on that build: SIGNOFF PASS
+     - +51.3
+     - 0
+     - +10.4 (FF)
+     - 0
+     - 0
+     - 11,325
+     - 77,500 cells

@@ -350,6 +350,24 @@ The idle figure rises with the spare flops, which are clocked on every edge: at 
 flops draw 0.23 mW and their gates 0.17 mW (a report of the spare instances on the idle
 activity), and the clock group rises from 1.37 to 1.95 mW.
 
+``make signoff`` from a clean checkout of the release commit c7639e9 (empty HOME, JOBS=8) took
+184 minutes::
+
+    SIGNOFF PASS bracer_ecc: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS bracer_ecc_eco1: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS bracer_ecc_eco2: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS bracer_ecc_6400: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS bracer_ecc_6400_spare: 30 passed; not applicable: frozen, antenna, levels, faults
+
+``signoff run signoff/bracer_ecc_6400_spare.toml --release`` on that clean build took 17
+minutes::
+
+    SIGNOFF PASS bracer_ecc_6400_spare: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every own check, view check, drop-in, lane, spare, arrival, late-copy, rate and parent check of
+that run passed, and release 2.1's rebuilt LEF and Liberty views are byte for byte those of
+``views/6400-spare/``. CI (``.ci/run``) passed on a clean clone of c7639e9 in 643 seconds.
+
 Own checks on the same build (``make spare-checks``): gating, Vt, scan through 16 chains (858
 or 856 flops on ``mclk``, 499 on ``hclk``), four-state, idle power, leakage, LEF, Liberty of
 both modes at both corners (largest gap 1.72 ps), netlist equivalence with the RTL

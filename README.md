@@ -11,7 +11,7 @@ macros. The hand-offs are drop-ins for one another in the same outline and pins:
 | Product | Channel | Lanes, rate | Release | Views |
 |---|---|---|---|---|
 | release 1.3 | DDR5-5600, 44.8 GB/s | 3, 48 B per cycle | commit b629d50 | `views/eco2/` |
-| release 2.1, the four-lane derivative with spare cells | DDR5-6400, 51.2 GB/s | 4, 64 B per cycle up to 53 cycles of DFI arrival time | layout scripts at commit b79b0a3, release commit in runs/spare-1.rst; `derivative/6400/`, `derivative/6400-spare/` | `views/6400-spare/` |
+| release 2.1, the four-lane derivative with spare cells | DDR5-6400, 51.2 GB/s | 4, 64 B per cycle up to 53 cycles of DFI arrival time | commit c7639e9 (layout scripts at b79b0a3); `derivative/6400/`, `derivative/6400-spare/` | `views/6400-spare/` |
 | release 2.0, kept | DDR5-6400, 51.2 GB/s | as release 2.1 | commit a3f1b49 (layout), `derivative/6400/` | `views/6400/` |
 
 ![routed layout of release 2.1: cells in grey, signal routing on M2 to M7, macros outlined, spare-cell groups in cyan; power not drawn](doc/routed_6400_spare.png)
@@ -26,8 +26,12 @@ tied low it left 142 endpoints unconstrained at sign-off. The gaps hold 53,632 d
 (10,775 um2) and 42,850 fillers. `signoff run signoff/bracer_ecc_6400_spare.toml --record` on
 the working build gave `SIGNOFF PASS bracer_ecc_6400_spare: 29 passed`, with every own check,
 view check, drop-in, lane, spare and parent check passing: setup `func` +51.3 ps and `shift`
-+510.4 ps at SS, hold +10.4 ps at FF, standard-cell leakage 0.329 mW at SS. The clean `make
-signoff` of the release commit and `--release` follow in runs/spare-1.rst. The same release
++510.4 ps at SS, hold +10.4 ps at FF, standard-cell leakage 0.329 mW at SS. Release 2.1 is commit c7639e9.
+`make signoff` from a clean checkout of it (empty HOME, JOBS=8, 184 minutes) gave `SIGNOFF PASS`
+for `bracer_ecc` (30 passed), `bracer_ecc_eco1` (31), `bracer_ecc_eco2` (31), `bracer_ecc_6400`
+(30) and `bracer_ecc_6400_spare` (30), with every own, view, drop-in, lane, spare, rate and
+parent check passing. `signoff run signoff/bracer_ecc_6400_spare.toml --release` on that clean build passed (`SIGNOFF PASS bracer_ecc_6400_spare: 30 passed`) in 17 minutes. Release 2.1 is signed off and is the hand-off for DDR5-6400
+channels; its views are in `views/6400-spare/`. The same release
 measured the derivative's rate claims (`make bench-6400-rate`) and corrected two of them
 (design review D-10, D-11).
 
@@ -238,8 +242,11 @@ changes, not its date.
 
 ## Open items
 
-- `signoff run signoff/bracer_ecc_6400.toml --release` was run on the working build, not on the
-  clean checkout's build.
+- `signoff run signoff/bracer_ecc_6400.toml --release` (release 2.0) was run on the working
+  build, not on the clean checkout's build. Release 2.1's ran on the clean build.
+- A comment in `derivative/6400-spare/spares.tcl` says the timer reports the spare flops
+  unclocked with the gate's enable tied low; the run found the flops' neighbours' scan inputs
+  and the scan outputs behind them unconstrained instead (runs/spare-1.rst).
 - Release 2.0's cells and macros take 47.6% of release 1.3's core at the start, above the 46%
   that sized that outline at RTL freeze. The outline is kept so that the derivative stays a
   drop-in (doc/design_review.rst, DR-14 and D-1).
@@ -257,8 +264,6 @@ changes, not its date.
   the spares, and the four-state check runs on the RTL, which has no spares.
 - The decap cells have no Liberty view in the kit, so their leakage and capacitance are in no
   power, timing or IR figure.
-- Release 2.1's clean `make signoff` and `--release` runs are recorded in runs/spare-1.rst once
-  made; until then release 2.1 rests on the working build's sign-off.
 - The late-copy hold of release 2.0 never rises in the locked runs, since the copy margin is one
   cycle. `make check-late-copy-hold` raises it with the copy 13 cycles late, at every corner,
   but a reset that cuts a long hold while the copy is still on its way is not covered, and its
