@@ -35,14 +35,6 @@ model = ["rtl/macro/fakeregfile_64x64.sv"]
 name = "fakeram7_256x32"
 model = ["rtl/macro/fakeram7_256x32.sv"]
 
-[[mode]]
-name = "func"
-sdc = ["flow/sdc/bracer_ecc_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["flow/sdc/bracer_ecc_shift.sdc"]
-
 # clocks from the same drivers as the data
 [[timing.port]]
 name = ["mclk", "hclk"]

@@ -1,4 +1,4 @@
-include = ["signoff/bracer_ecc.limits.toml", "signoff/bracer_ecc.common.toml"]
+include = ["signoff/bracer_ecc.limits.toml", "signoff/bracer_ecc.common.toml", "signoff/bracer_ecc.modes.toml"]
 design = "design.json"
 
 [files]

@@ -1,4 +1,4 @@
-include = ["signoff/bracer_ecc_6400.limits.toml", "signoff/bracer_ecc.common.toml"]
+include = ["signoff/bracer_ecc_6400.limits.toml", "signoff/bracer_ecc.common.toml", "signoff/bracer_ecc.modes.toml"]
 design = "derivative/6400/design.json"
 
 # release 2.0, the four-lane derivative, laid out in a folder of its own

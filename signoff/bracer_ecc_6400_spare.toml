@@ -1,4 +1,4 @@
-include = ["signoff/bracer_ecc_6400.limits.toml", "signoff/bracer_ecc.common.toml"]
+include = ["signoff/bracer_ecc_6400.limits.toml", "signoff/bracer_ecc.common.toml", "signoff/bracer_ecc.modes.toml"]
 design = "derivative/6400/design.json"
 
 # release 2.1, the four-lane derivative with spare-cell groups and decap fill, laid out in a

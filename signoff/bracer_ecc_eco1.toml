@@ -1,4 +1,4 @@
-include = ["signoff/bracer_ecc.limits.toml", "signoff/bracer_ecc.common.toml"]
+include = ["signoff/bracer_ecc.limits.toml", "signoff/bracer_ecc.common.toml", "signoff/bracer_ecc.modes.toml"]
 design = "eco/lost-irq/design.json"
 
 # release 1.1: the ECO's database, and synthesis of the patched rtl for the equivalence check

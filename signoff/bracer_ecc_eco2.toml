@@ -1,4 +1,4 @@
-include = ["signoff/bracer_ecc.limits.toml", "signoff/bracer_ecc.common.toml"]
+include = ["signoff/bracer_ecc.limits.toml", "signoff/bracer_ecc.common.toml", "signoff/bracer_ecc.modes.toml"]
 design = "eco/lost-irq/design.json"
 
 # release 1.3 on the rtl of release 1.2, so the lost-irq synthesis stays the equivalence reference
