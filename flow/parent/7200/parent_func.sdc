@@ -1,0 +1,66 @@
+# clocks, mclk at the grade's period in ps
+set mclk_period 900
+create_clock -name mclk -period $mclk_period [get_ports mclk]
+create_clock -name hclk -period 2000 [get_ports hclk]
+set_clock_uncertainty -setup 30 [get_clocks {mclk hclk}]
+set_clock_uncertainty -hold 8 [get_clocks {mclk hclk}]
+set_propagated_clock [all_clocks]
+
+# on-chip variation of the parent's wires and of the view's output arcs; its checks carry the
+# block's own derates already
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# scan is off in this mode
+set_case_analysis 0 [get_ports scan_en]
+
+# board
+set_load 5.0 [all_outputs]
+
+# Each budget counts from the clock at the block's registers, which arrives the view's
+# insertion delay after the parent's clock at the block pin. The session puts the late
+# insertion (max_clock_tree_path) into parent_insertion, and the early one follows from the
+# derates. Inputs are launched at the late arrival for setup and the early one for hold, and
+# outputs are captured at the early arrival for setup and the late one for hold.
+set early_share [expr {0.95 / 1.05}]
+set mclk_late $parent_insertion(mclk)
+set hclk_late $parent_insertion(hclk)
+set mclk_early [expr {$mclk_late * $early_share}]
+set hclk_early [expr {$hclk_late * $early_share}]
+proc budget_in {clock budget ports} {
+    upvar #0 ${clock}_late late ${clock}_early early
+    set_input_delay -clock $clock -max [expr {$budget + $late}] $ports
+    set_input_delay -clock $clock -min $early $ports
+}
+proc budget_out {clock budget ports} {
+    upvar #0 ${clock}_late late ${clock}_early early
+    set_output_delay -clock $clock -max [expr {$budget - $early}] $ports
+    set_output_delay -clock $clock -min [expr {-$late}] $ports
+}
+
+# dfi read data
+budget_in mclk 550 [get_ports {dfi_rddata[*] dfi_rddata_valid}]
+
+# lookup
+budget_in mclk 400 [get_ports {lk_valid lk_data[*]}]
+budget_out mclk 400 [get_ports lk_ready]
+
+# read return
+budget_out mclk 450 [get_ports {rr_valid rr_data[*] rr_id[*] rr_status[*]}]
+budget_in mclk 450 [get_ports rr_ready]
+
+# mclk reset
+budget_in mclk 500 [get_ports mrst_n]
+
+# scan chains 0 to 14 run on mclk
+set chains {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14}
+budget_in mclk 500 [get_ports [lmap k $chains {format {scan_in[%d]} $k}]]
+budget_out mclk 500 [get_ports [lmap k $chains {format {scan_out[%d]} $k}]]
+
+# ahb-lite slave
+budget_in hclk 800 [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
+budget_out hclk 800 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*]}]
+
+# interrupt, hclk reset and scan chain 15
+budget_out hclk 800 [get_ports {irq scan_out[15]}]
+budget_in hclk 1000 [get_ports {hrst_n scan_in[15]}]
