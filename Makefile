@@ -49,8 +49,8 @@ early: $(PLACED_DEF)
 
 # the whole sign-off: layout to GDS and views, the own checks on the routed design and the
 # views, the command itself, the same for the ECOs of releases 1.1 and 1.3, for the four-lane
-# derivative of release 2.0 and for its layout with spare cells of release 2.1, then the
-# hand-off of all five
+# derivative of release 2.0, for its layout with spare cells of release 2.1 and for the 0.9 ns
+# grade of release 3.0, then the hand-off of all six
 signoff: final gds views
 	$(MAKE) check-gating check-vt CHECK_DEF=$(FLOW_DIR)/6_final.def
 	$(MAKE) check-scan SCAN_INPUT=$(FLOW_DIR)/6_final.odb SCAN_DIR=$(BUILD)/checks/scan_final
@@ -61,6 +61,7 @@ signoff: final gds views
 	$(MAKE) eco-leakage-signoff
 	$(MAKE) derivative-signoff
 	$(MAKE) spare-signoff
+	$(MAKE) grade-signoff
 	$(MAKE) handoff
 
 # continuous integration: function checks of every release, mutants of the derivative too, the
@@ -68,7 +69,7 @@ signoff: final gds views
 # placement, equivalence of its netlist, early constraint checks, the floorplan check and the
 # own checks
 
-ci: model-test lock function eco-function eco-leakage-function derivative-function \
+ci: model-test lock function eco-function eco-leakage-function derivative-function grade-function \
 	ci-parent eco-leakage-ci-parent derivative-ci-parent spare-ci-parent \
 	ci-flow ci-equiv early floorplan-check own-checks
 
@@ -84,3 +85,4 @@ include flow/parent.mk
 include flow/derivative.mk
 include flow/derivative_bench.mk
 include flow/spare.mk
+include flow/grade.mk

@@ -45,7 +45,7 @@ $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEWS_DIR)/$(DESIGN_TOP).v $(VIEWS_DIR)/$(DESIG
 	@mkdir -p $(dir $@) $(FLOW_LOGS)
 	VIEWS_DIR=$(VIEWS_DIR) VIEWS_KIND=physical FLOW_INPUT=$< \
 	  $(RUN_LAYOUT_CHECK) $(FLOW_LOGS)/views_physical.log $(FLOW_SCRIPTS)/views.tcl > /dev/null
-$(VIEWS_DIR)/$(DESIGN_TOP)_%.sdc: $(FLOW_DIR)/6_final.odb $(FLOW_SCRIPTS)/views.tcl flow/settings.tcl flow/sdc/$(DESIGN_TOP)_%.sdc
+$(VIEWS_DIR)/$(DESIGN_TOP)_%.sdc: $(FLOW_DIR)/6_final.odb $(FLOW_SCRIPTS)/views.tcl flow/settings.tcl $(FLOW_SDC) $(SHIFT_SDC)
 	@mkdir -p $(dir $@) $(FLOW_LOGS)
 	VIEWS_DIR=$(VIEWS_DIR) VIEWS_KIND=$* FLOW_INPUT=$< \
 	  $(RUN_LAYOUT_CHECK) $(FLOW_LOGS)/views_$*.log $(FLOW_SCRIPTS)/views.tcl > /dev/null

@@ -58,7 +58,7 @@ if {$kind eq "physical"} {
 # each mode's constraints with the budgets' clock arrivals resolved against the extracted layout
 extract_parasitics -for_timing -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
 if {$kind in {func shift}} {
-    read_sdc flow/sdc/${design}_$kind.sdc
+    read_sdc [expr {$kind eq "shift" ? $env(SHIFT_SDC) : $env(FLOW_SDC)}]
     set_propagated_clock [all_clocks]
     write_sdc -map_hpins $views/${design}_$kind.sdc
     exit

@@ -1,0 +1,107 @@
+# Release 3.0: the four-lane block of release 2.1 with mclk at 0.9 ns, for DDR5-7200 channels.
+# Its rtl is release 2.0's patched copy with the patches of derivative/7200 on top, and its
+# constraints are those of flow/sdc/7200. It runs release 2.1's flow, spare groups and decap
+# fill included, in a folder of its own.
+GRADE_NAME := 7200
+GRADE_DIR ?= $(BUILD)/$(GRADE_NAME)
+GRADE_SRC = $(GRADE_DIR)/src
+GRADE_FLOW = $(GRADE_DIR)/flow
+GRADE_VIEWS = $(GRADE_DIR)/views
+GRADE_RTL = $(addprefix $(GRADE_SRC)/,$(RTL_FILES))
+GRADE_RTL_PATCHES ?=
+GRADE_PATCHES = $(DERIV_PATCHES) $(GRADE_RTL_PATCHES)
+GRADE_CONFIG := signoff/$(TOP)_$(GRADE_NAME).toml
+GRADE_SDC_DIR := flow/sdc/$(GRADE_NAME)
+GRADE_SPARE_SETTINGS ?= derivative/$(GRADE_NAME)/spares.tcl
+GRADE_LEAKAGE_SETTINGS ?= derivative/$(GRADE_NAME)/leakage.tcl
+
+.PHONY: grade-src grade-synth grade-place grade grade-make grade-function grade-checks
+.PHONY: grade-signoff grade-handoff grade-ci-parent
+
+# patched copies of rtl/ and tb/
+grade-src: $(GRADE_SRC)/applied
+$(eval $(call digest,grade_src,$(RTL_FILES) $(wildcard rtl/macro/*.sv tb/*.sv tb/models/*.sv) $(GRADE_PATCHES)))
+$(GRADE_SRC)/applied: $(call digest_of,grade_src)
+	rm -rf $(GRADE_SRC)
+	mkdir -p $(GRADE_SRC)
+	cp -r rtl tb $(GRADE_SRC)/
+	for patch in $(GRADE_PATCHES); do patch -s -p1 -d $(GRADE_SRC) < $$patch || exit 1; done
+	cp $< $@
+
+# Synthesis prices the leakage of the faster flavours here. Without a price it mapped 14,006
+# cells to SLVT at 0.9 ns and placement kept 1,926 of them (2.7% of the instances); with 0.2 it
+# kept 576 (0.8%) and the worst placed path was 6 ps better.
+GRADE_LEAK_PRICE := 0.2
+
+GRADE_MAKE = $(MAKE) --no-print-directory ECO_LEVEL=1 DERIV_LEVEL=1 SPARE_LEVEL=1 FLOW_DIR=$(GRADE_FLOW) \
+	SYNTH_LEAK_PRICE=$(GRADE_LEAK_PRICE) \
+	RTL_FILES="$(GRADE_RTL)" VIEWS_DIR=$(GRADE_VIEWS) CHECKS_DIR=$(GRADE_DIR)/checks \
+	HANDOFF_DIR=$(GRADE_DIR)/handoff FLOORPLAN_SCRIPT=floorplan_outline \
+	FLOORPLAN_INPUTS=$(DERIV_OUTLINE) FLOW_OUTLINE_LEF=$(DERIV_OUTLINE) \
+	FLOW_SDC=$(GRADE_SDC_DIR)/$(TOP)_func.sdc LAYOUT_SDC=$(GRADE_SDC_DIR)/$(TOP)_layout.sdc \
+	SHIFT_SDC=$(GRADE_SDC_DIR)/$(TOP)_shift.sdc PARENT_SDC_DIR=flow/parent/$(GRADE_NAME) \
+	SPARE_SETTINGS_FILE=$(GRADE_SPARE_SETTINGS) \
+	PDN_INPUT=$(GRADE_FLOW)/2_3_spares.odb FINAL_INPUT=$(GRADE_FLOW)/5_4_eco.odb FINAL_SCRIPT=final_decap \
+	DERIV_LEAKAGE_SETTINGS=$(GRADE_LEAKAGE_SETTINGS) LEAKAGE_STAGE_INPUT=$(GRADE_FLOW)/5_2_repair.odb
+
+grade-synth: grade-src
+	$(GRADE_MAKE) synth
+
+grade-place: grade-src
+	$(GRADE_MAKE) place
+
+grade: grade-src
+	$(GRADE_MAKE) final gds views
+
+# any target of the flow in the grade's folder, such as GRADE_TARGETS="cts route"
+grade-make: grade-src
+	$(GRADE_MAKE) $(GRADE_TARGETS)
+
+# ci: lock, design and bench of the grade's configuration
+grade-function: grade-src
+	signoff run $(GRADE_CONFIG) --only lock,design,bench -j $(JOBS) --out $(BUILD)/signoff/grade_function
+
+# The trial at placement: worst setup at the slow corner with every port group, the stages of
+# the worst paths, the threshold voltage mix and a leakage estimate, in each mode, before the
+# clock tree is built
+TRIAL_DIR = $(GRADE_DIR)/checks/trial
+.PHONY: grade-trial
+grade-trial: grade-place
+	@mkdir -p $(TRIAL_DIR)
+	@for mode in func shift; do \
+	  CHECK_SDC=$(GRADE_SDC_DIR)/$(TOP)_$$mode.sdc FLOW_INPUT=$(GRADE_FLOW)/3_3_detail_place.odb \
+	  TRIAL_REPORT=$(TRIAL_DIR)/$$mode.txt $(RUN_LAYOUT_CHECK) $(TRIAL_DIR)/$$mode.log scripts/placement_trial.tcl \
+	  > /dev/null 2>&1 || { grep -h 'placement_trial\|Error' $(TRIAL_DIR)/$$mode.log; exit 1; }; \
+	  cat $(TRIAL_DIR)/$$mode.txt; \
+	done
+
+
+# own checks, view checks, parent check, drop-in, lanes and spares on release 3.0
+grade-checks: grade
+	$(GRADE_MAKE) check-gating check-vt CHECK_DEF=$(GRADE_FLOW)/6_final.def
+	$(GRADE_MAKE) check-scan SCAN_INPUT=$(GRADE_FLOW)/6_final.odb SCAN_DIR=$(GRADE_DIR)/checks/scan_final
+	$(GRADE_MAKE) check-xprop check-idle-power check-leakage
+	$(GRADE_MAKE) check-lef check-liberty check-netlist check-spef check-sdc check-parent
+	$(MAKE) --no-print-directory DERIV_NAME=$(GRADE_NAME) HISTOGRAM_STAGES="5_2_repair 5_3_leakage" \
+	  check-dropin check-lanes congestion-map slack-histograms
+	$(MAKE) --no-print-directory grade-check-spares grade-trial
+
+grade-signoff: grade-checks
+	signoff run $(GRADE_CONFIG) -j $(JOBS)
+
+grade-handoff:
+	$(GRADE_MAKE) handoff
+
+ifndef ECO_LEVEL
+handoff: grade-handoff
+endif
+
+# ci: the parent check of the committed views of release 3.0, timed at 0.9 ns
+grade-ci-parent:
+	$(MAKE) --no-print-directory check-parent PARENT_VIEWS=views/$(GRADE_NAME) PARENT_NETLIST=none \
+	  PARENT_SDC_DIR=flow/parent/$(GRADE_NAME) PARENT_DIR=$(BUILD)/checks/parent_ci_$(GRADE_NAME)
+
+# the routed layout picture of release 3.0 in doc/, with the spare groups drawn
+doc/routed_7200.png: $(GRADE_FLOW)/6_final.odb $(FLOW_SCRIPTS)/picture.py
+	PICTURE_DEF=$(GRADE_FLOW)/6_final.def PICTURE_OUTPUT=$@ PICTURE_MARK=spare_g \
+	$(PICTURE) > $(GRADE_FLOW)/logs/picture_routed.log 2>&1 || { tail -20 $(GRADE_FLOW)/logs/picture_routed.log; exit 1; }
