@@ -1426,13 +1426,14 @@ decides something is recorded in ``runs/``.
      - no class of error beyond a stock ASAP7 block's
      - sign-off decks
 
-Measured figures stand in ``runs/`` and in the README. The design has been
-routed and taken through the whole sign-off run (run records route-1,
-signoff-1 and power-grid). The targets that sign-off does not measure are held
-by the project's own checks: the share of flops behind clock gates, the SLVT
-share, idle standard-cell power against full load, a four-state simulation of
-the control outputs after each reset, and a scan shift through every chain
-(``make own-checks`` and ``make check-idle-power``).
+Measured figures stand in ``runs/``, in the README and in the Bracer-ECC
+releases. The design has been routed and taken through the whole sign-off run
+(run records route-1, signoff-1 and power-grid). The targets that sign-off
+does not measure are held by the project's own checks: the share of flops
+behind clock gates, the SLVT share, idle standard-cell power against full
+load, a four-state simulation of the control outputs after each reset, and a
+scan shift through every chain (``make own-checks`` and
+``make check-idle-power``).
 
 
 Four-lane derivative
