@@ -75,6 +75,12 @@ grade-trial: grade-place
 	  cat $(TRIAL_DIR)/$$mode.txt; \
 	done
 
+# Every spare type within reach of every core site outside the macros, and each hclk type within
+# reach of every hclk register on the layout's hclk net, on the placed and the final layout
+.PHONY: grade-check-spares
+grade-check-spares: $(GRADE_FLOW)/3_3_detail_place.def $(GRADE_FLOW)/6_final.def
+	tclsh scripts/check_spares.tcl -hclk_registers $(GRADE_FLOW)/reports/hclk_registers.txt flow/settings.tcl \
+	  $(GRADE_SPARE_SETTINGS) $^ $(FLOW_TECH_LEF) $(FLOW_CELL_LEFS) $(MACRO_LEFS)
 
 # own checks, view checks, parent check, drop-in, lanes and spares on release 3.0
 grade-checks: grade

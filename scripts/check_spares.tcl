@@ -1,5 +1,10 @@
+set hclk_report ""
+if {[lindex $argv 0] eq "-hclk_registers"} {
+    set argv [lassign $argv - hclk_report]
+    set argc [llength $argv]
+}
 if {$argc < 6} {
-    puts "usage: tclsh scripts/check_spares.tcl flow_settings.tcl spare_settings.tcl placed.def final.def tech.lef cell.lef... macro.lef..."
+    puts "usage: tclsh scripts/check_spares.tcl \[-hclk_registers hclk_registers.txt\] flow_settings.tcl spare_settings.tcl placed.def final.def tech.lef cell.lef... macro.lef..."
     exit 2
 }
 set lef_paths [lassign $argv flow_settings spare_settings placed_path final_path]
@@ -38,12 +43,14 @@ set spare_types {
 }
 set hclk_types {hflop hgate}
 
-# masters and sites, in um
+# masters and sites, in um, and the direction and use of each pin
 set masters {}
 set sites {}
+set pins {}
 foreach path $lef_paths {
     if {[catch {open $path} file]} { fail "cannot read $path" }
     set kind ""
+    set pin ""
     while {[gets $file line] >= 0} {
         set words [regexp -all -inline {[^\s;]+} $line]
         switch -- [lindex $words 0] {
@@ -57,6 +64,17 @@ foreach path $lef_paths {
                     set size ""
                 }
             }
+            PIN {
+                if {$kind eq "MACRO"} {
+                    set pin [lindex $words 1]
+                    dict set pins $name $pin {direction "" use ""}
+                }
+            }
+            DIRECTION - USE {
+                if {$kind eq "MACRO" && $pin ne ""} {
+                    dict set pins $name $pin [string tolower [lindex $words 0]] [lindex $words 1]
+                }
+            }
             CLASS {
                 if {$kind in {MACRO SITE} && $class eq ""} { set class [lindex $words 1] }
             }
@@ -64,7 +82,9 @@ foreach path $lef_paths {
                 if {$kind in {MACRO SITE} && $size eq ""} { set size [list [lindex $words 1] [lindex $words 3]] }
             }
             END {
-                if {$kind eq "PROPERTYDEFINITIONS" && [lindex $words 1] eq $kind} {
+                if {$pin ne "" && [lindex $words 1] eq $pin} {
+                    set pin ""
+                } elseif {$kind eq "PROPERTYDEFINITIONS" && [lindex $words 1] eq $kind} {
                     set kind ""
                 } elseif {$kind ne "" && [lindex $words 1] eq $name} {
                     if {![string is double -strict [lindex $size 0]] || ![string is double -strict [lindex $size 1]]} {
@@ -247,6 +267,132 @@ proc row_worst {positions spans y} {
     return $worst
 }
 
+# Registers on hclk, found by following the net of the hclk port through buffers, inverters and
+# clock gates to the clock pins where it ends. Positions are cell centres in dbu.
+proc hclk_registers_of {path dbu} {
+    global pins
+    if {[catch {open $path} file]} { fail "cannot read $path" }
+    set section ""
+    set statement ""
+    set places {}
+    set nets {}
+    set outputs {}
+    set root ""
+    set net ""
+    while {[gets $file line] >= 0} {
+        switch -- $section {
+            COMPONENTS {
+                if {[regexp {^\s*END\s+COMPONENTS} $line]} {
+                    set section ""
+                    continue
+                }
+                append statement " " $line
+                if {![string match *\; [string trimright $line]]} continue
+                regexp {^\s*-\s+(\S+)\s+(\S+)(.*);\s*$} $statement -> name master rest
+                set statement ""
+                set place [list $master]
+                if {[regexp {\+\s*(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*([NSEWF]+)} $rest -> x y orient]} {
+                    lappend place $x $y $orient
+                }
+                dict set places $name $place
+            }
+            NETS {
+                if {[regexp {^\s*END\s+NETS} $line]} break
+                if {[regexp {^\s*-\s+(\S+)(.*)$} $line -> net line]} { set connections {} }
+                if {$net eq ""} continue
+
+                # connections come before the first + or ;
+                set end [string first + $line]
+                if {$end < 0} { set end [string first \; $line] }
+                set text [expr {$end < 0 ? $line : [string range $line 0 [expr {$end - 1}]]}]
+                foreach {- inst pin} [regexp -all -inline {\(\s*(\S+)\s+(\S+)\s*\)} $text] {
+                    lappend connections $inst $pin
+                    if {$inst eq "PIN"} {
+                        if {$pin eq "hclk"} { set root $net }
+                        continue
+                    }
+                    if {![dict exists $places $inst]} { fail "net $net of $path names $inst, which is no component" }
+                    set master [lindex [dict get $places $inst] 0]
+                    if {[regexp {^(BUF|INV|CKINV|HB|ICG)} $master]
+                        && [dict exists $pins $master $pin] && [dict get $pins $master $pin direction] eq "OUTPUT"} {
+                        dict set outputs $inst $net
+                    }
+                }
+                if {$end >= 0} {
+                    dict set nets $net $connections
+                    set net ""
+                }
+            }
+            default {
+                regexp {^\s*(COMPONENTS|NETS)\s} $line -> section
+            }
+        }
+    }
+    close $file
+    if {$root eq ""} { fail "no net on the hclk port in $path" }
+
+    set registers {}
+    set spare_cells 0
+    set tree {buffers 0 gates 0}
+    set stray {}
+    set visited {}
+    set todo [list $root]
+    while {[llength $todo]} {
+        set todo [lassign $todo net]
+        if {[dict exists $visited $net]} continue
+        dict set visited $net 1
+        foreach {inst pin} [dict get $nets $net] {
+            if {$inst eq "PIN"} continue
+            lassign [dict get $places $inst] master x y orient
+            if {![dict exists $pins $master $pin]} {
+                lappend stray "$inst pin $pin of $master is in no LEF"
+                continue
+            }
+            set direction [dict get $pins $master $pin direction]
+            set use [dict get $pins $master $pin use]
+            if {$direction eq "OUTPUT"} continue
+            set spare [string match spare_g* $inst]
+            if {[regexp {^(BUF|INV|CKINV|HB)} $master] || ([string match ICG* $master] && $use eq "CLOCK")} {
+                if {$spare} {
+                    incr spare_cells
+                } else {
+                    dict incr tree [expr {[string match ICG* $master] ? "gates" : "buffers"}]
+                }
+                if {[dict exists $outputs $inst]} { lappend todo [dict get $outputs $inst] }
+                continue
+            }
+            if {$use ne "CLOCK"} {
+                lappend stray "hclk reaches $inst pin $pin of $master"
+                continue
+            }
+            if {$spare} {
+                incr spare_cells
+                continue
+            }
+            if {$x eq ""} {
+                lappend stray "hclk register $inst is not placed"
+                continue
+            }
+            lassign [outline $master $orient $dbu] width height
+            dict set registers $inst [list [expr {$x + $width / 2.0}] [expr {$y + $height / 2.0}]]
+        }
+    }
+    return [list $registers $spare_cells $tree $stray]
+}
+
+# hclk registers of the spare stage, names and centres in um
+set stage_registers {}
+if {$hclk_report ne ""} {
+    if {[catch {open $hclk_report} file]} { fail "cannot read $hclk_report" }
+    gets $file
+    while {[gets $file line] >= 0} {
+        if {![regexp {^(\S+)\s+(\S+)\s+(\S+)\s*$} $line -> register x y]} { fail "unparsed line of $hclk_report: $line" }
+        dict set stage_registers $register [list $x $y]
+    }
+    close $file
+    if {![dict size $stage_registers]} { fail "no register in $hclk_report" }
+}
+
 set fault_counts {}
 set reasons {}
 set layouts {}
@@ -315,11 +461,15 @@ foreach path [list $placed_path $final_path] {
         }
     }
 
-    # register column and register block, where the hclk types are judged
-    set regions [list [list [expr {$core_x1 - round($regs_column * $dbu)}] $core_y0 $core_x1 $core_y1]]
-    foreach block $spare_hclk_blocks {
-        if {[llength $block] != 4} { fail "spare_hclk_blocks entry {$block} is not four corners" }
-        lappend regions [lmap value $block { expr {round($value * $dbu)} }]
+    # register column and register block, where the hclk types are judged unless they are judged
+    # at the hclk registers
+    set regions {}
+    if {$hclk_report eq ""} {
+        lappend regions [list [expr {$core_x1 - round($regs_column * $dbu)}] $core_y0 $core_x1 $core_y1]
+        foreach block $spare_hclk_blocks {
+            if {[llength $block] != 4} { fail "spare_hclk_blocks entry {$block} is not four corners" }
+            lappend regions [lmap value $block { expr {round($value * $dbu)} }]
+        }
     }
     set hclk_pieces {}
     set hclk_count 0
@@ -395,7 +545,8 @@ foreach path [list $placed_path $final_path] {
     dict for {group hclk} $groups { incr hclk_groups $hclk }
     puts [format "check_spares: %s: %d components, %d groups (%d with hclk cells), %d spare cells, %.2f um2" \
         $label $components [dict size $groups] $hclk_groups [dict size $spares] $area]
-    puts "check_spares: $label: [dict size $pieces] rows, $site_count core sites, $hclk_count of them in the hclk regions,\
+    set hclk_domain [expr {$hclk_report eq "" ? "$hclk_count of them in the hclk regions" : "hclk types judged at the hclk registers"}]
+    puts "check_spares: $label: [dict size $pieces] rows, $site_count core sites, $hclk_domain,\
         core [um $core_x0] [um $core_y0] to [um $core_x1] [um $core_y1] um"
     puts "check_spares: $label: cells [join [lmap {type number} $cells { list $type $number }] {, }]"
 
@@ -403,6 +554,7 @@ foreach path [list $placed_path $final_path] {
     set limit [expr {$spare_reach * $dbu}]
     set over {}
     foreach type [dict keys $spare_types] {
+        if {$hclk_report ne "" && $type in $hclk_types} continue
         if {![dict exists $positions $type]} {
             puts "check_spares: $label: $type none placed"
             lappend over $type
@@ -420,6 +572,72 @@ foreach path [list $placed_path $final_path] {
         if {$distance > $limit} { lappend over $type }
         puts [format "check_spares: %s: %-6s %4d cells  worst reach %7s um at site %s %s  %s" \
             $label $type [dict get $cells $type] [um $distance] [um $x] [um $y] $verdict]
+    }
+
+    # reach of the hclk types at the hclk registers
+    if {$hclk_report ne ""} {
+        lassign [hclk_registers_of $path $dbu] registers spare_cells tree stray
+        puts "check_spares: $label: [dict size $registers] hclk registers reached from the hclk port through\
+            [dict get $tree buffers] buffers and inverters and [dict get $tree gates] clock gates, and $spare_cells spare cells"
+        foreach fault [lrange $stray 0 19] { puts "check_spares: $label: $fault" }
+        if {[llength $stray]} { lappend reasons "$label: [llength $stray] hclk tree pins not on a buffer, inverter, clock gate or register" }
+        if {![dict size $registers]} { lappend reasons "$label: no register on hclk" }
+
+        foreach type $hclk_types {
+            if {![dict exists $positions $type]} {
+                puts "check_spares: $label: $type none placed"
+                lappend over $type
+                continue
+            }
+            set worst [list -1 "" 0 0]
+            set far {}
+            dict for {register position} $registers {
+                lassign $position x y
+                set nearest ""
+                foreach spare [dict get $positions $type] {
+                    lassign $spare spare_x spare_y
+                    set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+                    if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+                }
+                if {$nearest > $limit} { lappend far $register }
+                if {$nearest > [lindex $worst 0]} { set worst [list $nearest $register $x $y] }
+            }
+            lassign $worst distance register x y
+            set verdict [expr {[llength $far] ? "above $spare_reach um at [llength $far] registers" : "ok"}]
+            if {[llength $far]} { lappend over $type }
+            puts [format "check_spares: %s: %-6s %4d cells  worst reach %7s um at register %s %s %s  %s" \
+                $label $type [dict get $cells $type] [um $distance] $register [um $x] [um $y] $verdict]
+            foreach register [lrange $far 0 9] {
+                lassign [dict get $registers $register] x y
+                puts "check_spares: $label:   $register at [um $x] [um $y]"
+            }
+        }
+
+        # the spare stage's registers of its quick placement, as a cross-check of the trace
+        set missing [lmap register [dict keys $stage_registers] {
+            if {[dict exists $registers $register]} continue
+            set register
+        }]
+        set added [lmap register [dict keys $registers] {
+            if {[dict exists $stage_registers $register]} continue
+            set register
+        }]
+        set moved [list 0 ""]
+        dict for {register position} $stage_registers {
+            if {![dict exists $registers $register]} continue
+            lassign $position stage_x stage_y
+            lassign [dict get $registers $register] x y
+            set distance [expr {abs($x - $stage_x * $dbu) + abs($y - $stage_y * $dbu)}]
+            if {$distance > [lindex $moved 0]} { set moved [list $distance $register] }
+        }
+        puts "check_spares: $label: [dict size $stage_registers] registers in [file tail $hclk_report],\
+            [llength $missing] of them not reached, [llength $added] reached and not listed,\
+            largest move from the stage's placement [um [lindex $moved 0]] um ([lindex $moved 1])"
+        foreach register [lrange $missing 0 9] { puts "check_spares: $label:   $register not reached from hclk" }
+        foreach register [lrange $added 0 9] { puts "check_spares: $label:   $register not in [file tail $hclk_report]" }
+        if {[llength $missing] || [llength $added]} {
+            lappend reasons "$label: hclk registers differ from [file tail $hclk_report]"
+        }
     }
     if {[llength $over]} {
         lappend reasons "$label: reach of [join $over {, }] above $spare_reach um"

@@ -1,4 +1,5 @@
 source flow/scripts/load.tcl
+set spare_hclk_from_registers 0
 source $env(SPARE_SETTINGS)
 
 set db [ord::get_db]
@@ -11,11 +12,47 @@ set core_y0 [$core yMin]
 set core_x1 [$core xMax]
 set core_y1 [$core yMax]
 
-# hclk spares cover the register column and the register block, where placement puts the hclk
-# registers
-set hclk_regions [list [list [expr {$core_x1 - [microns $regs_column]}] $core_y0 $core_x1 $core_y1]]
-foreach region $spare_hclk_blocks {
-    lappend hclk_regions [lmap value $region { microns $value }]
+if {$spare_hclk_from_registers} {
+    # The design is placed once, without timing, to learn where its hclk registers land, and
+    # is unplaced again before any group is added.
+    set start {}
+    foreach inst [$block getInsts] {
+        if {![$inst isPlaced]} { lappend start $inst [$inst getPlacementStatus] [$inst getLocation] }
+    }
+    global_placement -density $place_density
+
+    # hclk registers by clock
+    set hclk_registers {}
+    set report [open $env(FLOW_REPORTS)/hclk_registers.txt w]
+    puts $report "register x y"
+    foreach cell [all_registers -cells -clock hclk -edge_triggered] {
+        set inst [sta::sta_to_db_inst $cell]
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        lappend hclk_registers [list $x $y]
+        puts $report [format "%s %.3f %.3f" [$inst getName] [um $x] [um $y]]
+    }
+    close $report
+    if {![llength $hclk_registers]} { error "spares: no register on hclk" }
+    puts "spares: [llength $hclk_registers] hclk registers"
+
+    foreach {inst status location} $start {
+        $inst setLocation {*}$location
+        $inst setPlacementStatus $status
+    }
+
+    # groups within the given distance of an hclk register carry the hclk row
+    set hclk_regions [lmap position $hclk_registers { concat $position $position }]
+    set hclk_reach [microns $spare_hclk_distance]
+} else {
+    # hclk spares cover the register column and the register block, where placement puts the
+    # hclk registers
+    set hclk_regions [list [list [expr {$core_x1 - [microns $regs_column]}] $core_y0 $core_x1 $core_y1]]
+    foreach region $spare_hclk_blocks {
+        lappend hclk_regions [lmap value $region { microns $value }]
+    }
+    set hclk_reach [expr {[microns $spare_pitch] / 2}]
 }
 proc hclk_distance {x y} {
     set best ""
@@ -165,7 +202,7 @@ proc add_group {x y} {
     set number [llength $::groups]
     set name [format "spare_g%03d" $number]
     set cells_by_row $::spare_rows
-    set hclk_group [expr {[hclk_distance $x $y] <= [microns $::spare_pitch] / 2}]
+    set hclk_group [expr {[hclk_distance $x $y] <= $::hclk_reach}]
     if {$hclk_group} { lappend cells_by_row $::spare_hclk_row }
 
     # the group's own rows, or narrower stacks of the same cells for gaps between macros
@@ -272,8 +309,9 @@ for {set j 0} {$j <= $rows_y} {incr j} {
 }
 puts "spares: [llength $groups] groups on the lattice"
 
-# Manhattan reach of each type over sampled core sites, the hclk types over the register
-# column alone: each row's distance to the nearest spare by two sweeps along the samples
+# Manhattan reach of each type over sampled core sites, the hclk types over the hclk regions
+# or at the hclk registers: each row's distance to the nearest spare by two sweeps along the
+# samples
 proc worst_site {} {
     set step [microns $::spare_sample]
     set count [expr {int(($::core_x1 - $::core_x0) / $step)}]
@@ -292,6 +330,7 @@ proc worst_site {} {
         }
         if {![llength $samples]} continue
         dict for {type positions} $::positions {
+            if {$::spare_hclk_from_registers && [string match h* $type]} continue
             set distance [lrepeat $count $far]
             foreach position $positions {
                 lassign $position px py
@@ -313,6 +352,21 @@ proc worst_site {} {
                 if {[lindex $distance $k] > [lindex $worst 0]} {
                     set worst [list [lindex $distance $k] $type $x $y]
                 }
+            }
+        }
+    }
+
+    if {$::spare_hclk_from_registers} {
+        foreach type [lsort -unique [lmap {type name pins} $::spare_hclk_row { string trimright $type 01 }]] {
+            set positions [expr {[dict exists $::positions $type] ? [dict get $::positions $type] : {}}]
+            foreach register $::hclk_registers {
+                lassign $register x y
+                set nearest $far
+                foreach position $positions {
+                    lassign $position px py
+                    set nearest [expr {min($nearest, abs($px - $x) + abs($py - $y))}]
+                }
+                if {$nearest > [lindex $worst 0]} { set worst [list $nearest $type $x $y] }
             }
         }
     }
