@@ -86,3 +86,5 @@ include flow/derivative.mk
 include flow/derivative_bench.mk
 include flow/spare.mk
 include flow/grade.mk
+include flow/grade_bench.mk
+include flow/grade_rate.mk

@@ -263,6 +263,20 @@ The read is decoded in the mode applied when its lookup was accepted.
 
 The fabric must not rely on ``lk_ready`` being high in any cycle.
 
+In release 3.0, ``lk_valid`` and ``lk_data`` are registered at every edge, and
+``lk_ready`` is a register loaded from registers alone. The value of
+``lk_ready`` in the cycle that ends at edge ``n + 1`` therefore takes account of
+the lookups accepted up to edge ``n - 1``, one edge fewer than in release 2.1,
+so one more lookup can be accepted after a lookup that lowers it. For a
+lookup accepted at edge ``A`` that waits for changes, ``lk_ready`` can be high
+in the cycle that ends at ``A + 1`` and is low from the cycle that ends at
+``A + 2``. The slot condition counts the lookup accepted at the edge before as
+well, so ``lk_ready`` falls when the slots of the next lookup but one are not
+free. A lookup is handled inside the block from the edge after its acceptance,
+one cycle later than in release 2.1. This moves its history copy (see Where
+requests meet) and the log entry and count of a lookup with reserved bits by
+one cycle, and nothing else at the ports.
+
 DFI read data
 -------------
 
@@ -313,6 +327,11 @@ bursts, and lookups as long as it has room.
 
 The data and status of a retried return come from the retry pass.
 
+In release 3.0, ``rr_ready`` is registered, and a read's slots are freed from
+that register one edge after its last return is taken. The block takes this
+into account when it forms ``lk_ready``, and the returns, their timing and the
+rate are those of release 2.1.
+
 
 Where requests meet
 ===================
@@ -328,10 +347,20 @@ Where requests meet
        changes queued for its table and region at its acceptance are
        written, and its copy includes them. A change queued after the
        acceptance is not waited for and is not in the copy. The copy
-       reaches the read at most 13 cycles after acceptance. A lookup
-       accepted two or more cycles after a return was first offered on
-       ``rr_valid`` sees that return's change. For a lookup accepted earlier
-       the order is free, and it may or may not see it.
+       reaches the read at most 13 cycles after acceptance in release 2.1
+       and 14 in release 3.0. A lookup accepted two or more cycles after a
+       return was first offered on ``rr_valid`` sees that return's change.
+       For a lookup accepted earlier the order is free, and it may or may
+       not see it.
+   * - two lookups accepted in consecutive cycles, the first waiting for
+       changes (release 3.0)
+     - The second lookup's slots are taken at once, so its bursts are
+       matched as usual. It waits in the block until the first has read
+       its history, then waits for the changes to its own region that were
+       queued when it was accepted. Its copy reaches the read at most 25
+       cycles after its acceptance, and if that is after the return's
+       verdict needs it, the lanes hold until it arrives, delaying this
+       return and those behind it.
    * - several reads of one region in flight, with changes of different
        devices or outcomes
      - Every change is applied, but the order of changes of different kinds

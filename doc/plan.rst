@@ -1798,6 +1798,200 @@ longest arrival time must read at least 51.2 GB/s with clean data. A run at a
 share for which this section claims the channel's rate must read at least
 51.2 GB/s, and no run may read more than 2% over its bound.
 
+Rate at 0.9 ns
+--------------
+
+Release 3.0 runs ``mclk`` at 0.9 ns against the DDR5-7200 channel's
+57.6 GB/s. The slots, lanes and update queue count in cycles, so every bound
+of the section above holds in B per cycle, and dividing it by the period in ns
+gives GB/s. The lanes' 64 B per cycle are 71.1 GB/s, and the channel needs
+51.84 B per cycle.
+
+Clean reads serve the channel at every arrival time up to 64 cycles. At 64
+the slots carry 4096 / 75 = 54.6 B per cycle in normal mode (60.7 GB/s) and
+4096 / 76 = 53.9 B per cycle in lockstep (59.9 GB/s), 5% and 4% above the
+channel. Retries leave less room than at 1.0 ns. The lanes alone fall below
+the channel above h = 0.23, and at 64 cycles the ring figure is 54.2 GB/s
+(52.9 in lockstep), so at that arrival time the channel is served only
+without retries. A twentieth of the reads retried there reads 55.9 GB/s
+(55.8 in lockstep), and a quarter in lockstep reads 3.3% below the ring
+figure, against 2.4% at 1.0 ns on release 2.0's RTL. With at most a fifth of
+the reads retried the channel is served at every arrival time up to 52
+cycles, where the lanes set 59.3 GB/s and the slots, with retried reads one
+ring apart, carry 63.2 GB/s (61.5 in lockstep).
+
+Changes spread over the tables keep the channel's rate at every share
+measured, with 60.4 GB/s left when every return queues a change. On one table
+the bound 64 / (1 + 2c) B per cycle falls to 51.84 at c = 0.117, so there the
+channel's rate holds for c up to 0.11 and not at c = 0.125.
+
+In the table, q and c are the shares measured in the window, and the bound
+and ring figure are taken at those shares. The retry runs retry whole reads,
+so h = q in both modes. The change runs read every burst 32 cycles after its
+lookup, where the slots carry 105.8 GB/s. The figures are of release 2.0's
+RTL with the port registers of ``derivative/7200/ports.patch``.
+
+.. list-table:: Rate at 0.9 ns in GB/s (make grade-arrival for the clean runs and every read retried, make grade-rate for the others)
+   :header-rows: 1
+   :widths: 16 8 5 29 9 9 10 8
+
+   * - Run
+     - q or c
+     - D
+     - Bound in B per cycle
+     - Bound
+     - Ring figure
+     - Measured
+     - Claim
+   * - normal, clean
+     - 0
+     - 64
+     - 4096 / (D + 11)
+     - 60.68
+     - 60.68
+     - 60.87
+     - 57.6
+   * - lockstep, clean
+     - 0
+     - 64
+     - 4096 / (D + 12)
+     - 59.88
+     - 59.88
+     - 59.94
+     - 57.6
+   * - normal, retries
+     - 0.0500
+     - 64
+     - min(64 / (1 + q), 4096 / (D + 11 + 9q))
+     - 60.32
+     - 54.18
+     - 55.87
+     - none
+   * - lockstep, retries
+     - 0.0501
+     - 64
+     - min(64 / (1 + q), 4096 / (D + 12 + 10q))
+     - 59.49
+     - 52.92
+     - 55.79
+     - none
+   * - normal, retries
+     - 0.1994
+     - 64
+     - min(64 / (1 + q), 4096 / (D + 11 + 9q))
+     - 59.26
+     - 54.18
+     - 53.29
+     - none
+   * - lockstep, retries
+     - 0.2000
+     - 64
+     - min(64 / (1 + q), 4096 / (D + 12 + 10q))
+     - 58.35
+     - 52.92
+     - 51.64
+     - none
+   * - normal, retries
+     - 0.2500
+     - 64
+     - min(64 / (1 + q), 4096 / (D + 11 + 9q))
+     - 56.89
+     - 54.18
+     - 52.99
+     - none
+   * - lockstep, retries
+     - 0.2496
+     - 64
+     - min(64 / (1 + q), 4096 / (D + 12 + 10q))
+     - 56.91
+     - 52.92
+     - 51.17
+     - none
+   * - normal, retries
+     - 0.2000
+     - 52
+     - min(64 / (1 + q), 4096 / (D + 11 + 9q))
+     - 59.26
+     - 59.26
+     - 59.26
+     - 57.6
+   * - lockstep, retries
+     - 0.2000
+     - 52
+     - min(64 / (1 + q), 4096 / (D + 12 + 10q))
+     - 59.26
+     - 59.26
+     - 59.26
+     - 57.6
+   * - normal, every read retried
+     - 1
+     - 64
+     - 64 / (1 + q)
+     - 35.56
+     - 35.56
+     - 35.68
+     - none
+   * - lockstep, every read retried
+     - 1
+     - 64
+     - 64 / (1 + q)
+     - 35.56
+     - 35.56
+     - 35.56
+     - none
+   * - changes spread over the tables
+     - 0.6244
+     - 32
+     - min(64, 64 / c)
+     - 71.11
+     -
+     - 71.11
+     - 57.6
+   * - changes spread over the tables
+     - 0.7494
+     - 32
+     - min(64, 64 / c)
+     - 71.11
+     -
+     - 70.10
+     - 57.6
+   * - changes spread over the tables
+     - 0.9993
+     - 32
+     - min(64, 64 / c)
+     - 71.11
+     -
+     - 60.44
+     - 57.6
+   * - every read on one table
+     - 0.1096
+     - 32
+     - 64 / (1 + 2c)
+     - 58.33
+     -
+     - 58.33
+     - 57.6
+   * - every read on one table
+     - 0.1243
+     - 32
+     - 64 / (1 + 2c)
+     - 56.95
+     -
+     - 56.89
+     - none
+   * - every read on one table
+     - 0.2496
+     - 32
+     - 64 / (1 + 2c)
+     - 47.43
+     -
+     - 47.66
+     - none
+
+A clean run with every burst 64 cycles after its lookup must read at least
+57.6 GB/s, as must every run marked with that claim. No run may read more than
+2% over its bound, and no share may lie more than 0.01 from the one set.
+
 Floorplan and utilization
 -------------------------
 
@@ -2067,6 +2261,314 @@ fill to the netlist and carry no signal pin. The kit has no Liberty view of
 them, so their leakage and capacitance are in no power, timing or IR figure.
 ``build/6400-spare/flow/reports/decap.txt`` gives their count and area by
 region.
+
+
+Port registers at 0.9 ns
+========================
+
+Release 3.0 runs ``mclk`` at 0.9 ns and keeps the port budgets in ps, so the
+block keeps 100 ps less of every ``mclk`` port path than release 2.1 did. Four
+port groups of release 2.1 would then fail:
+
+.. list-table:: Setup at SS of the mclk port groups (release 2.1 from make check-liberty, run spare-1, and the same less 100 ps, an estimate)
+   :header-rows: 1
+   :widths: 28 8 12 26 26
+
+   * - Ports
+     - Dir
+     - Budget
+     - Release 2.1 at 1.0 ns
+     - Release 2.1 logic at 0.9 ns
+   * - ``lk_valid``, ``lk_data``
+     - in
+     - 400 ps
+     - 52.8 ps
+     - -47.2 ps
+   * - ``rr_ready``
+     - in
+     - 450 ps
+     - 64.2 ps
+     - -35.8 ps
+   * - ``lk_ready``
+     - out
+     - 400 ps
+     - 79.5 ps
+     - -20.5 ps
+   * - read return
+     - out
+     - 450 ps
+     - 90.4 ps
+     - -9.6 ps
+   * - DFI read data
+     - in
+     - 550 ps
+     - 131.6 ps
+     - 31.6 ps
+   * - ``mrst_n``
+     - in
+     - 500 ps
+     - 286.4 ps
+     - 186.4 ps
+
+In release 2.1 the lookup inputs ran through the acceptance (``lk_valid``
+and ``lk_ready``) into the wait match, the slot pointer and the ready
+register, and ``rr_ready`` ran into the skid and hold logic of the return and
+into the slot release. Release 3.0's patch ``derivative/7200/ports.patch``,
+applied after the four-lane patch, removes that logic from the port paths.
+Every ``mclk`` input lands in a register with no logic in front of it, every
+``mclk`` output leaves a register through buffers only, and each handshake
+gets a skid entry, so that ``lk_ready`` and ``rr_ready`` are registered on
+both sides. The lanes, the first-pass and retry latencies, the clean rates
+and the DFI window are those of release 2.1. Retry and change rates move by
+at most 1.1% (section Rate at 0.9 ns).
+
+.. list-table:: Where the mclk ports land
+   :header-rows: 1
+   :widths: 26 40 34
+
+   * - Port
+     - Register
+     - Logic between port and register
+   * - ``dfi_rddata``
+     - ``burst_data`` in ``u_ingress``, behind a gate that is open while a
+       lookup waits for its bursts
+     - none
+   * - ``dfi_rddata_valid``
+     - ``dfi_valid`` in ``u_ingress``. A copy of the internal reset masks it
+       behind the register, as the reset branch did before.
+     - none
+   * - ``lk_valid``, ``lk_data``
+     - ``port_valid`` and ``port_data`` in ``u_history``, loaded at every
+       edge while ``lk_ready`` or ``port_offered`` is high
+     - none
+   * - ``rr_ready``
+     - ``sent_ready`` in ``u_egress``. ``rr_ready`` also reaches the enables
+       of four clock gates (return register, ``rr_valid``, skid entry,
+       ``skid_valid``) through ``rr_free = !rr_valid | rr_ready``.
+     - none
+   * - ``mrst_n``
+     - ``mrst_q`` at the top, and the ``lk_ready`` register (see Resets
+       below)
+     - one AND gate, on the path to the ``lk_ready`` register only
+   * - ``lk_ready``
+     - ``lk_ready_q`` in ``u_history``
+     - buffers only
+   * - ``rr_valid``, ``rr_data``, ``rr_id``, ``rr_status``
+     - the read-return register in ``u_egress``
+     - buffers only
+
+Lookup path
+-----------
+
+A lookup accepted at edge A is held in the port register in the cycle that
+ends at A + 1, where ``lk_accept`` (``port_valid`` and ``port_offered``)
+marks it. At A + 1 its slots are allocated and its ID, table and region are
+written to the slot table, whatever the error history does, so that its
+bursts, the first of which is captured at A + 8, always find it open. At the
+same edge the lookup register of the error history takes it if it is ready,
+and otherwise the skid entry does. The lookup register takes the skid entry
+once the lookup ahead of it has read its table.
+
+.. list-table:: Lookup registers
+   :header-rows: 1
+   :widths: 34 8 58
+
+   * - Register
+     - Bits
+     - Use
+   * - ``port_valid``, ``port_offered``, ``port_data``
+     - 34
+     - ``lk_valid``, ``lk_ready`` and ``lk_data`` at the last edge
+   * - ``skid_valid``, ``skid_table``, ``skid_region``, ``skid_mask``
+     - 20
+     - an accepted lookup that the lookup register could not take, and the
+       queue entries that it waits for
+   * - ``lookup_ready``
+     - 1
+     - the lookup register can take a lookup at the next edge: out of
+       reset, tables cleared, and no lookup waiting for changes
+   * - ``lk_ready_q``
+     - 1
+     - ``lk_ready``
+
+``lk_ready`` is formed from registers alone and loaded at edge n for the
+cycle that ends at n + 1. It is high only if ``lookup_ready`` will be set
+after edge n, the update queue is not low, no configuration change drains,
+the configuration is applied, and the slots of a lookup accepted at n + 1 are
+free. In every cycle in which ``lk_ready`` is high, the lookup register
+therefore takes whatever lookup waits for it, so a lookup accepted at n + 1
+finds the skid entry empty. It enters the lookup register at n + 2 or waits
+in the skid entry, and then ``lk_ready`` is low until the cycle in which the
+lookup register takes it, so one entry is enough. It is the lookup accepted at n, which
+``lk_ready`` could not yet take into account, that may keep the lookup
+register busy. ``lk_ready`` therefore falls one cycle later than in release
+2.1, and one more lookup can be accepted after a lookup that waits for
+changes.
+
+The slots of a lookup accepted at n + 1 are allocated at n + 2, behind the
+lookup in the port register and the one that ``lk_ready`` may let pass at
+n. Its first slot therefore lies zero, one or two reads past the allocation
+pointer, and the check reads the busy bits as they stand after edge n,
+including a slot freed at that edge.
+
+A lookup waits for the changes queued up to the edge that accepted it, as in
+release 2.1. While it is in the port register these are exactly the valid
+queue entries, so the change that arrives in that cycle is left out. A lookup
+in the skid entry keeps its set in ``skid_mask``, and an entry queued later
+for its table and region does not start its read-modify-write before the
+lookup has left the skid entry, so that the change stays out of its copy. The
+update queue no longer holds the lookup register back. A lookup is accepted
+only while at most four entries are queued, one more can arrive in the cycle
+of its acceptance, and so it still waits for at most five changes and gets
+its copy at most 13 cycles after the lookup register takes it.
+
+Copy and fetch
+--------------
+
+The lookup register takes a lookup one edge later than in release 2.1, and
+the bursts are still captured 8 to 64 cycles after the port's acceptance, so
+the copy comes one cycle nearer to the fetch (see Four-lane derivative,
+Copy-valid bit):
+
+.. list-table:: Latest copy and earliest fetch in release 3.0, after acceptance edge A, no lookup waiting ahead
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Mode
+     - Copy written
+     - Copy captured
+     - Margin
+   * - normal
+     - A + 14
+     - A + 15
+     - 0
+   * - lockstep
+     - A + 13
+     - A + 16
+     - 2
+
+Normal mode loses its cycle of margin, and lockstep keeps two. Without
+contention the copy is therefore still in the table when it is fetched, and
+the first-pass and retry latencies stay 9 and 19 cycles. With the copy
+delayed by one more cycle (the four-lane derivative's late-copy patch applied
+by hand to the patched copy) every run of the testbench still passed at 0.9
+ns.
+
+A lookup accepted in the cycle after a lookup that waits for changes waits in
+the skid entry. The lookup register is ready again one cycle before the first
+lookup's copy is written, which is at most A + 12 for a second lookup
+accepted at A, so the second copy is written at most 12 + 13 = 25 cycles
+after its acceptance. At the shortest DFI latency that is up to 11 cycles
+after its fetch in normal mode and 10 in lockstep. The copy-valid bit then
+raises the hold until the copy is written, and the return and every return
+behind it are delayed by as many cycles. The read still decodes with its own
+copy. This is the one case in which a copy is late without a fault. It needs
+two lookups in consecutive cycles, the first waiting for a change to its
+region, and is contention in the sense of the latency bounds.
+
+Read return
+-----------
+
+The read-return register, its skid entry and the hold behave as in release
+2.1, cycle for cycle, and only their form changes. ``rr_ready`` reaches the
+enables of the clock gates of the return register, ``rr_valid``, the skid
+entry and ``skid_valid``, and the ``sent_ready`` register, and no other
+logic:
+
+.. list-table:: Read-return registers
+   :header-rows: 1
+   :widths: 26 36 38
+
+   * - Register
+     - Gate enable
+     - Value loaded
+   * - ``rr_data``, ``rr_id``, ``rr_status``, ``rr_slot``, ``rr_last``,
+       ``rr_pair``
+     - ``rr_free`` and a return due (skid entry full or a verdict leaving
+       the lanes)
+     - the skid entry if it is full, else the new return
+   * - ``rr_valid``
+     - ``rr_free``
+     - skid entry full or a new return
+   * - skid entry
+     - a new return while ``rr_free`` is low
+     - the new return
+   * - ``skid_valid``
+     - full and ``rr_free``, or empty and a new return while ``rr_free`` is
+       low
+     - its inverse
+   * - ``sent_valid``, ``sent_ready``, ``sent_slot``, ``sent_last``,
+       ``sent_pair``
+     - ``rr_valid`` or ``sent_valid``
+     - ``rr_valid``, ``rr_ready`` and the return's slot, last flag and mode
+
+The hold is ``skid_valid`` or a register of the other causes (the update
+queue low, a late copy), which is the value that release 2.1's hold register
+took. A read's slots are freed from the sent register one edge after its last
+return is taken, and the slot check of ``lk_ready`` sees the freed slot at
+that edge. ``lk_ready`` therefore rises at the same edge as in release 2.1,
+and the slot turnover stays D + 11 cycles in normal mode and D + 12 in
+lockstep (Rate against arrival time and retry share).
+
+Resets
+------
+
+``lk_ready`` must be low in the cycle after the first edge that samples
+``mrst_n`` low (Bracer-ECC interface, section Resets), and a register can
+fall there only from the pin itself. ``mrst_n`` therefore reaches the D input
+of ``lk_ready_q`` through one AND gate, besides the reset register. This is
+the one piece of logic between an ``mclk`` input and a register. ``mrst_n``
+kept 286.4 ps of setup in release 2.1 (run spare-1), which leaves room at 0.9
+ns for the gate and the route from its pin on the south edge to the lookup
+pins on the west edge. The last lookup can thus be accepted at the first edge
+that samples ``mrst_n`` low, before the internal reset is active, and it is
+dropped with every other read. The port register, the skid entry and the
+sent register are cleared or masked by the internal reset, and every other
+reset rule of section Resets holds as written.
+
+Results
+-------
+
+The patched copy (``make grade-src GRADE_RTL_PATCHES=derivative/7200/ports.patch``)
+was run with ``signoff run signoff/bracer_ecc_7200.toml --only
+lock,design,bench,coverage,mutants``, with ``make grade-bench-1ns``, which
+runs the same twelve runs with ``+period_ns=1``, and with ``make
+check-xprop`` on the patched RTL:
+
+.. list-table:: Results of the port patch
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 0.9 ns
+     - 1.0 ns
+   * - ``read_gbps``, normal and lockstep workloads
+     - 71.11, 71.11
+     - 64.00, 64.00
+   * - ``first_pass_cycles``, ``retry_cycles``
+     - 9, 19
+     - 9, 19
+   * - runs passed
+     - 12 of 12
+     - 12 of 12
+   * - coverage, lines and branches
+     - 100%, 100%
+     -
+   * - mutants caught, all and control
+     - 28 of 30, 19 of 20
+     -
+   * - four-state check
+     - pass
+     -
+
+The locked testbench reaches the skid entry of the lookup once, in its
+configuration run, and never holds a later queue entry back for it, and none
+of its runs offers a burst in the first cycle after ``mrst_n`` rises. A lookup
+that waits in the skid entry with the wrong set of changes, a later entry
+written before its read, and a burst taken in that first cycle each pass
+every run, so these rules rest on this section and on the review of the RTL.
+The protocol models (section Protocol models) describe release 2.1's lookup
+port and leave the port register and the skid entry out.
 
 
 Releases

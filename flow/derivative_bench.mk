@@ -11,24 +11,30 @@ BENCH_FIRST_ERROR = grep -m 1 '^ERROR\|%Error' $(1)
 
 # Reads at the longest DFI arrival time, clean and with every read retried, in both modes.
 # The lost-irq bench gets its own copy, so the locked copy in the source folder stays as it is.
+# A release names its runs by a prefix: PREFIX_SRC (patched rtl and tb), PREFIX_RTL, PREFIX_DIR
+# for the bench copy, PREFIX_CHECKS for the results, PREFIX_PATCHES for the bench,
+# PREFIX_PERIOD_NS and PREFIX_MIN_GBPS, the channel's rate that clean reads must reach.
+ARRIVAL_SRC = $(DERIV_SRC)
+ARRIVAL_RTL = $(DERIV_RTL)
 ARRIVAL_DIR = $(DERIV_DIR)/arrival
 ARRIVAL_CHECKS = $(DERIV_DIR)/checks/arrival
 ARRIVAL_PATCH = derivative/$(DERIV_NAME)/arrival_tb.patch
-ARRIVAL_BENCH = $(ARRIVAL_DIR)/tb/bracer_tb_pkg.sv $(ARRIVAL_DIR)/tb/bracer_ecc_tb.sv
+ARRIVAL_PATCHES = $(ARRIVAL_PATCH)
+ARRIVAL_PERIOD_NS := 1
 ARRIVAL_RUNS := normal lockstep normal_retried lockstep_retried
 ARRIVAL_MIN_GBPS := 51.2
 
-bench-6400-arrival: derivative-src
-	rm -rf $(ARRIVAL_DIR) $(ARRIVAL_CHECKS)
-	mkdir -p $(ARRIVAL_DIR) $(ARRIVAL_CHECKS)
-	cp -r $(DERIV_SRC)/tb $(ARRIVAL_DIR)/
-	patch -s -p1 -d $(ARRIVAL_DIR) < $(ARRIVAL_PATCH)
-	$(BENCH_BUILD) -Mdir $(ARRIVAL_CHECKS)/obj $(DERIV_RTL) $(ARRIVAL_BENCH) > $(ARRIVAL_CHECKS)/build.log 2>&1 \
-	  || { grep -A4 '%Error' $(ARRIVAL_CHECKS)/build.log | head -20; exit 1; }
+define arrival_runs
+	rm -rf $($(1)_DIR) $($(1)_CHECKS)
+	mkdir -p $($(1)_DIR) $($(1)_CHECKS)
+	cp -r $($(1)_SRC)/tb $($(1)_DIR)/
+	for patch in $($(1)_PATCHES); do patch -s -p1 -d $($(1)_DIR) < $$patch || exit 1; done
+	$(BENCH_BUILD) -Mdir $($(1)_CHECKS)/obj $($(1)_RTL) $($(1)_DIR)/tb/bracer_tb_pkg.sv $($(1)_DIR)/tb/bracer_ecc_tb.sv \
+	  > $($(1)_CHECKS)/build.log 2>&1 || { grep -A4 '%Error' $($(1)_CHECKS)/build.log | head -20; exit 1; }
 	@status=0; for run in $(ARRIVAL_RUNS); do \
-	  log=$(ARRIVAL_CHECKS)/$$run.log; \
-	  case $$run in *_retried) load=retried; bound=none;; *) load=clean; bound=$(ARRIVAL_MIN_GBPS);; esac; \
-	  $(ARRIVAL_CHECKS)/obj/bench +test=arrival_$$run +lanes=4 +period_ns=1 > $$log 2>&1; code=$$?; \
+	  log=$($(1)_CHECKS)/$$run.log; \
+	  case $$run in *_retried) load=retried; bound=none;; *) load=clean; bound=$($(1)_MIN_GBPS);; esac; \
+	  $($(1)_CHECKS)/obj/bench +test=arrival_$$run +lanes=4 +period_ns=$($(1)_PERIOD_NS) > $$log 2>&1; code=$$?; \
 	  gbps=$$(awk '$$1 == "FIGURE" && $$2 == "read_gbps" { print $$3 }' $$log); \
 	  reads=$$(sed -n 's/^arrival: //p' $$log); \
 	  if [ $$code -ne 0 ] || ! $(call BENCH_PASSED,$$log); then \
@@ -42,20 +48,28 @@ bench-6400-arrival: derivative-src
 	  fi; \
 	  case $$verdict in PASS) ;; *) status=1;; esac; \
 	  echo "$${run%_retried} $$load: $${reads:-no read count}, read_gbps $${gbps:-none}, bound $$bound, $$verdict" \
-	    | tee -a $(ARRIVAL_CHECKS)/summary.txt; \
+	    | tee -a $($(1)_CHECKS)/summary.txt; \
 	done; exit $$status
+endef
+
+bench-6400-arrival: derivative-src
+	$(call arrival_runs,ARRIVAL)
 
 # Rate against retry share and against the history changes queued, one run per entry of
-# RATE_RUNS (run:share:arrival time). Each line gives the measured share and rate beside the
-# specification's bound at the measured share, and for retries the rate of retried reads one
-# ring of slots apart. A run fails on a share more than RATE_SHARE_TOLERANCE off its own, a
-# rate more than 2% over the bound, or, for a run in RATE_CLAIMED, a rate below the channel's
-# 51.2 GB/s. The change runs use 32 cycles of arrival time, at which the slots carry
-# 64 x 64 / 43 = 95 GB/s, well clear of the lanes' 64.
+# PREFIX_RUNS (run:share:arrival time), named by a prefix as the arrival runs are. Each line
+# gives the measured share and rate beside the specification's bound at the measured share, and
+# for retries the rate of retried reads one ring of slots apart, all in GB/s at PREFIX_PERIOD_NS.
+# A run fails on a share more than RATE_SHARE_TOLERANCE off its own, a rate more than 2% over
+# the bound, or, for a run in PREFIX_CLAIMED, a rate below the channel's PREFIX_CHANNEL_GBPS.
+# The change runs use 32 cycles of arrival time, at which the slots carry 64 x 64 / 43 B per
+# cycle, well clear of the lanes' 64.
+RATE_SRC = $(DERIV_SRC)
+RATE_RTL = $(DERIV_RTL)
 RATE_DIR = $(DERIV_DIR)/rate
 RATE_CHECKS = $(DERIV_DIR)/checks/rate
 RATE_PATCH = derivative/$(SPARE_NAME)/rate_tb.patch
-RATE_BENCH = $(RATE_DIR)/tb/bracer_tb_pkg.sv $(RATE_DIR)/tb/bracer_ecc_tb.sv
+RATE_PATCHES = $(ARRIVAL_PATCH) $(RATE_PATCH)
+RATE_PERIOD_NS := 1
 RATE_RUNS := retry_normal:0.05:64 retry_lockstep:0.05:64 retry_normal:0.2:64 retry_lockstep:0.2:64 \
 	retry_normal:0.25:64 retry_lockstep:0.25:64 retry_normal:0.2:52 retry_lockstep:0.2:52 \
 	change_spread:0.625:32 change_spread:0.75:32 change_spread:1:32 change_table:0.125:32 change_table:0.25:32
@@ -65,9 +79,9 @@ RATE_CHANNEL_GBPS := 51.2
 RATE_SHARE_TOLERANCE := 0.01
 RATE_OVER_BOUND := 1.02
 
-# bound in GB/s at 1.0 GHz for a run, share and arrival time, and with $(4) set to ring, the
-# rate with retried reads one ring apart
-RATE_FORMULA = awk -v run=$(1) -v s=$(2) -v d=$(3) -v ring=$(4) 'function min(a, b) { return a < b ? a : b } BEGIN { \
+# bound in GB/s for a run, share, arrival time and period, and with $(4) set to ring, the rate
+# with retried reads one ring apart
+RATE_FORMULA = awk -v run=$(1) -v s=$(2) -v d=$(3) -v ring=$(4) -v p=$(5) 'function min(a, b) { return a < b ? a : b } BEGIN { \
 	  extra = ring == "ring" && s > 0; \
 	  if (run == "retry_normal") r = min(64 / (1 + s), 4096 / (d + 11 + (extra ? 9 : 9 * s))); \
 	  else if (run == "retry_lockstep") r = min(64 / (1 + s), 4096 / (d + 12 + (extra ? 10 : 10 * s))); \
@@ -75,27 +89,26 @@ RATE_FORMULA = awk -v run=$(1) -v s=$(2) -v d=$(3) -v ring=$(4) 'function min(a,
 	  else if (run == "change_spread" && s > 0) r = min(min(64, 4096 / (d + 11)), 64 / s); \
 	  else if (run == "change_table") r = min(min(64, 4096 / (d + 11)), 64 / (1 + 2 * s)); \
 	  else exit 1; \
-	  printf "%.2f", r }'
+	  printf "%.2f", r / p }'
 
-bench-6400-rate: derivative-src
-	rm -rf $(RATE_DIR) $(RATE_CHECKS)
-	mkdir -p $(RATE_DIR) $(RATE_CHECKS)
-	cp -r $(DERIV_SRC)/tb $(RATE_DIR)/
-	patch -s -p1 -d $(RATE_DIR) < $(ARRIVAL_PATCH)
-	patch -s -p1 -d $(RATE_DIR) < $(RATE_PATCH)
-	$(BENCH_BUILD) -Mdir $(RATE_CHECKS)/obj $(DERIV_RTL) $(RATE_BENCH) > $(RATE_CHECKS)/build.log 2>&1 \
-	  || { grep -A4 '%Error' $(RATE_CHECKS)/build.log | head -20; exit 1; }
-	@status=0; for entry in $(RATE_RUNS); do \
+define rate_runs
+	rm -rf $($(1)_DIR) $($(1)_CHECKS)
+	mkdir -p $($(1)_DIR) $($(1)_CHECKS)
+	cp -r $($(1)_SRC)/tb $($(1)_DIR)/
+	for patch in $($(1)_PATCHES); do patch -s -p1 -d $($(1)_DIR) < $$patch || exit 1; done
+	$(BENCH_BUILD) -Mdir $($(1)_CHECKS)/obj $($(1)_RTL) $($(1)_DIR)/tb/bracer_tb_pkg.sv $($(1)_DIR)/tb/bracer_ecc_tb.sv \
+	  > $($(1)_CHECKS)/build.log 2>&1 || { grep -A4 '%Error' $($(1)_CHECKS)/build.log | head -20; exit 1; }
+	@status=0; for entry in $($(1)_RUNS); do \
 	  run=$${entry%%:*}; share=$${entry#*:}; arrival=$${share#*:}; share=$${share%%:*}; \
 	  case $$run in retry_*) symbol=q;; *) symbol=c;; esac; \
-	  case " $(RATE_CLAIMED) " in *" $$entry "*) claim=$(RATE_CHANNEL_GBPS);; *) claim=none;; esac; \
-	  log=$(RATE_CHECKS)/$$run-$$share-$$arrival.log; \
-	  timeout 600 $(RATE_CHECKS)/obj/bench +test=rate_$$run +share=$$share +arrival=$$arrival +lanes=4 +period_ns=1 \
-	    < /dev/null > $$log 2>&1; code=$$?; \
+	  case " $($(1)_CLAIMED) " in *" $$entry "*) claim=$($(1)_CHANNEL_GBPS);; *) claim=none;; esac; \
+	  log=$($(1)_CHECKS)/$$run-$$share-$$arrival.log; \
+	  timeout 600 $($(1)_CHECKS)/obj/bench +test=rate_$$run +share=$$share +arrival=$$arrival +lanes=4 \
+	    +period_ns=$($(1)_PERIOD_NS) < /dev/null > $$log 2>&1; code=$$?; \
 	  gbps=$$(awk '$$1 == "FIGURE" && $$2 == "read_gbps" { print $$3 }' $$log); \
 	  measured=$$(awk '$$1 == "FIGURE" && $$2 == "share" { print $$3 }' $$log); \
-	  formula=$$($(call RATE_FORMULA,$$run,$${measured:-$$share},$$arrival,bound)); \
-	  ring=$$($(call RATE_FORMULA,$$run,$${measured:-$$share},$$arrival,ring)); \
+	  formula=$$($(call RATE_FORMULA,$$run,$${measured:-$$share},$$arrival,bound,$($(1)_PERIOD_NS))); \
+	  ring=$$($(call RATE_FORMULA,$$run,$${measured:-$$share},$$arrival,ring,$($(1)_PERIOD_NS))); \
 	  if [ $$code -ne 0 ] || ! $(call BENCH_PASSED,$$log); then \
 	    verdict="FAIL, $$($(call BENCH_FIRST_ERROR,$$log) || tail -1 $$log)"; \
 	  elif [ -z "$$gbps" ] || [ -z "$$measured" ]; then \
@@ -113,8 +126,12 @@ bench-6400-rate: derivative-src
 	  fi; \
 	  case $$verdict in PASS) ;; *) status=1;; esac; \
 	  echo "$$run $$symbol $$share at $$arrival cycles: share $${measured:-none}, read_gbps $${gbps:-none}, bound $${formula:-none}$${ring:+, ring $$ring}, claim $$claim, $$verdict" \
-	    | tee -a $(RATE_CHECKS)/summary.txt; \
+	    | tee -a $($(1)_CHECKS)/summary.txt; \
 	done; exit $$status
+endef
+
+bench-6400-rate: derivative-src
+	$(call rate_runs,RATE)
 
 # The history copy delayed by one cycle on its way to the slot table. The derivative must pass
 # every locked run with it, and release 1.1's rtl at four lanes must fail, through the fetch
