@@ -8,20 +8,27 @@ GRADE_SRC = $(GRADE_DIR)/src
 GRADE_FLOW = $(GRADE_DIR)/flow
 GRADE_VIEWS = $(GRADE_DIR)/views
 GRADE_RTL = $(addprefix $(GRADE_SRC)/,$(RTL_FILES))
-GRADE_RTL_PATCHES ?=
+GRADE_RTL_PATCHES ?= derivative/7200/ports.patch
 GRADE_PATCHES = $(DERIV_PATCHES) $(GRADE_RTL_PATCHES)
 GRADE_CONFIG := signoff/$(TOP)_$(GRADE_NAME).toml
 GRADE_SDC_DIR := flow/sdc/$(GRADE_NAME)
 GRADE_SPARE_SETTINGS ?= derivative/$(GRADE_NAME)/spares.tcl
 GRADE_LEAKAGE_SETTINGS ?= derivative/$(GRADE_NAME)/leakage.tcl
+# the grade's own bound on standard-cell leakage at ss, spares included
+GRADE_LEAKAGE_SS_MAX_MW := 0.60
 
 .PHONY: grade-src grade-synth grade-place grade grade-make grade-function grade-checks
 .PHONY: grade-signoff grade-handoff grade-ci-parent
 
-# patched copies of rtl/ and tb/
+# patched copies of rtl/ and tb/, with the digest of their inputs in the grade's own folder, so
+# that folders built with other patches stand side by side
 grade-src: $(GRADE_SRC)/applied
-$(eval $(call digest,grade_src,$(RTL_FILES) $(wildcard rtl/macro/*.sv tb/*.sv tb/models/*.sv) $(GRADE_PATCHES)))
-$(GRADE_SRC)/applied: $(call digest_of,grade_src)
+GRADE_SRC_INPUTS = $(RTL_FILES) $(wildcard rtl/macro/*.sv tb/*.sv tb/models/*.sv) $(GRADE_PATCHES)
+$(GRADE_DIR)/src.sha256: $(GRADE_SRC_INPUTS) FORCE
+	@mkdir -p $(dir $@)
+	@sha256sum $(GRADE_SRC_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(GRADE_SRC)/applied: $(GRADE_DIR)/src.sha256
 	rm -rf $(GRADE_SRC)
 	mkdir -p $(GRADE_SRC)
 	cp -r rtl tb $(GRADE_SRC)/
@@ -33,8 +40,20 @@ $(GRADE_SRC)/applied: $(call digest_of,grade_src)
 # kept 576 (0.8%) and the worst placed path was 6 ps better.
 GRADE_LEAK_PRICE := 0.2
 
+# Layout places no SLVT cell of its own. With the flavour free, placement repair took the
+# port-register trial from 1,157 SLVT cells in synthesis to 1,759 (2.4%) at +43.0 ps; without
+# it, 91 remained at +36.9 ps.
+GRADE_LAYOUT_DONT_USE := *_ASAP7_75t_SL
+
+# The memories take their clock four buffers below the root, not two. With two, the tree put
+# the retry and history memories about 200 ps ahead of the registers that drive their
+# addresses, and the port-register layout ended detailed routing at -24.5 ps with the flavour
+# barred; with four it ended at +23.3 ps and 59 SLVT cells.
+GRADE_MACRO_TAP_DEPTH := 4
+
 GRADE_MAKE = $(MAKE) --no-print-directory ECO_LEVEL=1 DERIV_LEVEL=1 SPARE_LEVEL=1 FLOW_DIR=$(GRADE_FLOW) \
-	SYNTH_LEAK_PRICE=$(GRADE_LEAK_PRICE) \
+	SYNTH_LEAK_PRICE=$(GRADE_LEAK_PRICE) FLOW_LAYOUT_DONT_USE="$(GRADE_LAYOUT_DONT_USE)" \
+	FLOW_MACRO_TAP_DEPTH=$(GRADE_MACRO_TAP_DEPTH) \
 	RTL_FILES="$(GRADE_RTL)" VIEWS_DIR=$(GRADE_VIEWS) CHECKS_DIR=$(GRADE_DIR)/checks \
 	HANDOFF_DIR=$(GRADE_DIR)/handoff FLOORPLAN_SCRIPT=floorplan_outline \
 	FLOORPLAN_INPUTS=$(DERIV_OUTLINE) FLOW_OUTLINE_LEF=$(DERIV_OUTLINE) \
@@ -86,11 +105,11 @@ grade-check-spares: $(GRADE_FLOW)/3_3_detail_place.def $(GRADE_FLOW)/6_final.def
 grade-checks: grade
 	$(GRADE_MAKE) check-gating check-vt CHECK_DEF=$(GRADE_FLOW)/6_final.def
 	$(GRADE_MAKE) check-scan SCAN_INPUT=$(GRADE_FLOW)/6_final.odb SCAN_DIR=$(GRADE_DIR)/checks/scan_final
-	$(GRADE_MAKE) check-xprop check-idle-power check-leakage
+	$(GRADE_MAKE) check-xprop check-idle-power check-leakage LEAKAGE_SS_MAX_MW=$(GRADE_LEAKAGE_SS_MAX_MW)
 	$(GRADE_MAKE) check-lef check-liberty check-netlist check-spef check-sdc check-parent
 	$(MAKE) --no-print-directory DERIV_NAME=$(GRADE_NAME) HISTOGRAM_STAGES="5_2_repair 5_3_leakage" \
 	  check-dropin check-lanes congestion-map slack-histograms
-	$(MAKE) --no-print-directory grade-check-spares grade-trial
+	$(MAKE) --no-print-directory grade-check-spares grade-trial grade-arrival grade-rate
 
 grade-signoff: grade-checks
 	signoff run $(GRADE_CONFIG) -j $(JOBS)

@@ -32,6 +32,17 @@ set macro_strap_pitch 1.08
 set place_density 0.60
 # rvt stays barred until leakage recovery after the clock tree
 set layout_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* ICG* SDFL*}
+# a release may bar more, such as a flavour that synthesis alone is to place
+if {[info exists env(FLOW_LAYOUT_DONT_USE)]} {
+    lappend layout_dont_use {*}$env(FLOW_LAYOUT_DONT_USE)
+}
+
+# clock tree: depth below the root of the nets that clock the memories, which a release may
+# set deeper (FLOW_MACRO_TAP_DEPTH)
+set macro_tap_depth 2
+if {[info exists env(FLOW_MACRO_TAP_DEPTH)]} {
+    set macro_tap_depth $env(FLOW_MACRO_TAP_DEPTH)
+}
 
 # routing
 set signal_layers M2-M7

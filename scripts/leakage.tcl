@@ -653,6 +653,14 @@ if {$reference ne ""} {
     }
 }
 
+# an upper bound on standard-cell leakage at ss, where a release sets one
+if {[info exists env(LEAKAGE_SS_MAX_MW)] && $env(LEAKAGE_SS_MAX_MW) ne ""} {
+    puts [format "check_leakage: ss %.4f mW, limit %s mW" $ss_total $env(LEAKAGE_SS_MAX_MW)]
+    if {$ss_total > $env(LEAKAGE_SS_MAX_MW)} {
+        lappend failures [format "ss leakage %.4f mW above %s mW" $ss_total $env(LEAKAGE_SS_MAX_MW)]
+    }
+}
+
 set file [open $out/leakage.rpt w]
 puts $file [join $lines "\n"]
 close $file

@@ -41,11 +41,10 @@ proc ungated_nets {root} {
     return $found
 }
 
-# Each memory gets a clock buffer at its clock pins, fed from the nearest net two buffers below
-# the root. The memories then run ahead of most registers, which sit a clock gate and its branch
-# further down, so that their 50 ps hold at the inputs needs little padding and their read data
-# gets more time.
-set macro_tap_depth 2
+# Each memory gets a clock buffer at its clock pins, fed from the nearest net macro_tap_depth
+# buffers below the root (flow/settings.tcl). The memories then run ahead of most registers,
+# which sit a clock gate and its branch further down, so that their 50 ps hold at the inputs
+# needs little padding and their read data gets more time.
 set taps {}
 foreach {inst pins} $macro_clocks {
     lassign [lindex $pins 0] iterm root
