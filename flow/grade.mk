@@ -51,9 +51,14 @@ GRADE_LAYOUT_DONT_USE := *_ASAP7_75t_SL
 # barred; with four it ended at +23.3 ps and 59 SLVT cells.
 GRADE_MACRO_TAP_DEPTH := 4
 
+# m5 straps twice as dense as release 2.1's. At 5.4 um the strips between the history memory
+# columns kept only one m5 pair, so their rails ran up to 5 um to it, and two tree buffers at
+# the end of such a rail read 2.00% of VSS drop.
+GRADE_M5_STRAP_PITCH := 2.7
+
 GRADE_MAKE = $(MAKE) --no-print-directory ECO_LEVEL=1 DERIV_LEVEL=1 SPARE_LEVEL=1 FLOW_DIR=$(GRADE_FLOW) \
 	SYNTH_LEAK_PRICE=$(GRADE_LEAK_PRICE) FLOW_LAYOUT_DONT_USE="$(GRADE_LAYOUT_DONT_USE)" \
-	FLOW_MACRO_TAP_DEPTH=$(GRADE_MACRO_TAP_DEPTH) \
+	FLOW_MACRO_TAP_DEPTH=$(GRADE_MACRO_TAP_DEPTH) FLOW_M5_STRAP_PITCH=$(GRADE_M5_STRAP_PITCH) \
 	RTL_FILES="$(GRADE_RTL)" VIEWS_DIR=$(GRADE_VIEWS) CHECKS_DIR=$(GRADE_DIR)/checks \
 	HANDOFF_DIR=$(GRADE_DIR)/handoff FLOORPLAN_SCRIPT=floorplan_outline \
 	FLOORPLAN_INPUTS=$(DERIV_OUTLINE) FLOW_OUTLINE_LEF=$(DERIV_OUTLINE) \
@@ -112,7 +117,7 @@ grade-checks: grade
 	$(MAKE) --no-print-directory grade-check-spares grade-trial grade-arrival grade-rate
 
 grade-signoff: grade-checks
-	signoff run $(GRADE_CONFIG) -j $(JOBS)
+	$(RUN_SIGNOFF) $(GRADE_CONFIG) -j $(JOBS)
 
 grade-handoff:
 	$(GRADE_MAKE) handoff

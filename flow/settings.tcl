@@ -27,6 +27,12 @@ set supply_pin_layer M9
 set strap_pitch 5.4
 set mesh_pitch 5.4
 set macro_strap_pitch 1.08
+# m5 straps of the core grid, at the strap pitch unless a release sets them closer
+# (FLOW_M5_STRAP_PITCH)
+set m5_strap_pitch $strap_pitch
+if {[info exists env(FLOW_M5_STRAP_PITCH)]} {
+    set m5_strap_pitch $env(FLOW_M5_STRAP_PITCH)
+}
 
 # placement
 set place_density 0.60

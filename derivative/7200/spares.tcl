@@ -8,8 +8,8 @@ set spare_hclk_row {hflop0 SDFHx1 {D SI} hgate ICGx2_ASAP7_75t_L {ENA} hflop1 SD
 # Groups near an hclk register of a quick placement of this netlist carry the hclk row, so no
 # fixed block is given. The quick placement has no timing, and the real one moved the AHB read
 # index registers up to 113 um from it and half of the rest more than 15 um, so the row goes to
-# every group within 50 um of such a register: 30 groups, and 14.3 um at most from a register
-# to an hclk spare on the placed layout. With 40 um two registers were 20.5 um away.
+# every group within 50 um of such a register: 32 groups, and 19.8 um at most from a register
+# to an hclk spare on the final layout. With 40 um two registers were 20.5 um away.
 set spare_hclk_from_registers 1
 set spare_hclk_distance 50.0
 set spare_hclk_blocks {}
