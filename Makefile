@@ -50,19 +50,35 @@ early: $(PLACED_DEF)
 # the whole sign-off: layout to GDS and views, the own checks on the routed design and the
 # views, the command itself, the same for the ECOs of releases 1.1 and 1.3, for the four-lane
 # derivative of release 2.0, for its layout with spare cells of release 2.1 and for the 0.9 ns
-# grade of release 3.0, then the hand-off of all six
-signoff: final gds views
+# grade of release 3.0, then the hand-off of all six. Three chains run side by side: release
+# 1.0 and its ECOs, releases 2.0 and 2.1, and release 3.0. Each chain keeps its own order, and
+# the sign-off runs take turns, since each one takes much of the machine's memory.
+SIGNOFF_LOCK = $(BUILD)/signoff.lock
+RUN_SIGNOFF = flock $(SIGNOFF_LOCK) signoff run
+
+.PHONY: signoff-release signoff-chain-release signoff-chain-derivative signoff-chain-grade
+signoff: derivative-src grade-src
+	$(MAKE) -j 3 signoff-chain-release signoff-chain-derivative signoff-chain-grade
+	$(MAKE) -j 1 handoff
+
+signoff-chain-release:
+	$(MAKE) -j 1 signoff-release
+	$(MAKE) -j 1 eco-signoff
+	$(MAKE) -j 1 eco-leakage-signoff
+
+signoff-chain-derivative:
+	$(MAKE) -j 1 derivative-signoff
+	$(MAKE) -j 1 spare-signoff
+
+signoff-chain-grade:
+	$(MAKE) -j 1 grade-signoff
+
+signoff-release: final gds views
 	$(MAKE) check-gating check-vt CHECK_DEF=$(FLOW_DIR)/6_final.def
 	$(MAKE) check-scan SCAN_INPUT=$(FLOW_DIR)/6_final.odb SCAN_DIR=$(BUILD)/checks/scan_final
 	$(MAKE) check-xprop check-idle-power check-leakage
 	$(MAKE) check-views
-	signoff run $(CONFIG) -j $(JOBS)
-	$(MAKE) eco-signoff
-	$(MAKE) eco-leakage-signoff
-	$(MAKE) derivative-signoff
-	$(MAKE) spare-signoff
-	$(MAKE) grade-signoff
-	$(MAKE) handoff
+	$(RUN_SIGNOFF) $(CONFIG) -j $(JOBS)
 
 # continuous integration: function checks of every release, mutants of the derivative too, the
 # parent check of the committed views of releases 1.2, 1.3, 2.0 and 2.1, the flow through global

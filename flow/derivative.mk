@@ -105,7 +105,7 @@ derivative-checks: derivative
 	$(MAKE) --no-print-directory bench-6400-arrival check-late-copy check-late-copy-hold
 
 derivative-signoff: derivative-checks
-	signoff run $(DERIV_CONFIG) -j $(JOBS)
+	$(RUN_SIGNOFF) $(DERIV_CONFIG) -j $(JOBS)
 
 derivative-handoff:
 	$(DERIV_MAKE) handoff

@@ -95,7 +95,7 @@ eco-bench-lanes4: eco-src
 	  LANES4_BENCH="$(ECO_SRC)/tb/bracer_tb_pkg.sv $(ECO_SRC)/tb/bracer_ecc_tb.sv"
 
 eco-signoff: eco-checks
-	signoff run $(ECO_CONFIG) -j $(JOBS)
+	$(RUN_SIGNOFF) $(ECO_CONFIG) -j $(JOBS)
 
 eco-handoff:
 	$(ECO_MAKE) handoff

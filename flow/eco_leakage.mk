@@ -85,7 +85,7 @@ eco-leakage-equiv-final:
 	$(RUN_EQUIV)
 
 eco-leakage-signoff: eco-leakage-checks
-	signoff run $(ECO2_CONFIG) -j $(JOBS)
+	$(RUN_SIGNOFF) $(ECO2_CONFIG) -j $(JOBS)
 
 eco-leakage-handoff:
 	$(ECO2_MAKE) handoff

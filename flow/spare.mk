@@ -69,7 +69,7 @@ spare-checks: spare
 	$(MAKE) --no-print-directory check-spares bench-6400-rate
 
 spare-signoff: spare-checks
-	signoff run $(SPARE_CONFIG) -j $(JOBS)
+	$(RUN_SIGNOFF) $(SPARE_CONFIG) -j $(JOBS)
 
 spare-handoff:
 	$(SPARE_MAKE) handoff
