@@ -28,6 +28,11 @@ fill. Its plan was reviewed in the same way before the layout (DR-16 to
 DR-18). The runs of release 2.1 that measure the derivative's rate claims
 contradicted two of them (D-10 and D-11), and the specification was corrected.
 
+Release 3.0 runs the four-lane block at 0.9 ns. Its plan was reviewed in the
+same way before any RTL or layout work, with the release's locked limits and
+the released records (DR-19 to DR-23, and six minor findings 3.0-a to 3.0-f).
+Its trials, rate runs, RTL work and first sign-off added 3.0-g to 3.0-l.
+
 Runs named ``+test=...`` are the testbench's runs, selected by that plusarg.
 Model tests are those of the reference model, and the Murphi models run under
 ``make model``.
@@ -228,6 +233,67 @@ Model tests are those of the reference model, and the Murphi models run under
        power (specification, Spare cells).
      - Sign-off of run spare-1 (constrained, slack, clocks),
        ``make check-scan``, ``make check-idle-power``
+   * - DR-19
+     - With the port budgets kept in ps, release 2.1's setup margins less 100
+       ps leave lookup in at -47.2 ps, ``rr_ready`` in at -35.8, ``lk_ready``
+       out at -20.5 and the read return out at -9.6. The lookup path holds
+       about 184 ps of input buffer and hold cells and 307 ps of logic.
+     - serious
+     - The 0.9 ns trials confirmed the port as the limit: release 2.0's RTL
+       laid out at 0.9 ns met every group at placement, but after routing
+       sign-off read its worst path from ``lk_data`` into the lookup logic
+       (+25.3 ps, the design's worst). The patch ``derivative/7200/ports.patch``
+       lands every ``mclk`` input in a register (``mrst_n`` through one gate,
+       3.0-i), sends ``lk_ready`` and the return from registers, and gives the
+       lookup a skid entry and the return a registered transfer
+       (specification, Port registers at 0.9 ns).
+     - ``make grade-trial`` (port groups in both modes), sign-off and ``make
+       check-liberty`` on release 3.0 (margins beside release 2.1's in the
+       integration notes), locked bench at 0.9 and 1.0 ns (``make
+       grade-bench-1ns``), ``make grade-late-copy``, ``make
+       grade-late-copy-hold``, ``make grade-ports-bench``; run grade-1
+   * - DR-20
+     - A register between the key equation and the Chien search leaves the
+       worst path of release 2.0 (erasure positions to the erasure locator,
+       -50.5 ps at 0.9 ns from its sign-off) failing.
+     - serious
+     - Retiming was to start at the stage that the placed paths at 0.9 ns
+       name. They name that stage (lane 2, +38.8 ps) and the Forney weights
+       (stage 5 to 6), but every lane stage met at placement, and after
+       routing the lanes kept more than 40 ps, so no lane register was added
+       and the latencies stay 9 and 19 cycles. The 0.9 ns synthesis builds a
+       faster netlist than release 2.0's less 100 ps.
+     - ``make grade-trial`` (worst paths by stage), sign-off slack; run
+       grade-1
+   * - DR-21
+     - A placement trial at -45 ps ends near -28 ps after routing, since
+       placement to sign-off gained only 12.9 to 15.6 ps in releases 2.0 and
+       2.1.
+     - serious
+     - The trial at placement decides, with scan flops, gates, OCV,
+       uncertainty and every port group in, and goes on only at -10 ps or
+       better with SLVT near 1%. Three trials decided: no leakage price in
+       synthesis (+32.4 ps, 1,926 SLVT, 2.7%), a price (+38.8 ps, 576), and
+       the port registers with SLVT barred in layout (+36.9 ps, 91).
+     - ``make grade-trial``; run grade-1
+   * - DR-22
+     - An SLVT share of 32% would be about 24,800 cells and 1.9 to 3.3 mW of
+       leakage at SS against the grade's 0.60 mW.
+     - serious
+     - SLVT only where neither synthesis nor layout can close a path:
+       synthesis prices leakage, and layout places no SLVT cell of its own.
+       59 SLVT cells were left after routing.
+     - ``make check-vt``, ``make check-leakage`` with its 0.60 mW bound at
+       SS, sign-off goal ``leakage_power_mw`` at most 2.45; run grade-1
+   * - DR-23
+     - The crossing bound stays at 1,000 ps, longer than one ``mclk``
+       period, so a Gray pointer whose bits arrive 950 and 10 ps after two
+       steps 0.9 ns apart is sampled as a value it never held.
+     - serious
+     - Both modes' constraints of release 3.0 (``flow/sdc/7200``) derive the
+       ``mclk`` period and the crossing bound from one variable, 900 ps.
+     - Sign-off (sdc, constrained, crossings), ``make check-sdc``; the SDC
+       views of release 3.0 read 900 ps for the clock and both bounds
    * - R2-1
      - The history tables start random. A stored suspect 12 was erased on a
        retry, a two-error codeword with S1 = alpha^12 S0 then passed its one
@@ -518,3 +584,95 @@ Model tests are those of the reference model, and the Murphi models run under
        tables and 64 / (1 + 2c) on one table (51.28 GB/s at c = 0.125, 42.90
        at 0.25).
      - ``make bench-6400-rate``
+   * - 3.0-a
+     - On one table, c = 0.125 gives 64 / 1.25 / 0.9 = 56.9 GB/s, below the
+       DDR5-7200 channel's 57.6.
+     - minor
+     - The rate section is recomputed at 0.9 ns. On one table the channel's
+       rate holds for c up to 0.11 (58.33 GB/s measured), not at 0.125
+       (56.89 GB/s).
+     - ``make grade-rate``, with c = 0.11 claimed and 0.125 unclaimed
+   * - 3.0-b
+     - 64 cycles are 57.6 ns at 0.9 ns, so a parent whose data arrive 60 ns
+       after the lookup sees 67 cycles.
+     - minor
+     - The integration notes give the DFI window in cycles and in ns as a
+       condition on the parent's memory controller.
+     - doc/integration.rst, section Release 3.0
+   * - 3.0-c
+     - Lockstep at 64 cycles gives 59.9 GB/s, 4% over the channel, not 5%.
+     - minor
+     - Corrected in the plan's table. Measured 59.94 GB/s.
+     - ``make grade-arrival``
+   * - 3.0-d
+     - 1.2 / 0.9 is 1.333 mW, locked as 1.34.
+     - minor
+     - None. The locked figure only adds to the IR drop.
+     - Sign-off (ir)
+   * - 3.0-e
+     - The block's IR drop rises to about 1.45%, so the parent's share of the
+       chip's drop shrinks.
+     - minor
+     - Stated in the specification and the integration notes with the
+       measured drop.
+     - Sign-off (ir), doc/integration.rst
+   * - 3.0-f
+     - The locked power bench runs ``mclk`` at 1.0 ns, so the idle ratio is
+       measured at 1.0 GHz, above its value at 1.11 GHz.
+     - minor
+     - Stated in the specification and beside every idle figure of release
+       3.0.
+     - ``make check-idle-power``
+   * - 3.0-g
+     - Release 2.1's text had the rate at 64 cycles at most 2.4% below the
+       ring figure. At 0.9 ns with the port registers, lockstep with a
+       quarter of the reads retried reads 51.17 GB/s, 3.3% below its ring
+       figure of 52.92.
+     - minor
+     - The rate section at 0.9 ns states 3.3%.
+     - ``make grade-rate``
+   * - 3.0-h
+     - The port patch keeps the clean rates but moves some others: lockstep
+       with a quarter retried by 1.1%, and the change runs by 0.2 to 0.6%.
+     - minor
+     - The specification says so. Every claim still holds.
+     - ``make grade-rate`` on release 2.0's RTL and on release 3.0's
+   * - 3.0-i
+     - ``lk_ready`` must be low in the cycle after the first edge that samples
+       ``mrst_n`` low, and a pure register can fall there only from the pin
+       itself.
+     - minor
+     - ``mrst_n`` reaches the ``lk_ready`` register through one gate, the
+       one input with logic before its register. Its setup margin is in the
+       integration notes.
+     - Locked ``+test=resets``, sign-off and ``make check-liberty``
+       (``mrst_n`` group)
+   * - 3.0-j
+     - The locked testbench reaches the lookup skid entry once and never
+       holds a later change back for it, so four mutants of the new port
+       logic (the hold-back removed, the skid's wait set taken afresh, a
+       configuration change that ignores a lookup in the port register, and
+       the DFI valid mask after reset removed) pass all twelve runs.
+     - minor
+     - New runs in ``derivative/7200/ports_tb.patch`` aimed at each case.
+     - ``make grade-ports-bench``, ``make grade-ports-mutants``
+   * - 3.0-k
+     - A quick placement without timing, used to choose the groups that
+       carry ``hclk`` spares, put the AHB read index registers up to 113 um
+       from where the real placement put them, so groups chosen within 20 um
+       left ten registers 41 um from an ``hclk`` spare.
+     - minor
+     - Groups within 50 um of a register of the quick placement carry the
+       ``hclk`` row (30 groups), and the check judges the ``hclk`` types at
+       every register on this layout's ``hclk`` net.
+     - ``make grade-check-spares`` on the placed and final layouts
+   * - 3.0-l
+     - With the memories clocked four buffers below the root, two tree
+       buffers (BUFx12f) stood in the strip between the history memory
+       columns, at the end of an M1/M2 rail up to 5 um from the strip's one
+       m5 strap pair, since the memories' grid takes the next. VSS drop read
+       2.0024% there, against 2%.
+     - serious
+     - Release 3.0's core grid has m5 straps at 2.7 um, twice as dense as
+       release 2.1's: VSS 1.42%, VDD 1.32% on the same layout otherwise.
+     - Sign-off (ir); run grade-1

@@ -2571,6 +2571,77 @@ The protocol models (section Protocol models) describe release 2.1's lookup
 port and leave the port register and the skid entry out.
 
 
+Layout at 0.9 ns
+================
+
+Release 3.0 is laid out by release 2.1's flow in its own folder (``make
+grade``, ``build/7200``), with the floorplan, pins and M9 straps of release
+1.3's abstract, the spare groups fixed after the taps, the power grid,
+placement, clock tree, routing, repair, leakage recovery, decap fill and the
+GDS. Its settings differ from release 2.1's in six places.
+
+.. list-table:: Settings of release 3.0 that differ from release 2.1's
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - Setting
+     - Value
+     - Reason
+   * - constraints
+     - ``flow/sdc/7200``, ``mclk_period`` 900 ps
+     - The ``mclk`` period and the crossing bound of one ``mclk`` period are
+       both set from this one variable in each mode. Port budgets stay in ps.
+   * - leakage price in synthesis
+     - 0.2
+     - Without a price, synthesis at 0.9 ns mapped 14,006 cells to SLVT.
+   * - SLVT in layout
+     - barred
+     - Placement repair otherwise takes SLVT wherever it gains, 1,759 cells
+       on the placed trial and 4,640 after routing. Barred, it closed every
+       path with LVT cells.
+   * - clock of the memories
+     - four buffers below the root
+     - At two, the memories were clocked about 200 ps ahead of the registers
+       that drive their addresses, and with SLVT barred routing ended at
+       -24.5 ps.
+   * - m5 straps of the core grid
+     - 2.7 um pitch
+     - At 5.4 um the strips between the history memory columns kept one m5
+       pair, since the memories' own grid takes the next, and their rails
+       ran up to 5 um to it. Two tree buffers at the end of such a rail read
+       2.00% of VSS drop. At 2.7 um the worst drop is 1.42%.
+   * - ``hclk`` spares
+     - every group within 50 um of an ``hclk`` register of a quick placement
+     - The groups are chosen from this netlist's own ``hclk`` registers, not
+       from fixed regions. The quick placement has no timing, and registers
+       moved up to 113 um from it in the real placement.
+
+The trial at placement comes before the clock tree (``make grade-trial``). It
+times the placed database at SS with ideal clocks, scan flops, clock gates,
+OCV and uncertainty, in both modes, and reports every port group, the stages
+of the paths within 100 ps, the threshold voltage mix and the leakage at SS.
+The layout goes on to the clock tree at -10 ps or better with SLVT near 1% of
+the instances. Otherwise the RTL is retimed at the stage that the trial names.
+
+The spare groups, their mix and the 20 um reach are release 2.1's. The
+``hclk`` types are judged at every register that the layout's ``hclk`` net
+reaches through its tree and gates, on the placed and the final layout
+(``make grade-check-spares``).
+
+Leakage recovery keeps the band of release 2.1, 4 ps above the worst setup
+slack that the layout's timer reads, with the same kept cells. The band holds
+because sign-off reads the worst path of this layout well above the layout's
+timer (run grade-1).
+
+Sign-off runs the workload at the period of the constraints, so its power and
+IR drop are at 0.9 ns. The locked power bench of ``make check-idle-power``
+runs ``mclk`` at 1.0 ns, so release 3.0's idle ratio is measured at 1.0 GHz.
+It lies above the ratio at 1.11 GHz, since idle clock power and full load
+scale alike with the clock and leakage does not. Standard-cell leakage at SS,
+spares included, must stay at or below 0.60 mW (``make check-leakage``), and
+leakage at TT with the memories at or below 2.45 mW (sign-off).
+
+
 Releases
 ========
 
