@@ -81,12 +81,12 @@ signoff-release: final gds views
 	$(RUN_SIGNOFF) $(CONFIG) -j $(JOBS)
 
 # continuous integration: function checks of every release, mutants of the derivative too, the
-# parent check of the committed views of releases 1.2, 1.3, 2.0 and 2.1, the flow through global
+# parent check of the committed views of releases 1.2, 1.3, 2.0, 2.1 and 3.0, the flow through
 # placement, equivalence of its netlist, early constraint checks, the floorplan check and the
 # own checks
 
 ci: model-test lock function eco-function eco-leakage-function derivative-function grade-function \
-	ci-parent eco-leakage-ci-parent derivative-ci-parent spare-ci-parent \
+	ci-parent eco-leakage-ci-parent derivative-ci-parent spare-ci-parent grade-ci-parent \
 	ci-flow ci-equiv early floorplan-check own-checks
 
 clean:

@@ -20,3 +20,25 @@ sdc = ["flow/sdc/7200/bracer_ecc_shift.sdc"]
 [[goal]]
 figure = "leakage_power_mw"
 max = 2.45
+
+# Netlists and SPEF are never committed, so the LEF and the Liberty views are compared. The SDC
+# views are left out too, since their first line names the tool that wrote them.
+[[rebuilt]]
+committed = "views/7200/bracer_ecc.lef"
+built = "build/7200/views/bracer_ecc.lef"
+
+[[rebuilt]]
+committed = "views/7200/bracer_ecc_ss.lib"
+built = "build/7200/views/bracer_ecc_ss.lib"
+
+[[rebuilt]]
+committed = "views/7200/bracer_ecc_ff.lib"
+built = "build/7200/views/bracer_ecc_ff.lib"
+
+[[rebuilt]]
+committed = "views/7200/bracer_ecc_shift_ss.lib"
+built = "build/7200/views/bracer_ecc_shift_ss.lib"
+
+[[rebuilt]]
+committed = "views/7200/bracer_ecc_shift_ff.lib"
+built = "build/7200/views/bracer_ecc_shift_ff.lib"
