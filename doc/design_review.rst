@@ -589,7 +589,7 @@ Model tests are those of the reference model, and the Murphi models run under
        DDR5-7200 channel's 57.6.
      - minor
      - The rate section is recomputed at 0.9 ns. On one table the channel's
-       rate holds for c up to 0.11 (58.33 GB/s measured), not at 0.125
+       rate holds for c up to 0.11 (58.29 GB/s measured), not at 0.125
        (56.89 GB/s).
      - ``make grade-rate``, with c = 0.11 claimed and 0.125 unclaimed
    * - 3.0-b

@@ -828,6 +828,157 @@ release 2.1's routed layout, with the reconnected spares as the only
 cells whose connections change.
 
 
+Release 3.0, the 0.9 ns grade
+=============================
+
+Release 3.0 is the four-lane block of release 2.1 with ``mclk`` at 0.9 ns
+(1.11 GHz), for DDR5-7200 channels, and with registers at its ``mclk`` ports
+(specification, Port registers at 0.9 ns, and Layout at 0.9 ns). The outline,
+every pin with its layer, shape and order, the M9 straps, ``hclk`` at 2.0 ns,
+scan shift at 10 ns, the port budgets in ps, the resets, the register map,
+the latency bounds and the DFI window in cycles are release 2.1's. ``make
+check-dropin`` compares its LEF with release 1.3's, and ``make check-parent``
+passes in release 1.3's parent with its constraints at 0.9 ns
+(``flow/parent/7200``). The LEF and the Liberty views are committed under
+``views/7200/``, and ``make handoff`` gathers every view into
+``build/7200/handoff/`` beside releases 1.3 and 2.1.
+
+A parent takes release 3.0 by replacing the views and by closing its own side
+at 0.9 ns. What it must take into account:
+
+* ``mclk`` is 0.9 ns with release 2.1's uncertainties. The port budgets stay
+  in ps, so the parent's share of each ``mclk`` port path is unchanged, and
+  the block's share is 100 ps shorter.
+* The DFI window stays 8 to 64 ``mclk`` cycles after the lookup, which is
+  7.2 to 57.6 ns. The memory controller must return read data within
+  57.6 ns of the lookup. Data that arrive at 60 ns, which release 2.1 took,
+  arrive 67 cycles late here.
+* Every crossing between ``mclk`` and ``hclk`` is bounded by one ``mclk``
+  period, 900 ps, in both modes' constraints. A parent that times the block
+  flat keeps that bound.
+* ``lk_ready`` comes from a register that is loaded one cycle ahead, so it
+  falls one cycle later than in release 2.1 after a lookup that waits for
+  history changes, and one more lookup can be accepted then
+  (doc/interface.rst). The read return behaves as in release 2.1.
+* ``mrst_n`` reaches the ``lk_ready`` register through one gate, since
+  ``lk_ready`` must be low in the cycle after the first edge that samples
+  the reset. Every other ``mclk`` input lands in a register with no logic
+  before it.
+* Scan keeps 16 chains on the same ports and clocks, now 863 flops on 14
+  ``mclk`` chains, 850 on the last ``mclk`` chain and 527 on the ``hclk``
+  chain (release 2.1: 858, 856 and 499). Tester patterns must be generated
+  again from release 3.0's netlist.
+* Power in the sustained workload at 0.9 ns is 140.6 mW (release 2.1: 126.8
+  mW at 1.0 ns), macros included at the locked 1.67 and 1.34 mW. Idle standard-cell power is 9.02% of full
+  load (2.645 against 29.323 mW at TT), measured by the locked power bench
+  with ``mclk`` at 1.0 ns, so the ratio at 1.11 GHz lies a little below it.
+  Standard-cell leakage is 0.365 mW at SS and 0.034 mW at TT, and 2.354
+  mW at TT with the macros.
+* The static IR drop at the worst rail is 1.42% (VSS) and 1.32% (VDD)
+  with the same pads (release 2.1: 1.29% and 1.20%), so the share of the
+  chip's 2% left to the parent shrinks by that difference. The core grid
+  has m5 straps at 2.7 um, twice release 2.1's, below the unchanged M8 and
+  M9 straps.
+* The decap cells have no Liberty view in the kit, so their leakage and
+  capacitance are in none of these figures.
+
+Port margins, setup at SS and hold at FF, against release 2.1's (``make
+check-liberty``, run grade-1). In function:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 12 15 15 14 14
+
+   * - Ports
+     - Dir
+     - Budget
+     - Setup 2.1
+     - Setup 3.0
+     - Hold 2.1
+     - Hold 3.0
+   * - DFI read data
+     - in
+     - 550 ps
+     - 131.6 ps
+     - 39.8 ps
+     - 27.1 ps
+     - 31.1 ps
+   * - ``lk_valid``, ``lk_data``
+     - in
+     - 400 ps
+     - 52.8 ps
+     - 205.0 ps
+     - 25.9 ps
+     - 32.3 ps
+   * - ``lk_ready``
+     - out
+     - 400 ps
+     - 79.5 ps
+     - 165.3 ps
+     - 131.9 ps
+     - 83.3 ps
+   * - read return
+     - out
+     - 450 ps
+     - 90.4 ps
+     - 105.6 ps
+     - 60.4 ps
+     - 22.2 ps
+   * - ``rr_ready``
+     - in
+     - 450 ps
+     - 64.2 ps
+     - 56.8 ps
+     - 54.8 ps
+     - 32.4 ps
+   * - AHB
+     - in
+     - 800 ps
+     - 677.0 ps
+     - 583.3 ps
+     - 17.7 ps
+     - 32.2 ps
+   * - AHB
+     - out
+     - 800 ps
+     - 44.4 ps
+     - 55.7 ps
+     - 112.7 ps
+     - 127.9 ps
+   * - ``irq``
+     - out
+     - 800 ps
+     - 779.1 ps
+     - 719.8 ps
+     - 132.7 ps
+     - 151.0 ps
+   * - ``mrst_n``
+     - in
+     - 500 ps
+     - 286.4 ps
+     - 82.5 ps
+     - 24.8 ps
+     - 28.8 ps
+   * - ``hrst_n``
+     - in
+     - 1000 ps
+     - 762.3 ps
+     - 770.1 ps
+     - 40.0 ps
+     - 33.0 ps
+
+In scan shift every group keeps more than 4,480 ps of setup against the
+tester's 4 ns. The least shift hold margins are 28.8 ps (``mclk`` inputs),
+32.0 ps (``scan_in``), 32.2 ps (``hclk`` inputs) and 54.7 ps (``scan_en``).
+The least setup margin is 39.8 ps (DFI read data), the least hold margin
+22.2 ps (read return).
+
+The spare groups of release 3.0 are listed with their clock and place in
+``build/7200/flow/reports/spares.txt``: 81 groups, 32 of them with ``hclk``
+spares, 1,392 cells. A metal-only change follows section Metal-only changes
+of release 2.1.
+
+
 Estimates
 =========
 

@@ -1829,7 +1829,9 @@ In the table, q and c are the shares measured in the window, and the bound
 and ring figure are taken at those shares. The retry runs retry whole reads,
 so h = q in both modes. The change runs read every burst 32 cycles after its
 lookup, where the slots carry 105.8 GB/s. The figures are of release 2.0's
-RTL with the port registers of ``derivative/7200/ports.patch``.
+RTL with the port registers of ``derivative/7200/ports.patch``, from the
+checks of run grade-1, one seed each. An earlier version of the patch read
+58.33 GB/s at c = 0.1096 on one table, the only run that differed.
 
 .. list-table:: Rate at 0.9 ns in GB/s (make grade-arrival for the clean runs and every read retried, make grade-rate for the others)
    :header-rows: 1
@@ -1964,12 +1966,12 @@ RTL with the port registers of ``derivative/7200/ports.patch``.
      - 60.44
      - 57.6
    * - every read on one table
-     - 0.1096
+     - 0.1097
      - 32
      - 64 / (1 + 2c)
-     - 58.33
+     - 58.32
      -
-     - 58.33
+     - 58.29
      - 57.6
    * - every read on one table
      - 0.1243
@@ -2703,3 +2705,9 @@ and resizes.
      - release 2.0's RTL laid out again with spare cells and decap fill (see
        Spare cells and decap fill), configuration
        ``signoff/bracer_ecc_6400_spare.toml``, views in ``views/6400-spare/``
+   * - 3.0
+     - ``make grade``
+     - the four-lane block at 0.9 ns for DDR5-7200, with port registers (see
+       Port registers at 0.9 ns and Layout at 0.9 ns), release 2.1's spares
+       and fill, configuration ``signoff/bracer_ecc_7200.toml``, views in
+       ``views/7200/``

@@ -519,10 +519,14 @@ Release 3.0
 
 Release 3.0 is the four-lane block of release 2.1 with ``mclk`` at 0.9 ns,
 for DDR5-7200 channels. It is built by ``make grade`` in ``build/7200/``, its
-configuration is ``signoff/bracer_ecc_7200.toml``, and its views are to be
-committed under ``views/7200/``. It has not been laid out or signed off, so it has no
-measured figure yet. Its limits and own targets are release 2.1's except for
-those below. The clock, the rate and the macro power stand in its locked
+configuration is ``signoff/bracer_ecc_7200.toml``, and its views are committed
+under ``views/7200/``. Its RTL is release 2.0's with registers at the ``mclk``
+ports (``derivative/7200/ports.patch``). Run grade-1 records its placement
+trials, its layouts and a sign-off run on the working build: SIGNOFF PASS,
+setup +26.2 ps at SS in ``func``, hold +9.5 ps at FF, standard-cell leakage
+0.365 mW at SS, 2.354 mW at TT with macros, IR drop 1.42% at VSS. The clean
+``make signoff`` of the release commit is still to run. Its limits and own
+targets are release 2.1's except for those below. The clock, the rate and the macro power stand in its locked
 limits (``signoff/bracer_ecc_7200.limits.toml``), the leakage at TT in its
 configuration, and the standard-cell leakage at SS is the release's own
 target, as it is for release 2.1.
@@ -634,8 +638,24 @@ on that folder's layout, together with the release's own checks given below.
 Open items
 ==========
 
-* Release 3.0 is not yet laid out or signed off, so it has no measured
-  figure.
+* Release 3.0 passed sign-off on the working build of its layout scripts
+  (run grade-1). The clean ``make signoff`` of all six configurations and
+  ``--release`` of release 3.0 are still to run.
+* Release 3.0's locked bench reaches the lookup skid entry once and never
+  holds a later history change back for it. Four mutants of the new port
+  logic pass all twelve locked runs (design review, 3.0-j).
+* In release 3.0 ``mrst_n`` reaches the ``lk_ready`` register through one
+  gate, the one ``mclk`` input with logic before its register (3.0-i).
+* The history-pipeline protocol model describes release 2.1's lookup port,
+  without the port register and the skid entry of release 3.0.
+* A lookup of release 3.0 accepted behind one that waits for changes can get
+  its copy up to 25 cycles after acceptance, derived and not measured. The
+  copy-valid bit holds its return until then.
+* Release 3.0 starts at 48.2% of the core (48.8% with the spares), and its
+  ``hclk`` spare gates are within 19.76 um of every ``hclk`` register, against
+  20 um.
+* Release 3.0's rate runs at 0.9 ns use one seed each, and no change run is
+  made at 64 cycles or in lockstep.
 * ``signoff run signoff/bracer_ecc_6400.toml --release`` (release 2.0) was run
   on the working build, not on the clean checkout's build. Release 2.1's ran
   on the clean build.

@@ -242,3 +242,58 @@ figure is sign-off's count of cells without fill and taps.
      - 0
      - 11,325
      - 77,500 cells
+   * - `grade-1 <grade-1.rst>`_ (trial 0)
+     - b13c063
+     - 4
+     - release 3.0 at 0.9 ns on release 2.0's RTL, placed, synthesis without a leakage price: 1,926 SLVT (2.71%)
+     - +32.4
+     - 0
+     -
+     -
+     -
+     -
+     - 71,053
+   * - `grade-1 <grade-1.rst>`_ (trial 2)
+     - b13c063
+     - 4
+     - the same with leakage priced in synthesis: 576 SLVT; routed and repaired, sign-off slack +25.3 ps with the lookup input as the worst path
+     - +38.8
+     - 0
+     -
+     -
+     -
+     -
+     - 71,071
+   * - `grade-1 <grade-1.rst>`_ (trial 4)
+     - 21486d7
+     - 4
+     - port-register RTL, no SLVT placed by layout: 91 SLVT; with the memories clocked two buffers down, routing ended at -24.5 ps and sign-off read -19.8 ps
+     - +36.9
+     - 0
+     -
+     -
+     -
+     -
+     - 73,348
+   * - `grade-1 <grade-1.rst>`_ (first layout)
+     - 21486d7
+     - 4
+     - memories clocked four buffers down, routed, recovered and filled; signoff run: FAIL on ir only, VSS 2.0024% in a strip between history memory columns
+     - +30.3
+     - 0
+     - +9.2 (FF)
+     - 0
+     - 0
+     - 11,502
+     - 78,098 cells
+   * - `grade-1 <grade-1.rst>`_
+     - 11f85fe
+     - 4
+     - m5 straps at 2.7 um: every own, view, parent, drop-in, lane, spare and rate check PASS, signoff run of bracer_ecc_7200: SIGNOFF PASS; IR 1.42% VSS
+     - +26.2
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0
+     - 11,518
+     - 78,637 cells

@@ -50,6 +50,23 @@ bracer_ecc_6400_spare,setup_slack_ns,0.051282
 bracer_ecc_6400_spare,synth_cells,61296
 bracer_ecc_6400_spare,timed_endpoints,70302
 bracer_ecc_6400_spare,wire_length_um,472732
+bracer_ecc_7200,bench_cycles,2670
+bracer_ecc_7200,bench_first_pass_cycles,9
+bracer_ecc_7200,bench_read_gbps,71.11
+bracer_ecc_7200,bench_retry_cycles,19
+bracer_ecc_7200,cell_area_um2,11517.8
+bracer_ecc_7200,core_area_um2,29497.7
+bracer_ecc_7200,die_area_um2,31116.9
+bracer_ecc_7200,excepted_endpoints,2675
+bracer_ecc_7200,exceptions,10
+bracer_ecc_7200,hold_slack_ns,0.009507
+bracer_ecc_7200,max_delays_ns,10.9
+bracer_ecc_7200,period_ns,0.9
+bracer_ecc_7200,power_mw,140.564
+bracer_ecc_7200,setup_slack_ns,0.026193
+bracer_ecc_7200,synth_cells,62648
+bracer_ecc_7200,timed_endpoints,70741
+bracer_ecc_7200,wire_length_um,472169
 bracer_ecc_eco1,bench_cycles,3319
 bracer_ecc_eco1,bench_first_pass_cycles,10
 bracer_ecc_eco1,bench_read_gbps,48

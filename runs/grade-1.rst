@@ -1,0 +1,313 @@
+Grade 1: release 3.0, the four-lane block at 0.9 ns
+===================================================
+
+Release 3.0 runs ``mclk`` at 0.9 ns for DDR5-7200 channels (``make grade``, build folder
+``build/7200``, configuration ``signoff/bracer_ecc_7200.toml``, constraints ``flow/sdc/7200``).
+The run went through five placement trials, three routed layouts and two sign-off runs. The
+specification's sections Port registers at 0.9 ns and Layout at 0.9 ns give the result, and
+the design review rows DR-19 to DR-23 and 3.0-a to 3.0-l its review.
+
+Trials at placement
+-------------------
+
+Each trial times the placed database at SS with ideal clocks, scan flops, clock gates, OCV and
+uncertainty (``make grade-trial``, ``scripts/placement_trial.tcl``). Trials 0 to 2 ran release
+2.0's RTL, trials 3 and 4 the port-register patch.
+
+.. list-table:: Trials at placement, func mode
+   :header-rows: 1
+   :widths: 8 34 10 12 12 24
+
+   * - Trial
+     - Change
+     - Worst setup (ps)
+     - SLVT cells
+     - SS leakage (mW)
+     - Worst stage
+   * - 0
+     - release 2.1's flow at 0.9 ns, leakage unpriced in synthesis
+     - +32.4
+     - 1,926 (2.71%)
+     - 0.850
+     - lane 1, errata positions to Forney weights (stage 5 to 6)
+   * - 1
+     - synthesis leakage price 0.04
+     - +21.5
+     - 1,557 (2.19%)
+     - 0.830
+     - lane 2, retry read to partial syndromes
+   * - 2
+     - synthesis leakage price 0.2
+     - +38.8
+     - 576 (0.81%)
+     - 0.780
+     - lane 2, erasure positions to erasure locator (stage 1 to 2)
+   * - 3
+     - port registers (``derivative/7200/ports.patch``)
+     - +43.0
+     - 1,759 (2.44%)
+     - 0.850
+     - history table address from the lookup register
+   * - 4
+     - port registers, no SLVT placed by layout
+     - +36.9
+     - 91 (0.12%)
+     - 0.780
+     - lane 0, errata positions to Forney weights
+
+Trial 0 met the -10 ps bar but not the SLVT share. Synthesis had mapped 14,006 cells to SLVT,
+and placement kept 1,926 of them, 491 on paths into the erasure locator, 356 into the Chien
+verdict, 222 into the Forney weights and 205 into the partial syndromes. With leakage priced
+in synthesis the same stages met with 576. The placed paths name the lane's stage 1 to 2 and
+stage 5 to 6 as the worst, and every lane stage met by more than 38 ps, so no lane register
+was added (DR-20). Every port group met at placement in both modes (trial 2, func: DFI
++196.6 ps, lookup +65.3, ``lk_ready`` +123.1, ``rr_ready`` +97.2, return +213.4; shift worst
++488.1 ps).
+
+Trial 2 was taken through routing and repair. Sign-off on its repaired database read setup
++25.3 ps at SS, with the worst path from ``lk_data[23]`` into ``u_history.lookup_go``, and the
+leakage stage's timer read the lookup inputs as the worst group (4.9 ps). The lookup port was
+then the limit of the design, as DR-19 foresaw, and the port-register patch followed.
+
+With the patch, placement repair took trial 3 to 1,759 SLVT cells from 1,157 in synthesis.
+Trial 4 bars SLVT in layout (``FLOW_LAYOUT_DONT_USE``), and placement closed every path with
+LVT cells at +36.9 ps. The layout went on to the clock tree from trial 4's settings.
+
+Routed layouts
+--------------
+
+The first routed layout of trial 4 ended detailed routing at -24.5 ps, and sign-off on its
+repaired database read -19.8 ps at SS, 76 endpoints, worst
+``u_history.skid_valid`` to the address of history table 4. The tree had clocked the memories
+two buffers below the root, about 200 ps ahead of the registers that drive their addresses,
+and with useful skew it delayed ``u_retry.arrive_ptr`` further (331 ps against 131.9 ps at the
+retry memory's clock pin). Two fixes were tried from the same placement:
+
+.. list-table:: Routed variants, the layout's own timer at SS
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Variant
+     - After the tree (ps)
+     - After global route
+     - After detailed route
+     - SLVT after routing
+   * - memory clock two buffers down, SLVT barred
+     - -68.0
+     - -32.4
+     - -24.5
+     - 54
+   * - memory clock two buffers down, SLVT free
+     - +4.7
+     - +10.5
+     - +18.5
+     - 4,640
+   * - memory clock four buffers down, SLVT barred
+     - -3.3
+     - +19.3
+     - +23.3
+     - 59
+
+The memories now take their clock four buffers below the root, and SLVT stays barred.
+
+The first full layout passed every check but one in its sign-off run (27 passed): static IR
+drop read 2.0024% on VSS, against 2%::
+
+    fail drop/VSS: 2.0024 % (at most 2), 14 mV at clkbuf_leaf_36_mclk (18.036, 89.1)
+
+The drop fell from 10.5 mV to 14.0 mV along one M1 rail in the 7 um strip between the
+history memory columns, where two tree buffers (BUFx12f) stood at its end. The core grid's m5
+straps run at 5.4 um, and over the memories and their halos the memories' own grid takes their
+place, so the strip kept one m5 pair and its rails ran up to 5 um to it. With the core's m5
+straps at 2.7 um the same flow read VSS 1.42% and VDD 1.32% (slack and IR only), and that
+layout is release 3.0.
+
+Release layout
+--------------
+
+Synthesis gave 61,274 cells (62,648 in the synthesis netlist with the spares). The floorplan
+from release 1.3's abstract starts at 48.2% (48.8% with the spares). The spare stage set 81
+groups, 32 of them with ``hclk`` spares, 1,392 cells and 204.6 um2. Placement gave 73,622
+instances at 54.3% (53.7% without the spares) and +44.1 ps at SS with ideal clocks (trial of
+the release layout: worst stage lane 2 partial syndromes from the retry read, 70 SLVT cells,
+shift +489.2 ps). The tree ended at -6.7 ps before global routing, global and detailed
+routing at +12.0 and +18.4 ps, with no overflow and no router violation. Leakage recovery
+(``5_3_leakage``, release 2.1's 4 ps band) made 59,557 swaps (59,516 LVT to RVT, 27 SLVT to
+LVT, 14 SLVT to RVT), and the layout's timer then read +21.0 ps setup and +10.0 ps hold at FF.
+
+.. list-table:: Setup slack at SS of the register endpoints and cells before and after leakage recovery (make slack-histograms)
+   :header-rows: 1
+
+   * - Slack (ps)
+     - Endpoints before
+     - Cells before
+     - Endpoints after
+     - Cells after
+   * - 50-100
+     - 0
+     - 0
+     - 3
+     - 52
+   * - 100-200
+     - 1,252
+     - 21,560
+     - 2,762
+     - 41,668
+   * - 200-400
+     - 2,498
+     - 26,439
+     - 2,313
+     - 11,327
+   * - >400
+     - 38,536
+     - 27,732
+     - 37,208
+     - 22,684
+
+The congestion map of the routed layout (``make congestion-map``) has no tile of the lane band,
+of the channels beside R2 and R7 or of the ingress band over 80%: the lane quarters reach
+43.4, 48.6, 49.1 and 43.6%, the R1-R2 channel 47.3%, the R7-R8 channel 41.9% and the ingress
+band 61.8%. ``make check-lanes`` passes.
+
+Sign-off
+--------
+
+``signoff run signoff/bracer_ecc_7200.toml --record`` on the working build::
+
+    SIGNOFF PASS bracer_ecc_7200: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The run had read the configuration before the ``[[rebuilt]]`` entries were added, so that check
+ran alone afterwards (``--only rebuilt``: 5 of 5 passed).
+
+.. list-table:: Release 3.0 against release 2.1
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.1 (spare-1)
+     - Release 3.0
+   * - setup, ``func`` at SS / TT / FF
+     - +51.3 / +199.2 / +268.0 ps
+     - +26.2 / +132.6 / +182.5 ps
+   * - setup, ``shift`` at SS / TT / FF
+     - +510.4 / +666.2 / +756.0 ps
+     - +381.6 / +548.0 / +638.6 ps
+   * - hold at FF / TT / SS (both modes)
+     - +10.4 / +17.6 / +31.2 ps
+     - +9.5 / +19.1 / +29.7 ps
+   * - worst setup path at SS
+     -
+     - lane 2, ``s1_era_pos`` to ``s2_xi``
+   * - cells at synthesis (sign-off's synthesis netlist)
+     - 61,296
+     - 62,648
+   * - cells at sign-off, without fill and taps
+     - 77,500
+     - 78,637
+   * - SLVT cells
+     - 200 (0.24%)
+     - 26 (0.03%)
+   * - standard-cell leakage at SS / TT
+     - 0.329 / 0.032 mW
+     - 0.365 / 0.034 mW
+   * - leakage at TT with macros
+     - 2.351 mW (goal 2.40)
+     - 2.354 mW (goal 2.45)
+   * - power in the workload
+     - 126.8 mW at 1.0 ns
+     - 140.6 mW at 0.9 ns
+   * - static IR drop, VSS / VDD
+     - 1.29% / 1.20%
+     - 1.42% / 1.32%
+   * - idle power, locked power bench at 1.0 ns
+     - 8.12%
+     - 9.02%
+   * - flops behind clock gates
+     - 98.44%
+     - 98.45%
+   * - scan chains
+     - 858 x 14, 856, 499
+     - 863 x 14, 850, 527
+   * - mutants, coverage
+     - 27 of 30, 19 of 20, 100%, 100%
+     - 28 of 30, 19 of 20, 100%, 100%
+
+Own checks on the release layout: ``check-gating``, ``check-vt``, ``check-scan`` (16 chains),
+``check-xprop`` (RTL with the port patch), ``check-idle-power``, ``check-leakage`` (with its
+0.60 mW bound at SS, seen to fail with a bound of 0.30 mW), ``check-lef``, ``check-liberty``
+(largest gap 1.67 ps), ``check-netlist``, ``check-spef``, ``check-sdc``, ``check-parent``
+(release 1.3's parent at 0.9 ns: func setup +29.0 ps at SS, hold +20.2 ps at FF),
+``check-dropin``, ``check-lanes``, ``grade-check-spares`` (worst reach 19.76 um, for the
+``hclk`` gate at the registers; 1,392 of 1,392 spares unchanged) and ``grade-trial`` all passed.
+The port margins stand beside release 2.1's in the integration notes.
+
+Rate at 0.9 ns
+--------------
+
+``make grade-arrival`` and ``make grade-rate`` on the release's sources (GB/s, one seed each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Share
+     - Arrival (cycles)
+     - Measured
+     - Bound
+     - Claim
+   * - normal / lockstep, clean
+     - 0
+     - 64
+     - 60.87 / 59.94
+     - 60.68 / 59.88
+     - 57.6
+   * - normal / lockstep, every read retried
+     - 1
+     - 64
+     - 35.68 / 35.56
+     - 35.56 / 35.56
+     - none
+   * - normal / lockstep, retries
+     - 0.05
+     - 64
+     - 55.87 / 55.79
+     - 60.32 / 59.49
+     - none
+   * - normal / lockstep, retries
+     - 0.2
+     - 64
+     - 53.29 / 51.64
+     - 59.26 / 58.35
+     - none
+   * - normal / lockstep, retries
+     - 0.25
+     - 64
+     - 52.99 / 51.17
+     - 56.89 / 56.91
+     - none
+   * - normal / lockstep, retries
+     - 0.2
+     - 52
+     - 59.26 / 59.26
+     - 59.26 / 59.26
+     - 57.6
+   * - changes spread over the tables
+     - 0.625 / 0.75 / 1
+     - 32
+     - 71.11 / 70.10 / 60.44
+     - 71.11
+     - 57.6
+   * - changes on one table
+     - 0.11 / 0.125 / 0.25
+     - 32
+     - 58.29 / 56.89 / 47.66
+     - 58.32 / 56.95 / 47.43
+     - 57.6 at 0.11 only
+
+Not run or unchecked
+--------------------
+
+The clean ``make signoff`` of all six configurations and ``--release`` were not run in this
+record. Four mutants of the new port logic pass the locked bench (review 3.0-j). The
+history-pipeline protocol model was not updated for the port register and skid entry. The
+late copy of a lookup accepted behind a waiting one is derived as up to 25 cycles after
+acceptance, not measured. The decap cells are in no power, timing or IR figure.

@@ -23,7 +23,7 @@ macros outlined, spare-cell groups in cyan, power not drawn.*
 | 1.3 | DDR5-5600 | 1.0 ns | b629d50 | `views/eco2/` | `signoff/bracer_ecc_eco2.toml` | signed off, hand-off |
 | 2.1 | DDR5-6400 | 1.0 ns | c7639e9 (layout scripts at b79b0a3) | `views/6400-spare/` | `signoff/bracer_ecc_6400_spare.toml` | signed off, hand-off |
 | 2.0, kept | DDR5-6400 | 1.0 ns | a3f1b49 (layout), signed off at a1fe76b | `views/6400/` | `signoff/bracer_ecc_6400.toml` | signed off, kept as built |
-| 3.0 | DDR5-7200 | 0.9 ns | none yet | `views/7200/` | `signoff/bracer_ecc_7200.toml` | in progress: not yet laid out or signed off |
+| 3.0 | DDR5-7200 | 0.9 ns | release commit not yet made | `views/7200/` | `signoff/bracer_ecc_7200.toml` | signed off on the working build (run grade-1); the clean `make signoff` of all six is still to run |
 
 What each release changed, its runs and its full target tables are in
 [Bracer-ECC releases](doc/releases.rst).
@@ -33,31 +33,32 @@ What each release changed, its runs and its full target tables are in
 Limits are each configuration's locked limits and the release's own targets. Release 1.3's
 figures are from run power-1 (commit c6e90b8) unless a cell names another run, and release
 2.1's from run spare-1 (working build of b79b0a3). Both then passed `make signoff` from a clean
-checkout of their commits. Macro timing, power and IR rest on typical-only abstract models and
-are estimates.
+checkout of their commits. Release 3.0's are from run grade-1 (working build of the layout
+scripts at 11f85fe), not yet from a clean checkout. Macro timing, power and IR rest on
+typical-only abstract models and are estimates.
 
 | Target | Limit | Release 1.3 | Release 2.1 | Release 3.0 | Check |
 |---|---|---|---|---|---|
-| Read rate, both workloads | at least 48.0 / 64.0 / 71.1 GB/s | 48.0 GB/s, no margin | 64.0 GB/s | not run | bench, sign-off |
-| First-pass latency | at most 10 cycles | 10 (lockstep), 9 (normal) | 9 | not run | bench, sign-off |
-| Latency with a retry | at most 24 cycles | 21 (lockstep), 19 (normal) | 19 | not run | bench, sign-off |
-| Setup, every mode at SS, 5% OCV, 30 ps | met at mclk 1.0 / 1.0 / 0.9 ns | func +35.3 ps, shift +569.1 ps | func +51.3 ps, shift +510.4 ps | not run | sign-off |
-| Hold at SS and FF, 8 ps | met | FF +10.1 ps, SS +26.9 ps | FF +10.4 ps, SS +31.2 ps | not run | sign-off |
-| Port budgets | met in both modes | least setup 40.8 ps (lookup), least hold 17.5 ps (AHB in) | least setup 44.4 ps (AHB out), least hold 17.7 ps (AHB in) | not run | `make check-liberty` |
-| Standard-cell leakage at SS | at least 40% below release 1.2's / at most 0.40 / 0.60 mW | 0.290 mW, 68.1% below release 1.2's 0.910 | 0.329 mW, spares counted | not run | `make check-leakage` |
-| Leakage at TT, macros included | below 2.4146 / 2.40 / 2.45 mW | 2.347 mW | 2.351 mW | not run | sign-off goals |
-| SLVT share of instances | at most 32% | 0.18% | 0.24% | not run | `make check-vt` |
-| Flops behind clock gates | at least 90% | 98.38% | 98.44% | not run | `make check-gating` |
-| Idle standard-cell power | at most 15% of full load | 6.88% | 8.12% | not run | `make check-idle-power` |
-| Static IR drop per rail, macros at 1.5/1.2 mW (3.0: 1.67/1.34) | at most 2% | 1.33% at the worst rail | 1.29% (VSS), 1.20% (VDD) | not run | sign-off |
-| DRC and LVS | clean | clean | clean, with the decap fill | not run | sign-off |
-| Scan shift through all 16 chains | every chain | 16 of 16 | 16 of 16, spare flops in them | not run | `make check-scan` |
-| Control outputs after each reset | never unknown | none unknown | none unknown (on the RTL) | not run | `make check-xprop` |
-| Outline | 46% at about 2.2:1, then release 1.3's | die 258.984 x 120.150 um, core 2.20:1, 46.0% | release 1.3's, 47.6% starting | not run | sign-off goals, `make check-dropin` |
-| Drop-in and parent check | pins and M9 straps of release 1.3 | 1,329 pins reached, 94 of 94 straps joined (run views-1) | equal (1,331 pins, 94 straps), parent check passes | not run | `make check-dropin`, `make check-parent` |
-| Spares | every type within 20 um, kept to the end | not a target | at most 19.28 um, 1,366 of 1,366 kept | not run | `make check-spares` |
-| Cells | under 100,000 | 71,267 at sign-off | 77,500 at sign-off | not run | sign-off |
-| Mutants, coverage | 26 of 30, 14 of 20 in control, 90% | 27 of 30, 19 of 20, 100% and 100% | 27 of 30, 19 of 20, 100% and 100% | not run | sign-off |
+| Read rate, both workloads | at least 48.0 / 64.0 / 71.1 GB/s | 48.0 GB/s, no margin | 64.0 GB/s | 71.11 GB/s | bench, sign-off |
+| First-pass latency | at most 10 cycles | 10 (lockstep), 9 (normal) | 9 | 9 | bench, sign-off |
+| Latency with a retry | at most 24 cycles | 21 (lockstep), 19 (normal) | 19 | 19 | bench, sign-off |
+| Setup, every mode at SS, 5% OCV, 30 ps | met at mclk 1.0 / 1.0 / 0.9 ns | func +35.3 ps, shift +569.1 ps | func +51.3 ps, shift +510.4 ps | func +26.2 ps, shift +381.6 ps | sign-off |
+| Hold at SS and FF, 8 ps | met | FF +10.1 ps, SS +26.9 ps | FF +10.4 ps, SS +31.2 ps | FF +9.5 ps, SS +29.7 ps | sign-off |
+| Port budgets | met in both modes | least setup 40.8 ps (lookup), least hold 17.5 ps (AHB in) | least setup 44.4 ps (AHB out), least hold 17.7 ps (AHB in) | least setup 39.8 ps (DFI in), least hold 22.2 ps (return out) | `make check-liberty` |
+| Standard-cell leakage at SS | at least 40% below release 1.2's / at most 0.40 / 0.60 mW | 0.290 mW, 68.1% below release 1.2's 0.910 | 0.329 mW, spares counted | 0.365 mW, spares counted | `make check-leakage` |
+| Leakage at TT, macros included | below 2.4146 / 2.40 / 2.45 mW | 2.347 mW | 2.351 mW | 2.354 mW | sign-off goals |
+| SLVT share of instances | at most 32% | 0.18% | 0.24% | 0.03% | `make check-vt` |
+| Flops behind clock gates | at least 90% | 98.38% | 98.44% | 98.45% | `make check-gating` |
+| Idle standard-cell power | at most 15% of full load | 6.88% | 8.12% | 9.02%, power bench at 1.0 ns | `make check-idle-power` |
+| Static IR drop per rail, macros at 1.5/1.2 mW (3.0: 1.67/1.34) | at most 2% | 1.33% at the worst rail | 1.29% (VSS), 1.20% (VDD) | 1.42% (VSS), 1.32% (VDD) | sign-off |
+| DRC and LVS | clean | clean | clean, with the decap fill | clean, with the decap fill | sign-off |
+| Scan shift through all 16 chains | every chain | 16 of 16 | 16 of 16, spare flops in them | 16 of 16, spare flops in them | `make check-scan` |
+| Control outputs after each reset | never unknown | none unknown | none unknown (on the RTL) | none unknown (on the RTL) | `make check-xprop` |
+| Outline | 46% at about 2.2:1, then release 1.3's | die 258.984 x 120.150 um, core 2.20:1, 46.0% | release 1.3's, 47.6% starting | release 1.3's, 48.2% starting | sign-off goals, `make check-dropin` |
+| Drop-in and parent check | pins and M9 straps of release 1.3 | 1,329 pins reached, 94 of 94 straps joined (run views-1) | equal (1,331 pins, 94 straps), parent check passes | equal, parent check at 0.9 ns passes | `make check-dropin`, `make check-parent` |
+| Spares | every type within 20 um, kept to the end | not a target | at most 19.28 um, 1,366 of 1,366 kept | at most 19.76 um, 1,392 of 1,392 kept | `make check-spares` |
+| Cells | under 100,000 | 71,267 at sign-off | 77,500 at sign-off | 78,637 at sign-off | sign-off |
+| Mutants, coverage | 26 of 30, 14 of 20 in control, 90% | 27 of 30, 19 of 20, 100% and 100% | 27 of 30, 19 of 20, 100% and 100% | 28 of 30, 19 of 20, 100% and 100% | sign-off |
 
 ## Closed and open
 
@@ -69,7 +70,12 @@ Closed:
 - The lost-irq ECO's views follow a remade database, and releases are named by commits.
 
 Open (in full in Bracer-ECC releases, section Open items):
-- Release 3.0 is not yet laid out or signed off.
+- Release 3.0 passed sign-off on the working build only; the clean `make signoff` of all six configurations and `--release` are still to run.
+- Release 3.0's locked bench reaches the lookup skid entry once; four mutants of the new port logic pass it, and only the project's own runs can catch them.
+- Release 3.0's `mrst_n` reaches the `lk_ready` register through one gate, the one `mclk` input with logic before its register.
+- The history-pipeline protocol model still describes release 2.1's lookup port, without the port register and skid entry.
+- Release 3.0 starts at 48.2% of the core (48.8% with spares), and its `hclk` spare gates reach within 19.76 um of 20.
+- Rate runs at 0.9 ns use one seed each, and no change run is made at 64 cycles or in lockstep.
 - Release 2.0's `--release` ran on the working build, not the clean checkout's.
 - A comment in `derivative/6400-spare/spares.tcl` names the wrong unconstrained endpoints.
 - The derivative starts at 47.6% of release 1.3's core, above the 46% rule.
@@ -94,7 +100,7 @@ The project needs the `signoff` command installed on the machine, the ASAP7 plat
 
 | Command | What it does |
 |---|---|
-| `make test` | the continuous-integration checks: model tests, lock, design, bench, coverage and mutants in `signoff`, lock, design and bench of the configurations of releases 1.1 to 1.3, lock, design, bench and mutants of release 2.0, lock, design and bench of release 3.0, the parent check of the committed views of releases 1.2, 1.3, 2.0 and 2.1, the flow through detailed placement with its constraint, floorplan and macro-list checks, equivalence of the placed netlist with the RTL, `signoff --early` on the placed DEF, and the own checks |
+| `make test` | the continuous-integration checks: model tests, lock, design, bench, coverage and mutants in `signoff`, lock, design and bench of the configurations of releases 1.1 to 1.3, lock, design, bench and mutants of release 2.0, lock, design and bench of release 3.0, the parent check of the committed views of releases 1.2, 1.3, 2.0, 2.1 and 3.0, the flow through detailed placement with its constraint, floorplan and macro-list checks, equivalence of the placed netlist with the RTL, `signoff --early` on the placed DEF, and the own checks |
 | `make place` | synthesis and the layout flow through detailed placement, in `build/flow/` |
 | `make final gds views` | clock trees, routing, fill, the GDS and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) |
 | `make signoff` | every layout of releases 1.0 to 3.0 rebuilt, checked and run through `signoff run`, then `make handoff` |
