@@ -114,7 +114,7 @@ grade-checks: grade
 	$(GRADE_MAKE) check-lef check-liberty check-netlist check-spef check-sdc check-parent
 	$(MAKE) --no-print-directory DERIV_NAME=$(GRADE_NAME) HISTOGRAM_STAGES="5_2_repair 5_3_leakage" \
 	  check-dropin check-lanes congestion-map slack-histograms
-	$(MAKE) --no-print-directory grade-check-spares grade-trial grade-arrival grade-rate
+	$(MAKE) --no-print-directory grade-check-spares grade-trial grade-arrival grade-rate grade-bench-1ns
 
 grade-signoff: grade-checks
 	$(RUN_SIGNOFF) $(GRADE_CONFIG) -j $(JOBS)
