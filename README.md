@@ -11,10 +11,10 @@ It is delivered as one hard block for each channel speed. Release 1.3 has three 
 arrival time), as will release 3.0. Releases 2.0 and 2.1 keep release 1.3's outline and pins,
 so each is a drop-in for the others, and release 3.0 is held to the same outline.
 
-<img src="doc/routed_6400_spare.png" width="640" alt="routed layout of release 2.1">
+<img src="doc/routed_7200.png" width="640" alt="routed layout of release 3.0">
 
-*Routed layout of the current DDR5-6400 hand-off: cells in grey, signal routing on M2 to M7,
-macros outlined, spare-cell groups in cyan, power not drawn.*
+*Routed layout of release 3.0, the DDR5-7200 grade at 0.9 ns: cells in grey, signal routing on M2 to
+M7, macros outlined, spare-cell groups in cyan, power not drawn.*
 
 ## Products
 
