@@ -25,13 +25,19 @@ cases:
 model-test:
 	python3 model/test_model.py
 
+# history_ports is the history model with release 3.0's lookup port
 model: model-test
 	mkdir -p $(BUILD)/model/murphi
-	for m in read_protocol history_pipeline; do \
-	  rumur --threads 2 model/murphi/$$m.m -o $(BUILD)/model/murphi/$$m.c && \
-	  cc -O2 -mcx16 -o $(BUILD)/model/murphi/$$m $(BUILD)/model/murphi/$$m.c -lpthread && \
-	  $(BUILD)/model/murphi/$$m > $(BUILD)/model/murphi/$$m.log \
-	  || { tail -40 $(BUILD)/model/murphi/$$m.log; exit 1; }; \
+	sed 's/^  PORT_REGISTERS: false;/  PORT_REGISTERS: true;/' model/murphi/history_pipeline.m \
+	  > $(BUILD)/model/murphi/history_ports.m
+	grep -q '^  PORT_REGISTERS: true;' $(BUILD)/model/murphi/history_ports.m
+	for m in model/murphi/read_protocol.m model/murphi/history_pipeline.m \
+	         $(BUILD)/model/murphi/history_ports.m; do \
+	  n=$(BUILD)/model/murphi/$$(basename $$m .m); \
+	  rumur --threads 2 $$m -o $$n.c && \
+	  cc -O2 -mcx16 -o $$n $$n.c -lpthread && \
+	  $$n > $$n.log \
+	  || { tail -40 $$n.log; exit 1; }; \
 	done
 
 # sign-off runs
