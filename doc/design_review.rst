@@ -31,7 +31,7 @@ contradicted two of them (D-10 and D-11), and the specification was corrected.
 Release 3.0 runs the four-lane block at 0.9 ns. Its plan was reviewed in the
 same way before any RTL or layout work, with the release's locked limits and
 the released records (DR-19 to DR-23, and six minor findings 3.0-a to 3.0-f).
-Its trials, rate runs, RTL work and first sign-off added 3.0-g to 3.0-l.
+Its trials, rate runs, RTL work, first sign-off and protocol model added 3.0-g to 3.0-m.
 
 Runs named ``+test=...`` are the testbench's runs, selected by that plusarg.
 Model tests are those of the reference model, and the Murphi models run under
@@ -676,3 +676,15 @@ Model tests are those of the reference model, and the Murphi models run under
      - Release 3.0's core grid has m5 straps at 2.7 um, twice as dense as
        release 2.1's: VSS 1.42%, VDD 1.32% on the same layout otherwise.
      - Sign-off (ir); run grade-1
+   * - 3.0-m
+     - The specification and the interface said that a change queued after a
+       lookup's acceptance never reaches its copy, while the specification
+       also said that changes merged into the entries waited for are
+       written with them. A corrected verdict for (t, r) merging into an
+       entry for (t, r) queued before the acceptance and not yet started is
+       in the copy, in releases 2.1 and 3.0 alike.
+     - minor
+     - The text now states the exception. No change to the RTL, and the
+       ports see no contradiction, since their order is stated as free.
+     - History model with ``MERGED_CHANGE_ALLOWED`` false (counterexample),
+       ``make model``

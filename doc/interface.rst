@@ -346,7 +346,9 @@ Where requests meet
      - The lookup is accepted, then waits with ``lk_ready`` low until the
        changes queued for its table and region at its acceptance are
        written, and its copy includes them. A change queued after the
-       acceptance is not waited for and is not in the copy. The copy
+       acceptance is not waited for and is not in the copy, unless it
+       merges into an entry queued before the acceptance and not yet
+       started, in which case the copy includes it. The copy
        reaches the read at most 13 cycles after acceptance in release 2.1
        and 14 in release 3.0. A lookup accepted two or more cycles after a
        return was first offered on ``rr_valid`` sees that return's change.

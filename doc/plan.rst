@@ -510,7 +510,9 @@ nothing, so a failed device stops loading the table once its regions saturate.
 A lookup waits only for the changes to its table and region that were queued
 when it was accepted, including later changes merged into those entries, and
 the queue writes those entries before any other. Changes queued after the
-acceptance neither extend the wait nor reach the copy. ``lk_ready`` is low
+acceptance neither extend the wait nor reach the copy, except a change that
+merges into an entry that was queued before the acceptance and not yet
+started: it is written with that entry and is in the copy. ``lk_ready`` is low
 while a lookup waits. Without a wait the copy reaches the slot table 3 cycles
 after acceptance, and each change waited for adds one read-modify-write of 2
 cycles. ``lk_ready`` is high only while at most four entries are queued, and
@@ -1271,6 +1273,11 @@ and each must finish within five minutes.
   update queue, merging, the lookup wait and ``queue_low`` with the hold. It
   checks that no change is lost, that a lookup sees every change queued before
   it, that the copy comes in time, and that every lookup gets its copy.
+  With ``PORT_REGISTERS`` set it adds release 3.0's port register, registered
+  ``lk_ready`` and lookup skid entry, with two tables, and checks that a
+  lookup's copy holds exactly the changes queued before its acceptance, that
+  lookups read in acceptance order and that the skid entry is never full
+  when a lookup is accepted (model/murphi/README.rst).
 
 The models found three rules that this specification now states:
 
@@ -2569,8 +2576,10 @@ of its runs offers a burst in the first cycle after ``mrst_n`` rises. A lookup
 that waits in the skid entry with the wrong set of changes, a later entry
 written before its read, and a burst taken in that first cycle each pass
 every run, so these rules rest on this section and on the review of the RTL.
-The protocol models (section Protocol models) describe release 2.1's lookup
-port and leave the port register and the skid entry out.
+The history model checks the port register and the skid entry (section
+Protocol models): with the hold-back of later changes switched off, or the
+wait set taken afresh when the lookup leaves the skid entry, it finds a copy
+with a change queued after the acceptance.
 
 
 Layout at 0.9 ns

@@ -646,8 +646,10 @@ Open items
   logic pass all twelve locked runs (design review, 3.0-j).
 * In release 3.0 ``mrst_n`` reaches the ``lk_ready`` register through one
   gate, the one ``mclk`` input with logic before its register (3.0-i).
-* The history-pipeline protocol model describes release 2.1's lookup port,
-  without the port register and the skid entry of release 3.0.
+* The history model of release 3.0 leaves out regions sharing a table,
+  lockstep lookups, the copy's fetch, the slot and configuration conditions
+  of ``lk_ready``, resets of the port register and skid entry, and a change
+  merging in the cycle its entry starts (model/murphi/README.rst).
 * A lookup of release 3.0 accepted behind one that waits for changes can get
   its copy up to 25 cycles after acceptance, derived and not measured. The
   copy-valid bit holds its return until then.

@@ -73,7 +73,6 @@ Open (in full in Bracer-ECC releases, section Open items):
 - Release 3.0 passed sign-off on the working build only; the clean `make signoff` of all six configurations and `--release` are still to run.
 - Release 3.0's locked bench reaches the lookup skid entry once; four mutants of the new port logic pass it, and only the project's own runs can catch them.
 - Release 3.0's `mrst_n` reaches the `lk_ready` register through one gate, the one `mclk` input with logic before its register.
-- The history-pipeline protocol model still describes release 2.1's lookup port, without the port register and skid entry.
 - Release 3.0 starts at 48.2% of the core (48.8% with spares), and its `hclk` spare gates reach within 19.76 um of 20.
 - Rate runs at 0.9 ns use one seed each, and no change run is made at 64 cycles or in lockstep.
 - Release 2.0's `--release` ran on the working build, not the clean checkout's.
@@ -108,7 +107,7 @@ The project needs the `signoff` command installed on the machine, the ASAP7 plat
 | `make eco`, `make eco-leakage`, `make derivative`, `make spare`, `make grade` | releases 1.1 and 1.2, 1.3, 2.0, 2.1 and 3.0, each with a `-checks` target (Bracer-ECC releases, section Commands) |
 | `make own-checks` | clock-gated flop share, SLVT share, four-state reset check, scan shift through all chains |
 | `make check-views` | the hand-off views against the routed layout, and the parent check |
-| `make model` | the reference model's tests and the two protocol models (needs Debian's `rumur`) |
+| `make model` | the reference model's tests and the protocol models, the history model in release 2.1's and 3.0's form (needs Debian's `rumur`) |
 | `make cases` | regenerates the bench's directed cases in `tests/cases/` |
 
 `build/` may be a link to a cache folder. Every stage is redone when the content of its inputs
