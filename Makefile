@@ -110,3 +110,4 @@ include flow/spare.mk
 include flow/grade.mk
 include flow/grade_bench.mk
 include flow/grade_rate.mk
+include flow/grade_tests.mk
