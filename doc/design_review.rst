@@ -31,7 +31,7 @@ contradicted two of them (D-10 and D-11), and the specification was corrected.
 Release 3.0 runs the four-lane block at 0.9 ns. Its plan was reviewed in the
 same way before any RTL or layout work, with the release's locked limits and
 the released records (DR-19 to DR-23, and six minor findings 3.0-a to 3.0-f).
-Its trials, rate runs, RTL work, first sign-off and protocol model added 3.0-g to 3.0-m.
+Its trials, rate runs, RTL work, first sign-off, protocol model and port tests added 3.0-g to 3.0-n.
 
 Runs named ``+test=...`` are the testbench's runs, selected by that plusarg.
 Model tests are those of the reference model, and the Murphi models run under
@@ -688,3 +688,13 @@ Model tests are those of the reference model, and the Murphi models run under
        ports see no contradiction, since their order is stated as free.
      - History model with ``MERGED_CHANGE_ALLOWED`` false (counterexample),
        ``make model``
+   * - 3.0-n
+     - The specification re-derives the copy timing after the port register
+       as margins of 0 cycles in normal mode and 2 in lockstep (latest copy
+       A + 14), but with the copy delayed the copy-valid bit first holds at 2
+       and 4 cycles, and 1,440 copy races brought no copy past A + 13.
+     - minor
+     - Open: the derivation or a run that reaches A + 14 is still to come.
+       The design holds either way, since the copy-valid bit waits for a
+       late copy (``make grade-late-copy-hold``).
+     - ``make grade-late-copy`` (fails, listed in ``signoff/pending``)

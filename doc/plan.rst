@@ -2459,9 +2459,15 @@ Copy-valid bit):
 Normal mode loses its cycle of margin, and lockstep keeps two. Without
 contention the copy is therefore still in the table when it is fetched, and
 the first-pass and retry latencies stay 9 and 19 cycles. With the copy
-delayed by one more cycle (the four-lane derivative's late-copy patch applied
-by hand to the patched copy) every run of the testbench still passed at 0.9
-ns.
+delayed by one more cycle every run of the testbench still passes at 0.9 ns
+(``make grade-late-copy``). The same check finds the margins larger than
+derived: the copy-valid bit first holds a return for a late copy at a delay of
+2 cycles in normal mode and 4 in lockstep, margins of 1 and 3, and 1,440 copy
+races brought no copy past A + 13 against the A + 14 above. Until a run
+reaches A + 14, or the bound is shown one cycle shorter, ``make
+grade-late-copy`` fails and stands in ``signoff/pending``. ``make
+grade-late-copy-hold`` delays the copy 12 cycles, past both margins, and the
+hold then rises in every mode with no stale copy taken.
 
 A lookup accepted in the cycle after a lookup that waits for changes waits in
 the skid entry. The lookup register is ready again one cycle before the first
@@ -2574,8 +2580,11 @@ The locked testbench reaches the skid entry of the lookup once, in its
 configuration run, and never holds a later queue entry back for it, and none
 of its runs offers a burst in the first cycle after ``mrst_n`` rises. A lookup
 that waits in the skid entry with the wrong set of changes, a later entry
-written before its read, and a burst taken in that first cycle each pass
-every run, so these rules rest on this section and on the review of the RTL.
+written before its read, a configuration change that ignores a lookup in the
+port register, and a burst taken in that first cycle each pass every locked
+run. Four runs of the bench patch ``derivative/7200/ports_tb.patch`` aim at
+these cases (``make grade-ports-bench``), and each of the four mutants fails
+one of them (``make grade-ports-mutants``).
 The history model checks the port register and the skid entry (section
 Protocol models): with the hold-back of later changes switched off, or the
 wait set taken afresh when the lookup leaves the skid entry, it finds a copy

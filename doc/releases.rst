@@ -643,16 +643,22 @@ Open items
   ``--release`` of release 3.0 are still to run.
 * Release 3.0's locked bench reaches the lookup skid entry once and never
   holds a later history change back for it. Four mutants of the new port
-  logic pass all twelve locked runs (design review, 3.0-j).
+  logic pass all twelve locked runs and are caught only by the project's own
+  runs (``make grade-ports-bench``, ``make grade-ports-mutants``; design
+  review, 3.0-j).
+* ``make grade-late-copy`` fails and stands in ``signoff/pending``: the
+  specification derives copy margins of 0 cycles in normal mode and 2 in
+  lockstep, the bench first holds at delays of 2 and 4 (margins 1 and 3), and
+  no run brought a copy past A + 13 against the derived A + 14.
+* The up-to-25-cycle copy of a lookup accepted behind a waiting one was not
+  reached in 29 races (their returns took 17 and 19 cycles). The admission
+  rule may bound it lower; that is not shown.
 * In release 3.0 ``mrst_n`` reaches the ``lk_ready`` register through one
   gate, the one ``mclk`` input with logic before its register (3.0-i).
 * The history model of release 3.0 leaves out regions sharing a table,
   lockstep lookups, the copy's fetch, the slot and configuration conditions
   of ``lk_ready``, resets of the port register and skid entry, and a change
   merging in the cycle its entry starts (model/murphi/README.rst).
-* A lookup of release 3.0 accepted behind one that waits for changes can get
-  its copy up to 25 cycles after acceptance, derived and not measured. The
-  copy-valid bit holds its return until then.
 * Release 3.0 starts at 48.2% of the core (48.8% with the spares), and its
   ``hclk`` spare gates are within 19.76 um of every ``hclk`` register, against
   20 um.

@@ -303,11 +303,51 @@ Rate at 0.9 ns
      - 58.32 / 56.95 / 47.43
      - 57.6 at 0.11 only
 
+Port tests and late copies
+--------------------------
+
+Four mutants of the new port logic pass all twelve locked runs. The runs of
+``derivative/7200/ports_tb.patch`` catch each (``make grade-ports-mutants``), and pass on the
+release's RTL together with the locked runs (``make grade-ports-bench``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Failing run
+     - First message
+   * - hold-back of later changes removed
+     - ``skid_changes``
+     - ``CNT_RETRY 0, expected 1``
+   * - skid wait set taken from the current match
+     - ``skid_changes``, ``skid_pair``
+     - ``CNT_RETRY 0, expected 1``
+   * - configuration change ignores the port register
+     - ``port_config``
+     - ``configuration applied while reads were in flight``
+   * - DFI valid mask after reset removed
+     - ``port_reset``
+     - ``CNT_DROP 2, expected 1``
+
+``make grade-late-copy-hold`` (copy 12 cycles late) passes: the hold rose for 133 cycles in
+normal mode and 101 in lockstep, with ``rr_ready`` low 2, around ``mrst_n`` 5, and no stale copy
+taken. ``make grade-late-copy`` fails. The specification derives margins of 0 and 2 cycles,
+but with the copy-valid wait removed a one-cycle late copy breaks no run, and the hold first
+rises at delays of 2 (normal) and 4 (lockstep)::
+
+    delay  normal cycles  lockstep cycles  assertion  failing runs
+    1      0              0                0          all pass
+    2      4              0                0          review_timing
+    4      16             4                0          review_timing
+
+The miss stands in ``signoff/pending`` (review 3.0-n). The history protocol model in its 3.0
+form passed (367,995 states) and found one wording fault in the specification (review 3.0-m).
+
 Not run or unchecked
 --------------------
 
-The clean ``make signoff`` of all six configurations and ``--release`` were not run in this
-record. Four mutants of the new port logic pass the locked bench (review 3.0-j). The
-history-pipeline protocol model was not updated for the port register and skid entry. The
-late copy of a lookup accepted behind a waiting one is derived as up to 25 cycles after
-acceptance, not measured. The decap cells are in no power, timing or IR figure.
+The clean ``make signoff`` of the release commit and ``--release`` were not run in this record.
+A clean run of commit e515452, before the port tests and the model, is recorded in
+runs/README. The copy of a lookup accepted behind a waiting one is derived as up to 25 cycles
+after acceptance and was not reached in 29 races. The decap cells are in no power, timing or IR
+figure.

@@ -71,7 +71,8 @@ Closed:
 
 Open (in full in Bracer-ECC releases, section Open items):
 - Release 3.0 passed sign-off on the working build only; the clean `make signoff` of all six configurations and `--release` are still to run.
-- Release 3.0's locked bench reaches the lookup skid entry once; four mutants of the new port logic pass it, and only the project's own runs can catch them.
+- Release 3.0's locked bench reaches the lookup skid entry once; four mutants of the new port logic pass it and are caught only by the project's own runs (`make grade-ports-mutants`).
+- `make grade-late-copy` fails: the bench finds copy margins of 1 and 3 cycles where the specification derives 0 and 2 (`signoff/pending`).
 - Release 3.0's `mrst_n` reaches the `lk_ready` register through one gate, the one `mclk` input with logic before its register.
 - Release 3.0 starts at 48.2% of the core (48.8% with spares), and its `hclk` spare gates reach within 19.76 um of 20.
 - Rate runs at 0.9 ns use one seed each, and no change run is made at 64 cycles or in lockstep.
