@@ -297,3 +297,14 @@ figure is sign-off's count of cells without fill and taps.
      - 0
      - 11,518
      - 78,637 cells
+   * - `grade-1 <grade-1.rst>`_ (clean rehearsal)
+     - e515452
+     - 4
+     - clean-checkout make signoff of all six configurations in three chains, 124 minutes: SIGNOFF PASS for each; this commit precedes the port tests and the protocol model, so it is not the release commit
+     - +26.2
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0
+     - 11,518
+     - 78,637 cells

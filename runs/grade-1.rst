@@ -347,7 +347,17 @@ Not run or unchecked
 --------------------
 
 The clean ``make signoff`` of the release commit and ``--release`` were not run in this record.
-A clean run of commit e515452, before the port tests and the model, is recorded in
-runs/README. The copy of a lookup accepted behind a waiting one is derived as up to 25 cycles
+A clean ``make signoff`` of commit e515452, before the port tests and the model, ran the six
+configurations in three chains in 124 minutes with an empty HOME and JOBS=8, and every one
+passed::
+
+    SIGNOFF PASS bracer_ecc: 30 passed
+    SIGNOFF PASS bracer_ecc_7200: 30 passed
+    SIGNOFF PASS bracer_ecc_6400: 30 passed
+    SIGNOFF PASS bracer_ecc_eco1: 31 passed
+    SIGNOFF PASS bracer_ecc_6400_spare: 30 passed
+    SIGNOFF PASS bracer_ecc_eco2: 31 passed
+
+Its build of release 3.0 gave the committed LEF and Liberty views byte for byte. The copy of a lookup accepted behind a waiting one is derived as up to 25 cycles
 after acceptance and was not reached in 29 races. The decap cells are in no power, timing or IR
 figure.

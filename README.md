@@ -23,7 +23,7 @@ M7, macros outlined, spare-cell groups in cyan, power not drawn.*
 | 1.3 | DDR5-5600 | 1.0 ns | b629d50 | `views/eco2/` | `signoff/bracer_ecc_eco2.toml` | signed off, hand-off |
 | 2.1 | DDR5-6400 | 1.0 ns | c7639e9 (layout scripts at b79b0a3) | `views/6400-spare/` | `signoff/bracer_ecc_6400_spare.toml` | signed off, hand-off |
 | 2.0, kept | DDR5-6400 | 1.0 ns | a3f1b49 (layout), signed off at a1fe76b | `views/6400/` | `signoff/bracer_ecc_6400.toml` | signed off, kept as built |
-| 3.0 | DDR5-7200 | 0.9 ns | release commit not yet made | `views/7200/` | `signoff/bracer_ecc_7200.toml` | signed off on the working build (run grade-1); the clean `make signoff` of all six is still to run |
+| 3.0 | DDR5-7200 | 0.9 ns | release commit not yet made | `views/7200/` | `signoff/bracer_ecc_7200.toml` | signed off on the working build and in a clean rehearsal (run grade-1); the release commit's clean run is still to come |
 
 What each release changed, its runs and its full target tables are in
 [Bracer-ECC releases](doc/releases.rst).
@@ -70,7 +70,7 @@ Closed:
 - The lost-irq ECO's views follow a remade database, and releases are named by commits.
 
 Open (in full in Bracer-ECC releases, section Open items):
-- Release 3.0 passed sign-off on the working build only; the clean `make signoff` of all six configurations and `--release` are still to run.
+- Release 3.0's clean `make signoff` and `--release` are still to run on its release commit; a clean rehearsal at e515452, before the port tests, passed all six in 124 minutes.
 - Release 3.0's locked bench reaches the lookup skid entry once; four mutants of the new port logic pass it and are caught only by the project's own runs (`make grade-ports-mutants`).
 - `make grade-late-copy` fails: the bench finds copy margins of 1 and 3 cycles where the specification derives 0 and 2 (`signoff/pending`).
 - Release 3.0's `mrst_n` reaches the `lk_ready` register through one gate, the one `mclk` input with logic before its register.
