@@ -358,6 +358,9 @@ passed::
     SIGNOFF PASS bracer_ecc_6400_spare: 30 passed
     SIGNOFF PASS bracer_ecc_eco2: 31 passed
 
-Its build of release 3.0 gave the committed LEF and Liberty views byte for byte. The copy of a lookup accepted behind a waiting one is derived as up to 25 cycles
+Its build of release 3.0 gave the committed LEF and Liberty views byte for byte, and
+``signoff run signoff/bracer_ecc_7200.toml --release`` on that build passed in 17 minutes::
+
+    SIGNOFF PASS bracer_ecc_7200: 30 passed; not applicable: frozen, antenna, levels, faults The copy of a lookup accepted behind a waiting one is derived as up to 25 cycles
 after acceptance and was not reached in 29 races. The decap cells are in no power, timing or IR
 figure.
