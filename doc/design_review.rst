@@ -691,10 +691,20 @@ Model tests are those of the reference model, and the Murphi models run under
    * - 3.0-n
      - The specification re-derives the copy timing after the port register
        as margins of 0 cycles in normal mode and 2 in lockstep (latest copy
-       A + 14), but with the copy delayed the copy-valid bit first holds at 2
-       and 4 cycles, and 1,440 copy races brought no copy past A + 13.
+       A + 14), but with the copy delayed the copy-valid bit first held at 2
+       and 4 cycles in the locked runs, and their copy races brought no copy
+       past A + 13. A copy search that reached the latest copy then found a
+       lockstep pair behind a waiting lookup at a margin of 1, which the
+       specification did not state.
      - minor
-     - Open: the derivation or a run that reaches A + 14 is still to come.
-       The design holds either way, since the copy-valid bit waits for a
-       late copy (``make grade-late-copy-hold``).
-     - ``make grade-late-copy`` (fails, listed in ``signoff/pending``)
+     - The derivation stands for a lookup with nothing waiting ahead; the
+       locked runs' races are placed for release 2.1's edges and stop a
+       cycle short. The specification now gives the lost cycle's cause and a
+       second row, a waiting lookup ahead (0 and 1). ``make grade-late-copy``
+       measures each read's margin by class with a monitor read only by
+       simulation, on the copy search run, and requires every derived margin
+       to be reached and none undercut. Its earlier form, a scan of copy
+       delays, could not tell the skid entry's late copies from the others.
+       No RTL change: the copy-valid bit waits for any late copy.
+     - ``make grade-late-copy`` (copy search, margin monitor), ``make
+       grade-late-copy-hold``

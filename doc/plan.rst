@@ -2456,16 +2456,48 @@ Copy-valid bit):
      - A + 16
      - 2
 
-Normal mode loses its cycle of margin, and lockstep keeps two. Without
-contention the copy is therefore still in the table when it is fetched, and
-the first-pass and retry latencies stay 9 and 19 cycles. With the copy
-delayed by one more cycle every run of the testbench still passes at 0.9 ns
-(``make grade-late-copy``). The same check finds the margins larger than
-derived: the copy-valid bit first holds a return for a late copy at a delay of
-2 cycles in normal mode and 4 in lockstep, margins of 1 and 3, and 1,440 copy
-races brought no copy past A + 13 against the A + 14 above. Until a run
-reaches A + 14, or the bound is shown one cycle shorter, ``make
-grade-late-copy`` fails and stands in ``signoff/pending``. ``make
+Normal mode loses its cycle of margin, and lockstep keeps two. The lost
+cycle is the last change of the set: a lookup waits for the changes queued up
+to its acceptance edge A, one of them queued at A itself, and a lookup to the
+same table accepted at A - 1 now reads the table in the cycle that ends at
+A + 1, so that change starts no earlier than A + 2. In release 2.1 that read
+came a cycle earlier and held back no change of the set. In lockstep the
+lookup at A - 1 also takes the two DFI cycles before the pair's, which is why
+lockstep keeps two.
+
+A lookup that is still waiting, in the skid entry or in the lookup register,
+when another is accepted at A can read the table in the cycle that ends at
+A + 1 as well, while its bursts came earlier. Normal mode loses nothing more
+by it, but a lockstep pair behind it need not wait for two DFI cycles, and
+its copy written at A + 14 is captured at A + 16:
+
+.. list-table:: Least copy margin in release 3.0, by what is ahead of the lookup at its acceptance
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Ahead of the lookup
+     - Normal
+     - Lockstep
+   * - nothing waiting
+     - 0
+     - 2
+   * - a waiting lookup
+     - 0
+     - 1
+
+Without contention the copy is therefore still in the table when it is
+fetched, and the first-pass and retry latencies stay 9 and 19 cycles. ``make
+grade-late-copy`` checks both tables. With the copy delayed by one more cycle,
+every locked run and the copy search of ``derivative/7200/copy_search_tb.patch``
+pass at 0.9 ns, and without the copy-valid wait the copy search fails on
+``copy_before_fetch``. A monitor that only simulation reads
+(``derivative/7200/copy_margin.patch``) then gives, over the copy search, the
+least margin between the cycle in which a read's copy reaches the slot table
+and the cycle in which the egress first checks it, by mode and by what was
+ahead of its lookup. Each entry of the table above must be reached and never
+undercut. The copy races of the locked bench place their changes for release
+2.1's edges and stop a cycle short of the latest copy: with the copy delayed,
+their first hold comes at 2 cycles in normal mode and 4 in lockstep. ``make
 grade-late-copy-hold`` delays the copy 12 cycles, past both margins, and the
 hold then rises in every mode with no stale copy taken.
 
@@ -2479,7 +2511,10 @@ raises the hold until the copy is written, and the return and every return
 behind it are delayed by as many cycles. The read still decodes with its own
 copy. This is the one case in which a copy is late without a fault. It needs
 two lookups in consecutive cycles, the first waiting for a change to its
-region, and is contention in the sense of the latency bounds.
+region, and is contention in the sense of the latency bounds. The bound of 25
+cycles is not reached: in the copy search of ``make grade-late-copy`` the
+latest copy through the skid entry came at A + 16 in both modes, at most one
+cycle after its check.
 
 Read return
 -----------

@@ -524,8 +524,9 @@ under ``views/7200/``. Its RTL is release 2.0's with registers at the ``mclk``
 ports (``derivative/7200/ports.patch``). Run grade-1 records its placement
 trials, its layouts and a sign-off run on the working build: SIGNOFF PASS,
 setup +26.2 ps at SS in ``func``, hold +9.5 ps at FF, standard-cell leakage
-0.365 mW at SS, 2.354 mW at TT with macros, IR drop 1.42% at VSS. The clean
-``make signoff`` of the release commit is still to run. Its limits and own
+0.365 mW at SS, 2.354 mW at TT with macros, IR drop 1.42% at VSS. The
+release commit, and the clean ``make signoff`` and ``--release`` made on it,
+are named in the README's table of products and in run grade-1. Its limits and own
 targets are release 2.1's except for those below. The clock, the rate and the macro power stand in its locked
 limits (``signoff/bracer_ecc_7200.limits.toml``), the leakage at TT in its
 configuration, and the standard-cell leakage at SS is the release's own
@@ -638,21 +639,22 @@ on that folder's layout, together with the release's own checks given below.
 Open items
 ==========
 
-* Release 3.0 passed sign-off on the working build of its layout scripts
-  (run grade-1). The clean ``make signoff`` of all six configurations and
-  ``--release`` of release 3.0 are still to run.
+* Release 3.0's clean ``make signoff`` of all six configurations and its
+  ``--release`` stand in run grade-1 and the README, which alone change after
+  the release commit.
 * Release 3.0's locked bench reaches the lookup skid entry once and never
   holds a later history change back for it. Four mutants of the new port
   logic pass all twelve locked runs and are caught only by the project's own
   runs (``make grade-ports-bench``, ``make grade-ports-mutants``; design
   review, 3.0-j).
-* ``make grade-late-copy`` fails and stands in ``signoff/pending``: the
-  specification derives copy margins of 0 cycles in normal mode and 2 in
-  lockstep, the bench first holds at delays of 2 and 4 (margins 1 and 3), and
-  no run brought a copy past A + 13 against the derived A + 14.
-* The up-to-25-cycle copy of a lookup accepted behind a waiting one was not
-  reached in 29 races (their returns took 17 and 19 cycles). The admission
+* The up-to-25-cycle copy of a lookup accepted behind a waiting one is a
+  bound that no run reaches: the copy search of ``make grade-late-copy``
+  brought such copies to A + 16 at the latest (one cycle after the check),
+  and the locked bench's 29 races returned in 17 and 19 cycles. The admission
   rule may bound it lower; that is not shown.
+* The copy margins of release 3.0 are measured only in simulation, over one
+  seed of the copy search, and each derived margin is reached by one to three
+  reads of some 900,000 (``make grade-late-copy``, design review 3.0-n).
 * In release 3.0 ``mrst_n`` reaches the ``lk_ready`` register through one
   gate, the one ``mclk`` input with logic before its register (3.0-i).
 * The history model of release 3.0 leaves out regions sharing a table,

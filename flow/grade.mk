@@ -115,7 +115,7 @@ grade-checks: grade
 	$(MAKE) --no-print-directory DERIV_NAME=$(GRADE_NAME) HISTOGRAM_STAGES="5_2_repair 5_3_leakage" \
 	  check-dropin check-lanes congestion-map slack-histograms
 	$(MAKE) --no-print-directory grade-check-spares grade-trial grade-arrival grade-rate grade-bench-1ns
-	$(MAKE) --no-print-directory grade-ports-bench grade-ports-mutants grade-late-copy-hold
+	$(MAKE) --no-print-directory grade-ports-bench grade-ports-mutants grade-late-copy grade-late-copy-hold
 
 grade-signoff: grade-checks
 	$(RUN_SIGNOFF) $(GRADE_CONFIG) -j $(JOBS)

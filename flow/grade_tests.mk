@@ -86,110 +86,117 @@ grade-ports-mutants: grade-src
 	if [ $$status -ne 0 ]; then echo 'grade-ports-mutants: FAIL'; exit 1; fi; \
 	echo 'grade-ports-mutants: PASS'
 
-# The history copy one cycle late on its way to the slot table. With the copy-valid wait the
-# grade must pass every locked run. Without it the same late copy must break a run, through the
-# fetch assertion or a wrong return, because the specification leaves normal mode no margin. The
-# counters of the hold patch then give, for each mode, the first copy delay at which the hold
-# rises for a late copy: one more than the margin (0 in normal mode, 2 in lockstep), and never
-# at or below it.
+# The history copy one cycle late on its way to the slot table, and the copy margins measured.
+# With the copy-valid wait the grade must pass every locked run and the copy search of the
+# grade's bench patch with the late copy. Without the wait the same late copy must break a run,
+# through the fetch assertion or a wrong return, because the specification leaves normal mode no
+# margin. Then the grade's own RTL, with a monitor that only simulation reads, runs the copy
+# search and gives for each mode the least margin between a read's copy and its check, by what
+# was ahead of its lookup at acceptance: nothing waiting, a waiting lookup, or the skid entry.
+# The first two must equal the margins that the specification derives (reached, and never
+# less), and the third may not fall below the bound of a copy 25 cycles after its lookup.
+# A scan of copy delays with the hold's counters, this check's earlier form, cannot tell these
+# classes apart: the skid entry's late copies raise the hold at every delay.
 GRADE_LATE_COPY_PATCH ?= derivative/$(GRADE_NAME)/late_copy.patch
 GRADE_NO_COPY_WAIT_PATCH ?= derivative/$(GRADE_NAME)/no_copy_wait.patch
 GRADE_LATE_COPY_HOLD_PATCH ?= derivative/$(GRADE_NAME)/late_copy_hold.patch
 GRADE_LATE_COPY_HOLD_TB_PATCH ?= derivative/$(DERIV_NAME)/late_copy_hold_tb.patch
+GRADE_COPY_SEARCH_TB_PATCH ?= derivative/$(GRADE_NAME)/copy_search_tb.patch
+GRADE_COPY_MARGIN_PATCH ?= derivative/$(GRADE_NAME)/copy_margin.patch
+GRADE_COPY_SEARCH_RUN = +test=copy_search +lanes=4 +period_ns=$(GRADE_PERIOD_NS) +rounds=6000 +lockstep_rounds=32000 +limit_us=5000
 GRADE_LATE_COPY_DIR = $(GRADE_DIR)/checks/late_copy
-GRADE_COPY_MARGIN_NORMAL := 0
-GRADE_COPY_MARGIN_LOCKSTEP := 2
-GRADE_COPY_SCAN := 1 2 3 4
+# mode:class:least, class 0 nothing waiting ahead (exact), 1 a waiting lookup ahead (exact),
+# 2 the skid entry (bound)
+GRADE_COPY_MARGINS ?= normal:0:0 normal:1:0 normal:2:-11 lockstep:0:2 lockstep:1:1 lockstep:2:-10
 
 grade-late-copy: grade-src
 	rm -rf $(GRADE_LATE_COPY_DIR)
 	mkdir -p $(GRADE_LATE_COPY_DIR)
 	$(GRADE_LOCKED_RUNS) > $(GRADE_LATE_COPY_DIR)/runs.txt
+	echo "$(GRADE_COPY_SEARCH_RUN)" >> $(GRADE_LATE_COPY_DIR)/runs.txt
 
-# grade and grade without the copy wait, both with the late copy
-	for side in grade no_wait; do \
-	  mkdir -p $(GRADE_LATE_COPY_DIR)/$$side; cp -r $(GRADE_SRC)/rtl $(GRADE_LATE_COPY_DIR)/$$side/; \
-	  patch -s -p1 -d $(GRADE_LATE_COPY_DIR)/$$side < $(GRADE_LATE_COPY_PATCH) || exit 1; \
-	done
-	patch -s -p1 -d $(GRADE_LATE_COPY_DIR)/no_wait < $(GRADE_NO_COPY_WAIT_PATCH)
-	for side in grade no_wait; do \
-	  $(BENCH_BUILD) -Mdir $(GRADE_LATE_COPY_DIR)/$$side/obj $(addprefix $(GRADE_LATE_COPY_DIR)/$$side/,$(RTL_FILES)) \
-	    $(GRADE_SRC)/tb/bracer_tb_pkg.sv $(GRADE_SRC)/tb/bracer_ecc_tb.sv > $(GRADE_LATE_COPY_DIR)/$$side/build.log 2>&1 \
-	    || { grep -A4 '%Error' $(GRADE_LATE_COPY_DIR)/$$side/build.log | head -20; exit 1; }; \
-	done
-
-# copy delays of the scan, each in a copy with the hold counters
+# the bench copy with the hold counters' reset run and the copy search
 	cp -r $(GRADE_SRC)/tb $(GRADE_LATE_COPY_DIR)/
 	patch -s -p1 -d $(GRADE_LATE_COPY_DIR) < $(GRADE_LATE_COPY_HOLD_TB_PATCH)
-	for delay in $(GRADE_COPY_SCAN); do \
-	  dir=$(GRADE_LATE_COPY_DIR)/delay_$$delay; mkdir -p $$dir; cp -r $(GRADE_SRC)/rtl $$dir/; \
-	  patch -s -p1 -d $$dir < $(GRADE_LATE_COPY_HOLD_PATCH) || exit 1; \
-	  sed -i "s/^  localparam int COPY_DELAY = [0-9]*;$$/  localparam int COPY_DELAY = $$delay;/" $$dir/rtl/bracer_ecc.sv; \
-	  grep -qx "  localparam int COPY_DELAY = $$delay;" $$dir/rtl/bracer_ecc.sv || { echo "grade-late-copy: no delay $$delay"; exit 1; }; \
-	  $(BENCH_BUILD) -Mdir $$dir/obj $(addprefix $$dir/,$(RTL_FILES)) $(GRADE_LATE_COPY_DIR)/tb/bracer_tb_pkg.sv \
-	    $(GRADE_LATE_COPY_DIR)/tb/bracer_ecc_tb.sv > $$dir/build.log 2>&1 \
-	    || { grep -A4 '%Error' $$dir/build.log | head -20; exit 1; }; \
+	patch -s -p1 -d $(GRADE_LATE_COPY_DIR) < $(GRADE_COPY_SEARCH_TB_PATCH)
+
+# grade and grade without the copy wait, both with the late copy, and the grade with the monitor,
+# built side by side
+	for side in grade no_wait margin; do \
+	  mkdir -p $(GRADE_LATE_COPY_DIR)/$$side; cp -r $(GRADE_SRC)/rtl $(GRADE_LATE_COPY_DIR)/$$side/; \
 	done
+	patch -s -p1 -d $(GRADE_LATE_COPY_DIR)/grade < $(GRADE_LATE_COPY_PATCH)
+	patch -s -p1 -d $(GRADE_LATE_COPY_DIR)/no_wait < $(GRADE_LATE_COPY_PATCH)
+	patch -s -p1 -d $(GRADE_LATE_COPY_DIR)/no_wait < $(GRADE_NO_COPY_WAIT_PATCH)
+	patch -s -p1 -d $(GRADE_LATE_COPY_DIR)/margin < $(GRADE_COPY_MARGIN_PATCH)
+	@status=0; pids=; for side in grade no_wait margin; do \
+	  { $(BENCH_BUILD) -Mdir $(GRADE_LATE_COPY_DIR)/$$side/obj $(addprefix $(GRADE_LATE_COPY_DIR)/$$side/,$(RTL_FILES)) \
+	      $(GRADE_LATE_COPY_DIR)/tb/bracer_tb_pkg.sv $(GRADE_LATE_COPY_DIR)/tb/bracer_ecc_tb.sv \
+	      > $(GRADE_LATE_COPY_DIR)/$$side/build.log 2>&1 \
+	    || { grep -A4 '%Error' $(GRADE_LATE_COPY_DIR)/$$side/build.log | head -20; exit 1; }; } & \
+	  pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	[ $$status -eq 0 ] || { echo 'grade-late-copy: FAIL, a bench does not build'; exit 1; }
 
 # The grade passes only if all of its runs pass, and without the wait only if a run fails and
-# every failure starts with the assertion or a wrong return.
-	@summary=$(GRADE_LATE_COPY_DIR)/summary.txt; status=0; \
+# every failure starts with the assertion or a wrong return. The two sides and the copy search
+# with the monitor run side by side.
+	@summary=$(GRADE_LATE_COPY_DIR)/summary.txt; log=$(GRADE_LATE_COPY_DIR)/margin/copy_search.log; \
+	{ timeout 900 $(GRADE_LATE_COPY_DIR)/margin/obj/bench $(GRADE_COPY_SEARCH_RUN) < /dev/null > $$log 2>&1; \
+	  echo $$? > $(GRADE_LATE_COPY_DIR)/margin/exit; } & \
 	for side in grade no_wait; do \
-	  runs=0; failed=0; other=0; \
-	  while read -r args; do \
-	    name=$${args%% *}; name=$${name#+test=}; log=$(GRADE_LATE_COPY_DIR)/$$side/$$name.log; runs=$$((runs + 1)); \
-	    timeout 300 $(GRADE_LATE_COPY_DIR)/$$side/obj/bench $$args < /dev/null > $$log 2>&1; code=$$?; \
-	    if [ $$code -eq 0 ] && $(call BENCH_PASSED,$$log); then \
-	      echo "$$side $$name: PASS"; \
+	  ( runs=0; failed=0; other=0; \
+	    while read -r args; do \
+	      name=$${args%% *}; name=$${name#+test=}; log=$(GRADE_LATE_COPY_DIR)/$$side/$$name.log; runs=$$((runs + 1)); \
+	      timeout 600 $(GRADE_LATE_COPY_DIR)/$$side/obj/bench $$args < /dev/null > $$log 2>&1; code=$$?; \
+	      if [ $$code -eq 0 ] && $(call BENCH_PASSED,$$log); then \
+	        echo "$$side $$name: PASS"; \
+	      else \
+	        failed=$$((failed + 1)); \
+	        first=$$($(call BENCH_FIRST_ERROR,$$log) || tail -1 $$log); \
+	        echo "$$first" | grep -q '$(LATE_COPY_CAUSE)' || other=$$((other + 1)); \
+	        echo "$$side $$name: FAIL, $$first"; \
+	      fi; \
+	    done < $(GRADE_LATE_COPY_DIR)/runs.txt; \
+	    if [ $$side = grade ]; then \
+	      [ $$failed -eq 0 ] && verdict=PASS || verdict=FAIL; \
+	      echo "grade with the late copy: $$verdict, $$failed of $$runs runs failed"; \
 	    else \
-	      failed=$$((failed + 1)); \
-	      first=$$($(call BENCH_FIRST_ERROR,$$log) || tail -1 $$log); \
-	      echo "$$first" | grep -q '$(LATE_COPY_CAUSE)' || other=$$((other + 1)); \
-	      echo "$$side $$name: FAIL, $$first"; \
-	    fi; \
-	  done < $(GRADE_LATE_COPY_DIR)/runs.txt; \
-	  if [ $$side = grade ]; then \
-	    [ $$failed -eq 0 ] && verdict=PASS || { verdict=FAIL; status=1; }; \
-	    echo "grade with the late copy: $$verdict, $$failed of $$runs runs failed"; \
-	  else \
-	    [ $$failed -ne 0 ] && [ $$other -eq 0 ] && verdict=PASS || { verdict=FAIL; status=1; }; \
-	    echo "grade without the copy wait, with the late copy: $$verdict, $$failed of $$runs runs failed, $$other for another cause"; \
-	  fi; \
-	done > $$summary; \
+	      [ $$failed -ne 0 ] && [ $$other -eq 0 ] && verdict=PASS || verdict=FAIL; \
+	      echo "grade without the copy wait, with the late copy: $$verdict, $$failed of $$runs runs failed, $$other for another cause"; \
+	    fi ) > $(GRADE_LATE_COPY_DIR)/$$side/summary.txt & \
+	done; wait; \
+	cat $(GRADE_LATE_COPY_DIR)/grade/summary.txt $(GRADE_LATE_COPY_DIR)/no_wait/summary.txt > $$summary; \
+	status=0; \
+	grep -qx 'grade with the late copy: PASS, .*' $$summary || status=1; \
+	grep -qx 'grade without the copy wait, with the late copy: PASS, .*' $$summary || status=1; \
 	echo >> $$summary; \
-	printf '%-6s %14s %15s %10s %s\n' delay 'normal cycles' 'lockstep cycles' assertion runs >> $$summary; \
-	first_normal=none; first_lockstep=none; fired=0; \
-	for delay in $(GRADE_COPY_SCAN); do \
-	  dir=$(GRADE_LATE_COPY_DIR)/delay_$$delay; normal=0; lockstep=0; assertion=0; failed=; \
-	  while read -r args; do \
-	    name=$${args%% *}; name=$${name#+test=}; log=$$dir/$$name.log; \
-	    timeout 300 $$dir/obj/bench $$args < /dev/null > $$log 2>&1; code=$$?; \
-	    cycles=$$($(call HOLD_COUNT,$$log,cycles)); in_lockstep=$$($(call HOLD_COUNT,$$log,in lockstep)); \
-	    [ -n "$$cycles" ] || { failed="$$failed $$name(no counts)"; continue; }; \
-	    normal=$$((normal + cycles - in_lockstep)); lockstep=$$((lockstep + in_lockstep)); \
-	    grep -q '$(LATE_COPY_HOLD_FETCH)' $$log && assertion=$$((assertion + 1)); \
-	    { [ $$code -eq 0 ] && $(call BENCH_PASSED,$$log); } || failed="$$failed $$name"; \
-	  done < $(GRADE_LATE_COPY_DIR)/runs.txt; \
-	  [ $$normal -gt 0 ] && [ $$first_normal = none ] && first_normal=$$delay; \
-	  [ $$lockstep -gt 0 ] && [ $$first_lockstep = none ] && first_lockstep=$$delay; \
-	  fired=$$((fired + assertion)); \
-	  printf '%-6s %14s %15s %10s %s\n' $$delay $$normal $$lockstep $$assertion "$${failed:- all pass}" >> $$summary; \
-	done; \
-	echo >> $$summary; \
-	for mode in normal:$(GRADE_COPY_MARGIN_NORMAL) lockstep:$(GRADE_COPY_MARGIN_LOCKSTEP); do \
-	  name=$${mode%%:*}; margin=$${mode#*:}; \
-	  [ $$name = normal ] && first=$$first_normal || first=$$first_lockstep; \
-	  if [ $$first = none ]; then \
-	    echo "$$name mode, margin $$margin: FAIL, no hold up to delay $(lastword $(GRADE_COPY_SCAN))" >> $$summary; status=1; \
-	  elif [ $$first -le $$margin ]; then \
-	    echo "$$name mode, margin $$margin: FAIL, hold at delay $$first, within the margin" >> $$summary; status=1; \
-	  elif [ $$first -gt $$((margin + 1)) ]; then \
-	    echo "$$name mode, margin $$margin: FAIL, first hold at delay $$first, so no run reaches the latest copy" >> $$summary; status=1; \
-	  else \
-	    echo "$$name mode, margin $$margin: PASS, first hold at delay $$first" >> $$summary; \
+	code=$$(cat $(GRADE_LATE_COPY_DIR)/margin/exit 2> /dev/null || echo none); \
+	if [ "$$code" = 0 ] && $(call BENCH_PASSED,$$log); then \
+	  echo "copy search with the margin monitor: PASS" >> $$summary; \
+	else \
+	  echo "copy search with the margin monitor: FAIL, $$($(call BENCH_FIRST_ERROR,$$log) || tail -1 $$log)" >> $$summary; status=1; \
+	fi; \
+	for item in $(GRADE_COPY_MARGINS); do \
+	  mode=$${item%%:*}; rest=$${item#*:}; class=$${rest%%:*}; bound=$${rest#*:}; \
+	  line=$$(grep "^copy margin: *$$mode class $$class reads " $$log); \
+	  reads=$$(echo "$$line" | sed -n 's/.* reads \([0-9]*\) least \(-*[0-9]*\) at least \([0-9]*\),.*/\1/p'); \
+	  least=$$(echo "$$line" | sed -n 's/.* reads \([0-9]*\) least \(-*[0-9]*\) at least \([0-9]*\),.*/\2/p'); \
+	  if [ -z "$$reads" ] || [ -z "$$least" ]; then \
+	    echo "$$mode class $$class: FAIL, no margin line" >> $$summary; status=1; continue; \
 	  fi; \
+	  if [ $$reads -eq 0 ]; then \
+	    verdict="FAIL, no read"; status=1; \
+	  elif [ $$least -lt $$bound ]; then \
+	    verdict="FAIL, below $$bound"; status=1; \
+	  elif [ $$class -ne 2 ] && [ $$least -ne $$bound ]; then \
+	    verdict="FAIL, $$bound not reached"; status=1; \
+	  else \
+	    verdict=PASS; \
+	  fi; \
+	  echo "$$mode class $$class, derived $$bound: $$verdict; $$(echo "$$line" | sed 's/^copy margin: *//')" >> $$summary; \
 	done; \
-	if [ $$fired -ne 0 ]; then echo "fetch assertion with the copy wait: FAIL, $$fired runs" >> $$summary; status=1; fi; \
 	[ $$status -eq 0 ] && echo 'grade-late-copy: PASS' >> $$summary || echo 'grade-late-copy: FAIL' >> $$summary; \
 	cat $$summary; exit $$status
 

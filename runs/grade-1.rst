@@ -331,16 +331,54 @@ release's RTL together with the locked runs (``make grade-ports-bench``):
 
 ``make grade-late-copy-hold`` (copy 12 cycles late) passes: the hold rose for 133 cycles in
 normal mode and 101 in lockstep, with ``rr_ready`` low 2, around ``mrst_n`` 5, and no stale copy
-taken. ``make grade-late-copy`` fails. The specification derives margins of 0 and 2 cycles,
-but with the copy-valid wait removed a one-cycle late copy breaks no run, and the hold first
-rises at delays of 2 (normal) and 4 (lockstep)::
+taken.
+
+``make grade-late-copy`` first failed. In its first form it scanned copy delays of 1 to 4
+cycles over the locked runs with the hold's counters, and the hold first rose at delays of 2
+(normal) and 4 (lockstep), against the margins of 0 and 2 that the specification derives::
 
     delay  normal cycles  lockstep cycles  assertion  failing runs
     1      0              0                0          all pass
     2      4              0                0          review_timing
     4      16             4                0          review_timing
 
-The miss stands in ``signoff/pending`` (review 3.0-n). The history protocol model in its 3.0
+The locked bench's copy races are placed for release 2.1's edges. The latest copy needs the last
+change of a lookup's set queued at its acceptance edge A and a lookup to the same table accepted
+at A - 1, whose table read now comes in the cycle that ends at A + 1. A copy search run
+(``derivative/7200/copy_search_tb.patch``: reads to one table and two regions with corrected
+symbols at the shortest DFI latency, 6,000 rounds in normal mode and 32,000 in lockstep,
+3.5 million cycles) reached it, and the delay scan then raised the hold at every delay, since a
+lookup that goes through the skid entry gets its copy up to a cycle after its check without any
+delay. The check now measures each read's margin with a monitor read only by simulation
+(``derivative/7200/copy_margin.patch``) and requires the derived margins, reached and never
+undercut. The search found one more case that the specification did not state: a lockstep pair
+behind a waiting lookup keeps a margin of 1 (review 3.0-n, specification corrected)::
+
+    grade with the late copy: PASS, 0 of 13 runs failed
+    grade without the copy wait, with the late copy: PASS, 1 of 13 runs failed, 0 for another cause
+    copy search with the margin monitor: PASS
+    normal class 0, derived 0: PASS; normal class 0 reads 107205 least 0 at least 1, latest copy A+14, earliest check A+14
+    normal class 1, derived 0: PASS; normal class 1 reads 10265 least 0 at least 1, latest copy A+14, earliest check A+14
+    normal class 2, derived -11: PASS; normal class 2 reads 26530 least -1 at least 62, latest copy A+16, earliest check A+14
+    lockstep class 0, derived 2: PASS; lockstep class 0 reads 462357 least 2 at least 1, latest copy A+14, earliest check A+15
+    lockstep class 1, derived 1: PASS; lockstep class 1 reads 103006 least 1 at least 3, latest copy A+14, earliest check A+15
+    lockstep class 2, derived -10: PASS; lockstep class 2 reads 202637 least 0 at least 7, latest copy A+16, earliest check A+15
+    grade-late-copy: PASS
+
+Class 0 has nothing waiting ahead of the lookup at its acceptance, class 1 a lookup waiting in the
+skid entry or the lookup register, class 2 is a lookup that itself goes to the skid entry (its
+bound is the 25-cycle copy, 11 and 10 cycles after the check). Without the copy-valid wait only
+the copy search fails, on ``copy_before_fetch``. With the margins claimed one cycle larger in two
+entries (``GRADE_COPY_MARGINS="normal:0:1 normal:1:0 normal:2:-11 lockstep:0:2 lockstep:1:2
+lockstep:2:-10"``) the check failed as it should::
+
+    normal class 0, derived 1: FAIL, below 1; normal class 0 reads 107205 least 0 at least 1, ...
+    lockstep class 1, derived 2: FAIL, below 2; lockstep class 1 reads 103006 least 1 at least 3, ...
+    grade-late-copy: FAIL
+
+``make grade-late-copy`` took 5 minutes 21 seconds; it now runs in ``make grade-checks``.
+
+The history protocol model in its 3.0
 form passed (367,995 states) and found one wording fault in the specification (review 3.0-m).
 
 Not run or unchecked
