@@ -308,3 +308,14 @@ figure is sign-off's count of cells without fill and taps.
      - 0
      - 11,518
      - 78,637 cells
+   * - `grade-1 <grade-1.rst>`_ (release checks)
+     - 84ba6c0
+     - 4
+     - release commit of 3.0: clean-checkout make signoff of all six configurations in three chains, 118 minutes: SIGNOFF PASS for each, every own check passing, grade-late-copy PASS; --release of bracer_ecc_7200 on that build: SIGNOFF PASS (30) in 16.5 minutes
+     - +26.2
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0
+     - 11,518
+     - 78,637 cells

@@ -381,24 +381,37 @@ lockstep:2:-10"``) the check failed as it should::
 The history protocol model in its 3.0
 form passed (367,995 states) and found one wording fault in the specification (review 3.0-m).
 
+Release checks on one commit
+----------------------------
+
+The release commit is 84ba6c0: every later commit changes README.md and runs/ only. From a fresh
+clone of it, with an empty HOME, ``JOBS=8`` and the build folder under /var/cache, ``make
+signoff`` ran the six configurations in three chains in 1 hour 57 minutes 41 seconds (peak
+resident memory 13.5 GB) and exited 0, with every own, view, drop-in, lane, spare, rate,
+late-copy and parent check passing::
+
+    SIGNOFF PASS bracer_ecc: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS bracer_ecc_6400: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS bracer_ecc_eco1: 31 passed; not applicable: antenna, levels, faults
+    grade-late-copy: PASS
+    SIGNOFF PASS bracer_ecc_6400_spare: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS bracer_ecc_7200: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS bracer_ecc_eco2: 31 passed; not applicable: antenna, levels, faults
+
+Its build of release 3.0 gave the committed LEF and the four Liberty views byte for byte and the
+figures of the working build above (setup +26.2 ps in ``func`` at SS, hold +9.5 ps at FF,
+leakage_power_mw 2.354, IR 1.42%, 78,637 cells). ``signoff run signoff/bracer_ecc_7200.toml
+--release`` on that build passed in 16 minutes 30 seconds::
+
+    SIGNOFF PASS bracer_ecc_7200: 30 passed; not applicable: frozen, antenna, levels, faults
+
+An earlier clean ``make signoff`` of commit e515452, before the port tests, the protocol model and
+the copy search, had passed all six in 124 minutes, and ``--release`` on it in 17 minutes.
+
 Not run or unchecked
 --------------------
 
-The clean ``make signoff`` of the release commit and ``--release`` were not run in this record.
-A clean ``make signoff`` of commit e515452, before the port tests and the model, ran the six
-configurations in three chains in 124 minutes with an empty HOME and JOBS=8, and every one
-passed::
-
-    SIGNOFF PASS bracer_ecc: 30 passed
-    SIGNOFF PASS bracer_ecc_7200: 30 passed
-    SIGNOFF PASS bracer_ecc_6400: 30 passed
-    SIGNOFF PASS bracer_ecc_eco1: 31 passed
-    SIGNOFF PASS bracer_ecc_6400_spare: 30 passed
-    SIGNOFF PASS bracer_ecc_eco2: 31 passed
-
-Its build of release 3.0 gave the committed LEF and Liberty views byte for byte, and
-``signoff run signoff/bracer_ecc_7200.toml --release`` on that build passed in 17 minutes::
-
-    SIGNOFF PASS bracer_ecc_7200: 30 passed; not applicable: frozen, antenna, levels, faults The copy of a lookup accepted behind a waiting one is derived as up to 25 cycles
-after acceptance and was not reached in 29 races. The decap cells are in no power, timing or IR
-figure.
+The copy of a lookup accepted behind a waiting one is derived as up to 25 cycles after
+acceptance; the copy search brought such copies to A + 16 at the latest, and the locked bench's
+29 races returned in 17 and 19 cycles. The copy margins rest on one seed of the copy search. The
+decap cells are in no power, timing or IR figure.

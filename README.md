@@ -7,9 +7,9 @@ in lockstep after a device is spared), retries a failed burst with the suspect d
 error history as an erasure, and returns 64-byte lines with an ID and a status. The block is
 `bracer_ecc`, flat, on ASAP7, with ten 64x64 retry macros and eight 256x32 history macros.
 It is delivered as one hard block for each channel speed. Release 1.3 has three decode lanes
-(48 B per cycle), and releases 2.0 and 2.1 have four (64 B per cycle up to 53 cycles of DFI
-arrival time), as will release 3.0. Releases 2.0 and 2.1 keep release 1.3's outline and pins,
-so each is a drop-in for the others, and release 3.0 is held to the same outline.
+(48 B per cycle), and releases 2.0, 2.1 and 3.0 have four (64 B per cycle up to 53 cycles of
+DFI arrival time). Releases 2.0, 2.1 and 3.0 keep release 1.3's outline and pins, so each is a
+drop-in for the others.
 
 <img src="doc/routed_7200.png" width="640" alt="routed layout of release 3.0">
 
@@ -23,7 +23,7 @@ M7, macros outlined, spare-cell groups in cyan, power not drawn.*
 | 1.3 | DDR5-5600 | 1.0 ns | b629d50 | `views/eco2/` | `signoff/bracer_ecc_eco2.toml` | signed off, hand-off |
 | 2.1 | DDR5-6400 | 1.0 ns | c7639e9 (layout scripts at b79b0a3) | `views/6400-spare/` | `signoff/bracer_ecc_6400_spare.toml` | signed off, hand-off |
 | 2.0, kept | DDR5-6400 | 1.0 ns | a3f1b49 (layout), signed off at a1fe76b | `views/6400/` | `signoff/bracer_ecc_6400.toml` | signed off, kept as built |
-| 3.0 | DDR5-7200 | 0.9 ns | release commit not yet made | `views/7200/` | `signoff/bracer_ecc_7200.toml` | signed off on the working build and in a clean rehearsal (run grade-1); the release commit's clean run is still to come |
+| 3.0 | DDR5-7200 | 0.9 ns | 84ba6c0 (layout scripts at 11f85fe) | `views/7200/` | `signoff/bracer_ecc_7200.toml` | signed off, hand-off |
 
 What each release changed, its runs and its full target tables are in
 [Bracer-ECC releases](doc/releases.rst).
@@ -34,7 +34,8 @@ Limits are each configuration's locked limits and the release's own targets. Rel
 figures are from run power-1 (commit c6e90b8) unless a cell names another run, and release
 2.1's from run spare-1 (working build of b79b0a3). Both then passed `make signoff` from a clean
 checkout of their commits. Release 3.0's are from run grade-1 (working build of the layout
-scripts at 11f85fe), not yet from a clean checkout. Macro timing, power and IR rest on
+scripts at 11f85fe), and a clean checkout of its release commit 84ba6c0 gave the same
+figures and views. Macro timing, power and IR rest on
 typical-only abstract models and are estimates.
 
 | Target | Limit | Release 1.3 | Release 2.1 | Release 3.0 | Check |
@@ -68,9 +69,10 @@ Closed:
 - Leakage at SS is 68% lower, and 8 surplus stem hold cells are removed (release 1.3).
 - Four lanes wait for a late history copy (copy-valid bit, release 2.0).
 - The lost-irq ECO's views follow a remade database, and releases are named by commits.
+- Release 3.0 (DDR5-7200, 0.9 ns): `make signoff` from a clean checkout of 84ba6c0 with an empty HOME gave SIGNOFF PASS for all six configurations in 118 minutes, and `--release` of release 3.0 on that build passed in 16.5 minutes (run grade-1).
+- Release 3.0's copy margins are measured and the specification states each one (`make grade-late-copy`).
 
 Open (in full in Bracer-ECC releases, section Open items):
-- Release 3.0's clean `make signoff` and `--release` are still to run on its release commit; a clean rehearsal at e515452, before the port tests, passed all six in 124 minutes, and `--release` of release 3.0 on it.
 - Release 3.0's locked bench reaches the lookup skid entry once; four mutants of the new port logic pass it and are caught only by the project's own runs (`make grade-ports-mutants`).
 - Release 3.0's copy margins (0 and 2 cycles, 1 in lockstep behind a waiting lookup) are reached by one seed of a copy search in simulation, by one to three reads each.
 - Release 3.0's `mrst_n` reaches the `lk_ready` register through one gate, the one `mclk` input with logic before its register.
