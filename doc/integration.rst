@@ -121,10 +121,11 @@ Clocks
      - east edge
      - the clock of the AHB-Lite configuration bus, asynchronous to ``mclk``
 
-The two clocks are asynchronous, but ``hclk`` must be faster than a third
-of ``mclk`` (333 MHz at the nominal ``mclk``). The counts that cross from
-``mclk`` to ``hclk`` have enough codes for three ``mclk`` steps between two
-``hclk`` samples and no more (specification, section Clocks).
+The two clocks are asynchronous, but ``hclk`` must be faster than a third of
+``mclk`` (333 MHz at the nominal ``mclk``) and no faster than ``mclk``. The
+counts that cross from ``mclk`` to ``hclk`` have enough codes for three
+``mclk`` steps between two ``hclk`` samples and no more (specification, section
+Clocks).
 
 The block has no clock generator, divider or clock multiplexer. Both clocks
 are timed with 30 ps of setup and 8 ps of hold uncertainty and 5% on-chip

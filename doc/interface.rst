@@ -222,7 +222,8 @@ Lookup
 
 A lookup is sent when the scheduler issues the read command. ``lk_valid`` may
 rise and fall at any time, and the block does not require it to stay high
-until accepted.
+until accepted. ``lk_data`` may change in any cycle, and each cycle's offer
+stands alone.
 
 .. list-table:: lk_data
    :header-rows: 1
@@ -352,8 +353,10 @@ Where requests meet
        reaches the read at most 13 cycles after acceptance in release 2.1
        and 14 in release 3.0. A lookup accepted two or more cycles after a
        return was first offered on ``rr_valid`` sees that return's change.
-       For a lookup accepted earlier the order is free, and it may or may
-       not see it.
+       Apart from such a merge, a lookup accepted at or before the edge that
+       forms a return's verdict never sees its change. With ``rr_ready``
+       high that is the edge before the cycle in which the return is first
+       offered.
    * - two lookups accepted in consecutive cycles, the first waiting for
        changes (release 3.0)
      - The second lookup's slots are taken at once, so its bursts are
@@ -440,8 +443,9 @@ the ``hclk`` shadow, which the ``mclk`` domain applies as described above.
      - STATUS
      - RO
      - [0] configuration pending (written, not yet applied), [1] ``mclk``
-       domain ready (out of reset, tables cleared, configuration applied),
-       [2] applied lockstep mode
+       domain ready (out of reset, tables cleared, configuration reloaded
+       after the reset), and stays 1 while a later change drains, [2] applied
+       lockstep mode
      - 0
    * - 0x010 + 4t
      - MARK t, t = 0 to 7
@@ -508,16 +512,21 @@ the ``hclk`` shadow, which the ``mclk`` domain applies as described above.
 
 STATUS, the counters and the log are kept in the ``mclk`` domain and seen
 through the crossings, so an AHB read shows an ``mclk`` event no more than 6
-``hclk`` cycles after it. The counters wrap, are never cleared by software, and
-are reset only by ``mrst_n``. CNT_CE and CNT_UE count each return, so a
-lockstep read can count twice.
+``hclk`` cycles after it. A return counts when its verdict is formed, at the
+latest in the cycle in which it is first offered, and a retry when it is
+decided. The counters wrap, are never cleared by software, and are reset only
+by ``mrst_n``. CNT_CE and CNT_UE count each return, so a lockstep read can
+count twice.
 
 IRQ_STATUS[1] is set when CNT_CE, as ``hclk`` sees it, moves from below
 CE_THRESH to at or above it. IRQ_STATUS[2] and [3] are set when ``hclk`` sees
-CNT_UE and CNT_DROP advance. IRQ_STATUS[4] is set when a log entry is lost,
-for every loss and also for losses in consecutive ``mclk`` cycles, within the
-same 6 ``hclk`` cycles. Release 1.0 can leave it unset when two losses come
-within one ``hclk`` period; release 1.1 corrects this.
+CNT_UE and CNT_DROP advance. A counter's restart at an ``mclk`` reset, and its
+first reading after an ``hclk`` reset, set none of IRQ_STATUS[3:1], and an
+event in the last 6 ``hclk`` cycles before an ``mclk`` reset may set none.
+IRQ_STATUS[4] is set when a log entry is lost, for every loss and also for
+losses in consecutive ``mclk`` cycles, within the same 6 ``hclk`` cycles.
+Release 1.0 can leave it unset when two losses come within one ``hclk`` period;
+release 1.1 corrects this.
 ``irq`` is high when any IRQ_STATUS bit is set together with its IRQ_ENABLE
 bit. It is a register, so it follows a change one ``hclk`` cycle later.
 
@@ -557,13 +566,14 @@ the order written. The kind is in word 0, bits 31:30, and unlisted bits are 0.
    * -
      - 0
      - 27
-     - the read was retried
+     - the return was decoded again on a retry pass
    * -
      - 1
      - 19:0
      - corrected positions, OR'ed over the return's codewords. In normal mode
        bit ``d`` is device ``d`` (bits 9:0). In lockstep bit ``p`` is position
-       ``p``.
+       ``p``. A position counts as corrected where the decoder changed its
+       symbol, so an erased symbol that was already right does not.
    * - 1, history write
      - 0
      - 18:16
@@ -586,11 +596,11 @@ the order written. The kind is in word 0, bits 31:30, and unlisted bits are 0.
      - the lookup's ID for event 1, else 0
 
 A read-verdict entry is written for every return whose status is not 0. A
-history-write entry is written for every applied change, even when the word
-does not change. The log does not stall the read path. Every entry offered
-while the log is full is lost, the waiting one included, and so is a third
-entry offered in one cycle (see Where requests meet). A lost entry sets
-IRQ_STATUS[4]. The counters are exact in either case.
+history-write entry is written for every table write of the update queue, one
+for a merged entry, even when the word does not change. The log does not stall
+the read path. Every entry offered while the log is full is lost, the waiting
+one included, and so is a third entry offered in one cycle (see Where requests
+meet). A lost entry sets IRQ_STATUS[4]. The counters are exact in either case.
 
 
 History word
@@ -622,12 +632,12 @@ Changes
 
 A return's final verdict queues at most one change:
 
-* Status 1 or 2: the positions that were corrected, without the positions of
-  marked devices, are mapped to devices. In normal mode a corrected symbol at
-  device ``d`` of either codeword of any unit means device ``d`` of table
-  ``t``. In lockstep position ``p`` below 10 means device ``p`` of table
-  ``r``, and ``p`` of 10 or more device ``p - 10`` of table ``4 + r``. The
-  lowest position gives the change (table, region, device, corrected),
+* Status 1 or 2: the corrected positions (see Error log), without the
+  positions of marked devices, are mapped to devices. In normal mode a
+  corrected symbol at device ``d`` of either codeword of any unit means device
+  ``d`` of table ``t``. In lockstep position ``p`` below 10 means device ``p``
+  of table ``r``, and ``p`` of 10 or more device ``p - 10`` of table ``4 + r``.
+  The lowest position gives the change (table, region, device, corrected),
   unless the read's history copy of that table already shows that device at
   confidence 15. With no positions left there is no change.
 * Status 3 after a retry whose suspect was device ``s`` of table ``u``: the
@@ -741,7 +751,12 @@ lengths, 64 ``mclk`` cycles for ``mrst_n`` and 8 ``hclk`` cycles for
      - emptied on both sides, and entries formed during the reset are lost
 
 When both resets are applied together, every register takes its reset value
-and the ``mclk`` domain applies those values after its clear.
+and the ``mclk`` domain applies those values after its clear. Resets count as
+applied together when ``hrst_n`` falls at least 3 ``hclk`` cycles before
+``mrst_n`` rises, or rises while ``mrst_n`` is low. If ``mrst_n`` rises
+sooner, the ``mclk`` domain can apply the values held before the reset, and
+the read-back returns them. An ``mrst_n`` that begins during the read-back
+after ``hrst_n`` can give either outcome.
 
 ``hrst_n`` resets the AHB bus as well, so the master abandons any transfer in
 progress when it falls. On a bus where ``ahb_hready`` follows
