@@ -54,16 +54,16 @@ early: $(PLACED_DEF)
 	signoff run $(CONFIG) --early $(PLACED_DEF) -j $(JOBS) --out $(BUILD)/signoff/early
 
 # the whole sign-off: layout to GDS and views, the own checks on the routed design and the
-# views, the command itself, the same for the ECOs of releases 1.1 and 1.3, for the four-lane
-# derivative of release 2.0, for its layout with spare cells of release 2.1 and for the 0.9 ns
-# grade of release 3.0, then the hand-off of all six. Three chains run side by side: release
-# 1.0 and its ECOs, releases 2.0 and 2.1, and release 3.0. Each chain keeps its own order, and
-# the sign-off runs take turns, since each one takes much of the machine's memory.
+# views, the command itself, the same for the ECOs of releases 1.1, 1.3 and 1.4, for the
+# four-lane derivative of release 2.0, for its layout with spare cells of release 2.2 and for the
+# 0.9 ns grade of release 3.1, then the hand-off of all seven. Three chains run side by side:
+# release 1.0 and its ECOs, releases 2.0 and 2.2, and release 3.1. Each chain keeps its own
+# order, and the sign-off runs take turns, since each one takes much of the machine's memory.
 SIGNOFF_LOCK = $(BUILD)/signoff.lock
 RUN_SIGNOFF = flock $(SIGNOFF_LOCK) signoff run
 
 .PHONY: signoff-release signoff-chain-release signoff-chain-derivative signoff-chain-grade
-signoff: derivative-src grade-src
+signoff: derivative-src spare-src grade-src eco-later-src
 	$(MAKE) -j 3 signoff-chain-release signoff-chain-derivative signoff-chain-grade
 	$(MAKE) -j 1 handoff
 
@@ -71,6 +71,7 @@ signoff-chain-release:
 	$(MAKE) -j 1 signoff-release
 	$(MAKE) -j 1 eco-signoff
 	$(MAKE) -j 1 eco-leakage-signoff
+	$(MAKE) -j 1 eco-later-signoff
 
 signoff-chain-derivative:
 	$(MAKE) -j 1 derivative-signoff
@@ -87,12 +88,13 @@ signoff-release: final gds views
 	$(RUN_SIGNOFF) $(CONFIG) -j $(JOBS)
 
 # continuous integration: function checks of every release, mutants of the derivative too, the
-# parent check of the committed views of releases 1.2, 1.3, 2.0, 2.1 and 3.0, the flow through
+# parent check of the committed views of releases 1.2, 1.3, 1.4, 2.0, 2.2 and 3.1, the flow through
 # placement, equivalence of its netlist, early constraint checks, the floorplan check and the
 # own checks
 
-ci: model-test lock function eco-function eco-leakage-function derivative-function grade-function \
-	ci-parent eco-leakage-ci-parent derivative-ci-parent spare-ci-parent grade-ci-parent \
+ci: model-test lock function eco-function eco-leakage-function eco-later-function derivative-function \
+	spare-function grade-function ci-parent eco-leakage-ci-parent eco-later-ci-parent derivative-ci-parent \
+	spare-ci-parent grade-ci-parent \
 	ci-flow ci-equiv early floorplan-check own-checks
 
 clean:
@@ -103,6 +105,7 @@ include flow/handoff.mk
 
 include flow/eco.mk
 include flow/eco_leakage.mk
+include flow/eco_later.mk
 include flow/parent.mk
 include flow/derivative.mk
 include flow/derivative_bench.mk

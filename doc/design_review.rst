@@ -33,6 +33,10 @@ same way before any RTL or layout work, with the release's locked limits and
 the released records (DR-19 to DR-23, and six minor findings 3.0-a to 3.0-f).
 Its trials, rate runs, RTL work, first sign-off, protocol model and port tests added 3.0-g to 3.0-n.
 
+A sequence worked through the interface's rule for a lookup and a later history
+change found that a lockstep lookup's copy could hold a change queued after its
+acceptance in releases 1.3, 2.1 and 3.0 (H-1). Releases 1.4, 2.2 and 3.1 mend it.
+
 Runs named ``+test=...`` are the testbench's runs, selected by that plusarg.
 Model tests are those of the reference model, and the Murphi models run under
 ``make model``.
@@ -708,3 +712,23 @@ Model tests are those of the reference model, and the Murphi models run under
        No RTL change: the copy-valid bit waits for any late copy.
      - ``make grade-late-copy`` (copy search, margin monitor), ``make
        grade-late-copy-hold``
+   * - H-1
+     - Lockstep, ``conf_min`` 3, a mark on table 0. Lookup L of rank 0,
+       region 1 is accepted at A while three changes to table 0 are queued,
+       and waits. Read R's corrected verdict, formed at A + 2, queues a change
+       of table 4, region 1 that raises its word from (3, 2) to (3, 3). A
+       change queued after an acceptance formed its wait set from its own
+       table alone, so it was written at A + 5, before L read both tables at
+       A + 7, and L's copy held it. L's first half was retried and corrected,
+       where the specification gives poisoned with no retry. Releases 1.3 and
+       3.0 fail the same way a cycle or two apart, 3.0 once the lookup has
+       left the skid entry.
+     - serious
+     - A change queued for a waiting lookup's tables and region does not
+       start until the lookup has read: by the entry's own wait bit in
+       releases 1.4 (ECO on release 1.3) and 2.2, and by holding back every
+       later entry of the lookup's tables and region in the lookup register
+       in release 3.1, as the skid entry already did. Copy bounds unchanged.
+     - ``+test=later_change`` in the configurations of releases 1.4, 2.2 and
+       3.1, ``make eco-later-bench``, ``spare-later-bench`` and
+       ``grade-later-bench`` (fails without the mend)

@@ -512,7 +512,13 @@ when it was accepted, including later changes merged into those entries, and
 the queue writes those entries before any other. Changes queued after the
 acceptance neither extend the wait nor reach the copy, except a change that
 merges into an entry that was queued before the acceptance and not yet
-started: it is written with that entry and is in the copy. ``lk_ready`` is low
+started: it is written with that entry and is in the copy. A change queued
+after the acceptance for the lookup's region and either of its tables, which in
+lockstep are both tables of the rank, starts no earlier than the cycle after
+the lookup's read. In releases 1.4 and 2.2 the entry's own bit of its wait set
+holds it and clears at the read. In release 3.1 an entry of the lookup's
+tables and region outside the lookup's wait set does not start while the
+lookup is in the skid entry or the lookup register. ``lk_ready`` is low
 while a lookup waits. Without a wait the copy reaches the slot table 3 cycles
 after acceptance, and each change waited for adds one read-modify-write of 2
 cycles. ``lk_ready`` is high only while at most four entries are queued, and
@@ -521,6 +527,21 @@ for at most five changes and its copy arrives at most 3 + 2 x 5 = 13 cycles
 after acceptance. A lookup that waited for every change to its region, later
 ones included, could be starved while verdicts keep arriving, which the
 history model showed.
+
+The bench run ``later_change`` (``eco/later-change/tb.patch``, in each
+configuration of releases 1.4, 2.2 and 3.1) places a lockstep lookup that
+waits for changes to table ``r`` and a read whose corrected verdict changes
+table ``4 + r`` of the same region, with the lookup's acceptance swept over
+the cycles around that verdict. Where the lookup was accepted at or before
+the verdict's edge, its copy must not hold the change, which raises the
+suspect's confidence in table ``4 + r`` from 2 to ``conf_min`` = 3. Its copy
+then gives no candidate, so its first half, which needs a retry, is poisoned
+with no retry and counted in CNT_UE. Where it was accepted two or more cycles
+after the return was first offered, its first half is retried and corrected
+with the suspect as an erasure. ``make
+eco-later-bench``, ``spare-later-bench`` and ``grade-later-bench`` require the
+run to pass and to fail on the same RTL without the patch that holds later
+changes back.
 
 Changes of one kind merged into one entry leave the same word as applying them
 one at a time. Changes of different kinds to one region can be applied in
@@ -2423,9 +2444,10 @@ including a slot freed at that edge.
 A lookup waits for the changes queued up to the edge that accepted it, as in
 release 2.1. While it is in the port register these are exactly the valid
 queue entries, so the change that arrives in that cycle is left out. A lookup
-in the skid entry keeps its set in ``skid_mask``, and an entry queued later
-for its table and region does not start its read-modify-write before the
-lookup has left the skid entry, so that the change stays out of its copy. The
+in the skid entry keeps its set in ``skid_mask``. An entry queued later for
+its tables and region does not start its read-modify-write while the lookup is
+in the skid entry or waits in the lookup register, so that the change stays
+out of its copy. The
 update queue no longer holds the lookup register back. A lookup is accepted
 only while at most four entries are queued, one more can arrive in the cycle
 of its acceptance, and so it still waits for at most five changes and gets
@@ -2703,6 +2725,9 @@ Releases
 Release 1.0 is the layout built by the flow from the frozen RTL. Its RTL,
 testbench and layout scripts are not changed afterwards, so ``make`` still
 rebuilds its database exactly. Later fixes are ECOs on that routed database.
+The four-lane releases are laid out again by their own flows for a fix, with
+the fix as a patch on their RTL, and a replaced release is rebuilt at its own
+commit.
 A release that changes only the writers of the hand-off views keeps its
 layout, and the views of every layout are rewritten by the current writers.
 
@@ -2753,14 +2778,28 @@ and resizes.
      - the four-lane derivative for DDR5-6400 (see Four-lane derivative),
        laid out again from the RTL in release 1.3's outline, configuration
        ``signoff/bracer_ecc_6400.toml``, views in ``views/6400/``
+   * - 1.4
+     - ``make eco-later``
+     - release 1.3's layout with the ECO ``eco/later-change/``: a change
+       queued after a lookup's acceptance waits until the lookup has read
+       (see Error history), configuration ``signoff/bracer_ecc_eco3.toml``,
+       views in ``views/eco3/``
    * - 2.1
-     - ``make spare``
+     - ``make spare`` at commit c7639e9
      - release 2.0's RTL laid out again with spare cells and decap fill (see
-       Spare cells and decap fill), configuration
+       Spare cells and decap fill)
+   * - 2.2
+     - ``make spare``
+     - release 2.1's flow on release 2.0's RTL with the RTL patch of
+       ``eco/later-change/``, configuration
        ``signoff/bracer_ecc_6400_spare.toml``, views in ``views/6400-spare/``
    * - 3.0
-     - ``make grade``
+     - ``make grade`` at commit 84ba6c0
      - the four-lane block at 0.9 ns for DDR5-7200, with port registers (see
        Port registers at 0.9 ns and Layout at 0.9 ns), release 2.1's spares
-       and fill, configuration ``signoff/bracer_ecc_7200.toml``, views in
-       ``views/7200/``
+       and fill
+   * - 3.1
+     - ``make grade``
+     - release 3.0 with ``derivative/7200/later_change.patch`` (see Error
+       history), laid out again by the same flow, configuration
+       ``signoff/bracer_ecc_7200.toml``, views in ``views/7200/``

@@ -1,15 +1,16 @@
-# Release 3.0: the four-lane block of release 2.1 with mclk at 0.9 ns, for DDR5-7200 channels.
-# Its rtl is release 2.0's patched copy with the patches of derivative/7200 on top, and its
-# constraints are those of flow/sdc/7200. It runs release 2.1's flow, spare groups and decap
-# fill included, in a folder of its own.
+# Release 3.1: the four-lane block with mclk at 0.9 ns, for DDR5-7200 channels. Its rtl is
+# release 2.0's patched copy with the patches of derivative/7200 on top, and its bench takes the
+# later-change run of eco/later-change. Its constraints are those of flow/sdc/7200. It runs the
+# spare flow, spare groups and decap fill included, in a folder of its own.
 GRADE_NAME := 7200
 GRADE_DIR ?= $(BUILD)/$(GRADE_NAME)
 GRADE_SRC = $(GRADE_DIR)/src
 GRADE_FLOW = $(GRADE_DIR)/flow
 GRADE_VIEWS = $(GRADE_DIR)/views
 GRADE_RTL = $(addprefix $(GRADE_SRC)/,$(RTL_FILES))
-GRADE_RTL_PATCHES ?= derivative/7200/ports.patch
-GRADE_PATCHES = $(DERIV_PATCHES) $(GRADE_RTL_PATCHES)
+GRADE_RTL_PATCHES ?= derivative/7200/ports.patch derivative/7200/later_change.patch
+GRADE_BENCH_PATCHES := $(wildcard eco/later-change/tb.patch)
+GRADE_PATCHES = $(DERIV_PATCHES) $(GRADE_RTL_PATCHES) $(GRADE_BENCH_PATCHES)
 GRADE_CONFIG := signoff/$(TOP)_$(GRADE_NAME).toml
 GRADE_SDC_DIR := flow/sdc/$(GRADE_NAME)
 GRADE_SPARE_SETTINGS ?= derivative/$(GRADE_NAME)/spares.tcl
@@ -106,7 +107,7 @@ grade-check-spares: $(GRADE_FLOW)/3_3_detail_place.def $(GRADE_FLOW)/6_final.def
 	tclsh scripts/check_spares.tcl -hclk_registers $(GRADE_FLOW)/reports/hclk_registers.txt flow/settings.tcl \
 	  $(GRADE_SPARE_SETTINGS) $^ $(FLOW_TECH_LEF) $(FLOW_CELL_LEFS) $(MACRO_LEFS)
 
-# own checks, view checks, parent check, drop-in, lanes and spares on release 3.0
+# own checks, view checks, parent check, drop-in, lanes and spares on release 3.1
 grade-checks: grade
 	$(GRADE_MAKE) check-gating check-vt CHECK_DEF=$(GRADE_FLOW)/6_final.def
 	$(GRADE_MAKE) check-scan SCAN_INPUT=$(GRADE_FLOW)/6_final.odb SCAN_DIR=$(GRADE_DIR)/checks/scan_final
@@ -116,6 +117,12 @@ grade-checks: grade
 	  check-dropin check-lanes congestion-map slack-histograms
 	$(MAKE) --no-print-directory grade-check-spares grade-trial grade-arrival grade-rate grade-bench-1ns
 	$(MAKE) --no-print-directory grade-ports-bench grade-ports-mutants grade-late-copy grade-late-copy-hold
+	$(MAKE) --no-print-directory grade-later-bench
+
+# the later-change run on release 3.1's rtl, and on that rtl without its mend
+.PHONY: grade-later-bench
+grade-later-bench: grade-src
+	$(call later_change_bench,$(GRADE_DIR)/checks/later_change,$(GRADE_SRC),derivative/$(GRADE_NAME)/later_change.patch,+lanes=4 +period_ns=$(GRADE_PERIOD_NS))
 
 grade-signoff: grade-checks
 	$(RUN_SIGNOFF) $(GRADE_CONFIG) -j $(JOBS)
@@ -127,12 +134,12 @@ ifndef ECO_LEVEL
 handoff: grade-handoff
 endif
 
-# ci: the parent check of the committed views of release 3.0, timed at 0.9 ns
+# ci: the parent check of the committed views of release 3.1, timed at 0.9 ns
 grade-ci-parent:
 	$(MAKE) --no-print-directory check-parent PARENT_VIEWS=views/$(GRADE_NAME) PARENT_NETLIST=none \
 	  PARENT_SDC_DIR=flow/parent/$(GRADE_NAME) PARENT_DIR=$(BUILD)/checks/parent_ci_$(GRADE_NAME)
 
-# the routed layout picture of release 3.0 in doc/, with the spare groups drawn
+# the routed layout picture of release 3.1 in doc/, with the spare groups drawn
 doc/routed_7200.png: $(GRADE_FLOW)/6_final.odb $(FLOW_SCRIPTS)/picture.py
 	PICTURE_DEF=$(GRADE_FLOW)/6_final.def PICTURE_OUTPUT=$@ PICTURE_MARK=spare_g \
 	$(PICTURE) > $(GRADE_FLOW)/logs/picture_routed.log 2>&1 || { tail -20 $(GRADE_FLOW)/logs/picture_routed.log; exit 1; }

@@ -1,4 +1,4 @@
-# The locked runs of release 3.0 with mclk at 1.0 ns in place of the grade's own period, on the
+# The locked runs of release 3.1 with mclk at 1.0 ns in place of the grade's own period, on the
 # grade's patched copy and its copy of the bench. Every run must end in BENCH PASS.
 GRADE_BENCH_DESIGN ?= derivative/$(GRADE_NAME)/design.json
 GRADE_BENCH_DIR ?= $(GRADE_DIR)/checks/bench_1ns

@@ -1,4 +1,4 @@
-# Rate runs of release 3.0 at its own mclk period against the DDR5-7200 channel, on the grade's
+# Rate runs of release 3.1 at its own mclk period against the DDR5-7200 channel, on the grade's
 # patched copy, with the benches and formulas of the four-lane derivative
 GRADE_PERIOD_NS = $(shell python3 -c "import json; print(next(c['period_ns'] for c in \
 	json.load(open('derivative/$(GRADE_NAME)/design.json'))['clocks'] if c['port'] == 'mclk'))")

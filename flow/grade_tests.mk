@@ -1,4 +1,4 @@
-# Tests of release 3.0's port registers and of its history copy timing, on the grade's patched
+# Tests of release 3.1's port registers and of its history copy timing, on the grade's patched
 # copy at its own mclk period. Each bench copy is patched in a folder of its own, so the locked
 # bench in the source folder stays as it is.
 PORTS_BENCH_PATCH := derivative/$(GRADE_NAME)/ports_tb.patch
@@ -9,8 +9,10 @@ PORTS_MUTANTS_DIR = $(GRADE_DIR)/checks/ports_mutants
 
 .PHONY: grade-ports-bench grade-ports-mutants grade-late-copy grade-late-copy-hold
 
-# the locked runs of the grade's configuration, one per line
+# the locked runs of the grade's configuration, one per line, without the later-change run of
+# the configuration, which grade-later-bench runs
 GRADE_LOCKED_RUNS = python3 -c "import json, sys; runs = json.load(open('$(GRADE_BENCH_DESIGN)'))['bench']['plusargs']; \
+	runs = [r for r in runs if '+test=later_change' not in r.split()]; \
 	sys.exit('no run in $(GRADE_BENCH_DESIGN)') if not runs or any('+lanes=4' not in r.split() for r in runs) \
 	else print('\n'.join(runs))"
 

@@ -1,14 +1,17 @@
 #!/usr/bin/env tclsh
-# usage: check_margins.tcl REFERENCE_DIR DIR FLOOR_PS
+# usage: check_margins.tcl REFERENCE_DIR DIR FLOOR_PS [ALLOWANCE_PS]
 # Each port group's setup margin at SS and hold margin at FF, in both modes, must be at least
-# the reference's or the floor, whichever is smaller. Both folders hold the margin files of
-# the Liberty check.
+# the reference's or the floor, whichever is smaller, less the allowance (0 unless given). Both
+# folders hold the margin files of the Liberty check.
 
-if {[llength $argv] != 3} {
-    puts stderr "usage: check_margins.tcl REFERENCE_DIR DIR FLOOR_PS"
+if {[llength $argv] ni {3 4}} {
+    puts stderr "usage: check_margins.tcl REFERENCE_DIR DIR FLOOR_PS \[ALLOWANCE_PS\]"
     exit 2
 }
-lassign $argv reference_dir dir floor
+lassign $argv reference_dir dir floor allowance
+if {$allowance eq ""} {
+    set allowance 0
+}
 
 # margins read at the table's hundredth of a ps
 set resolution 0.01
@@ -57,7 +60,7 @@ foreach mode {func shift} {
             }
             set old [dict get $values $corner]
             set new [dict get $after $group $corner]
-            set bound [expr {min($old, $floor)}]
+            set bound [expr {min($old, $floor) - $allowance}]
             set verdict ok
             if {$new < $bound - $resolution} {
                 set verdict BELOW

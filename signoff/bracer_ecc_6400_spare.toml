@@ -1,5 +1,5 @@
 include = ["signoff/bracer_ecc_6400.limits.toml", "signoff/bracer_ecc.common.toml", "signoff/bracer_ecc.modes.toml"]
-design = "derivative/6400/design.json"
+design = "derivative/6400-spare/design.json"
 
 # release 2.1, the four-lane derivative with spare-cell groups and decap fill, laid out in a
 # folder of its own. Its synthesis netlist is the one with the spare groups in it.
