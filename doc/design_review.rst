@@ -729,6 +729,6 @@ Model tests are those of the reference model, and the Murphi models run under
        releases 1.4 (ECO on release 1.3) and 2.2, and by holding back every
        later entry of the lookup's tables and region in the lookup register
        in release 3.1, as the skid entry already did. Copy bounds unchanged.
-     - ``+test=later_change`` in the configurations of releases 1.4, 2.2 and
-       3.1, ``make eco-later-bench``, ``spare-later-bench`` and
-       ``grade-later-bench`` (fails without the mend)
+     - ``+test=later_change`` on the bench copies of releases 1.4, 2.2 and
+       3.1 by ``make eco-later-bench``, ``spare-later-bench`` and
+       ``grade-later-bench``, which fail without the mend

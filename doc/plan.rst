@@ -528,8 +528,8 @@ after acceptance. A lookup that waited for every change to its region, later
 ones included, could be starved while verdicts keep arriving, which the
 history model showed.
 
-The bench run ``later_change`` (``eco/later-change/tb.patch``, in each
-configuration of releases 1.4, 2.2 and 3.1) places a lockstep lookup that
+The bench run ``later_change`` (``eco/later-change/tb.patch``, applied to the
+bench copies of releases 1.4, 2.2 and 3.1) places a lockstep lookup that
 waits for changes to table ``r`` and a read whose corrected verdict changes
 table ``4 + r`` of the same region, with the lookup's acceptance swept over
 the cycles around that verdict. Where the lookup was accepted at or before

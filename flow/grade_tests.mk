@@ -9,10 +9,8 @@ PORTS_MUTANTS_DIR = $(GRADE_DIR)/checks/ports_mutants
 
 .PHONY: grade-ports-bench grade-ports-mutants grade-late-copy grade-late-copy-hold
 
-# the locked runs of the grade's configuration, one per line, without the later-change run of
-# the configuration, which grade-later-bench runs
+# the locked runs of the grade's configuration, one per line
 GRADE_LOCKED_RUNS = python3 -c "import json, sys; runs = json.load(open('$(GRADE_BENCH_DESIGN)'))['bench']['plusargs']; \
-	runs = [r for r in runs if '+test=later_change' not in r.split()]; \
 	sys.exit('no run in $(GRADE_BENCH_DESIGN)') if not runs or any('+lanes=4' not in r.split() for r in runs) \
 	else print('\n'.join(runs))"
 

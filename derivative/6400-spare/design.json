@@ -74,8 +74,7 @@
       "+test=registers,lost_entries +lanes=4",
       "+test=review_history +lanes=4",
       "+test=review_retry +lanes=4",
-      "+test=review_timing +lanes=4",
-      "+test=later_change +lanes=4"
+      "+test=review_timing +lanes=4"
     ],
     "timescale": "1ns/1ps"
   },

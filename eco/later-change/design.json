@@ -74,8 +74,7 @@
       "+test=registers,lost_entries",
       "+test=review_history",
       "+test=review_retry",
-      "+test=review_timing",
-      "+test=later_change"
+      "+test=review_timing"
     ],
     "timescale": "1ns/1ps"
   },
