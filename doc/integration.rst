@@ -10,21 +10,30 @@ Bracer-ECC specification. These notes give what the chip team needs to place,
 connect, clock, reset, test and power it. Figures name the run that measured
 them, recorded in ``runs/``.
 
-Release 1.3 is the hand-off for DDR5-5600 channels, and release 2.1, the
-four-lane derivative with spare cells and decap fill, that for DDR5-6400
-channels (sections Release 2.0, the four-lane derivative, and Release 2.1,
-spare cells and decap fill). Release 2.0 is kept as built. Release 1.3 is release 1.2's routed layout with its
-leakage recovered: cells swapped to a higher Vt in their own footprint and
-surplus hold cells taken off the lookup stems, with no cell added or moved and
-the clock tree untouched (runs/power-1.rst). Its function, pins, outline and
-power grid are release 1.2's. Release 1.2 is release 1.1's layout with LEF
-and Liberty views written anew so that a parent can route to the block and
-time it in both modes (runs/views-1.rst). Release 1.1 is release 1.0 with one
-functional ECO, which makes IRQ_STATUS[4] see losses of log entries in
-consecutive ``mclk`` cycles (runs/eco-1.rst). The ECO adds 11 cells and moves,
-removes or resizes none, so the outline, pins, clocks, power grid and every
-figure below hold for all four releases unless a figure names a release.
-Releases 1.0 to 1.2 stay buildable.
+Releases 1.4, 2.2 and 3.1 are the hand-offs for DDR5-5600, DDR5-6400 and
+DDR5-7200 channels. Release 1.4 is release 1.3's routed layout with one
+functional ECO, and releases 2.2 and 3.1 are laid out again by the flows of
+releases 2.1 and 3.0. In all three a history change queued after a lookup's
+acceptance stays out of that lookup's copy. They replace releases 1.3, 2.1
+and 3.0, and every figure of a section on release 1.3, 2.1 or 3.0 holds for
+its successor unless section Releases 1.4, 2.2 and 3.1 gives another. Release
+2.1 is the four-lane derivative with spare cells and decap fill, and release
+3.0 the four-lane block at 0.9 ns (sections Release 2.0, the four-lane
+derivative, Release 2.1, spare cells and decap fill, and Release 3.0, the 0.9
+ns grade). Release 2.0 is kept as built.
+
+Release 1.3 is release 1.2's routed layout with its leakage recovered: cells
+swapped to a higher Vt in their own footprint and surplus hold cells taken off
+the lookup stems, with no cell added or moved and the clock tree untouched
+(runs/power-1.rst). Its function, pins, outline and power grid are release
+1.2's. Release 1.2 is release 1.1's layout with LEF and Liberty views written
+anew so that a parent can route to the block and time it in both modes
+(runs/views-1.rst). Release 1.1 is release 1.0 with one functional ECO, which
+makes IRQ_STATUS[4] see losses of log entries in consecutive ``mclk`` cycles
+(runs/eco-1.rst). The ECO adds 11 cells and moves, removes or resizes none, so
+the outline, pins, clocks, power grid and every figure below hold for all four
+releases unless a figure names a release. Releases 1.0 to 1.3 stay buildable,
+and releases 2.1 and 3.0 at their commits c7639e9 and 84ba6c0.
 
 
 Outline and orientation
@@ -684,17 +693,18 @@ Release 2.1, spare cells and decap fill
 =======================================
 
 Release 2.1 is release 2.0 laid out again with 82 groups of spare cells and
-with decap fill, so that a logic fix found after tape-out can be made in
-metal and vias alone (specification, Spare cells and decap fill). It is the
-hand-off for DDR5-6400 channels, and a drop-in for releases 1.3 and 2.0: the
-outline, every pin with its layer, shape and order, the M9 straps, the
-clocks, modes, budgets, resets, register map, latency bounds and rate are
-release 2.0's, and ``make check-dropin`` compares its LEF with release 1.3's.
-A parent takes it by replacing the LEF, the Liberty views, the GDS, the
-netlist and the SPEF, and changes nothing in its floorplan, grid or
-constraints. ``make check-parent`` passes in release 1.3's parent unchanged.
-The views are committed under ``views/6400-spare/``, and ``make handoff``
-gathers them into ``build/6400-spare/handoff/`` beside releases 1.3 and 2.0.
+with decap fill, so that a logic fix found after tape-out can be made in metal
+and vias alone (specification, Spare cells and decap fill). It was the
+hand-off for DDR5-6400 channels before release 2.2, and is a drop-in for
+releases 1.3 and 2.0: the outline, every pin with its layer, shape and order,
+the M9 straps, the clocks, modes, budgets, resets, register map, latency
+bounds and rate are release 2.0's, and ``make check-dropin`` compares its LEF
+with release 1.3's. A parent takes it by replacing the LEF, the Liberty views,
+the GDS, the netlist and the SPEF, and changes nothing in its floorplan, grid
+or constraints. ``make check-parent`` passes in release 1.3's parent
+unchanged. The views are committed under ``views/6400-spare/``, and ``make
+handoff`` gathers them into ``build/6400-spare/handoff/`` beside releases 1.3
+and 2.0.
 
 What the parent must take into account:
 
@@ -979,6 +989,350 @@ The spare groups of release 3.0 are listed with their clock and place in
 spares, 1,392 cells. A metal-only change follows section Metal-only changes
 of release 2.1.
 
+
+Releases 1.4, 2.2 and 3.1
+=========================
+
+Releases 1.4, 2.2 and 3.1 replace releases 1.3, 2.1 and 3.0 as the hand-offs
+(run later-1). At the ports they differ from them in one ordering rule of the
+Bracer-ECC interface (section Where requests meet): a history change queued
+after a lookup's acceptance is neither waited for nor in the lookup's copy,
+unless it merges into an entry queued before the acceptance. In releases 1.3,
+2.1 and 3.0 such a change could reach the copy of a lockstep lookup when it
+went to the other table of the lookup's rank, or to a table whose entries the
+lookup no longer waited for, in release 3.0 only once the lookup had left the
+skid entry. In the sequence that shows it, a lookup accepted before the
+verdict that queued the change was retried and corrected with erasure, where
+the interface gives poisoned with no retry. The new releases hold such a
+change back until the lookup has read its tables. The lookup waits for the
+same changes as before, the changes held back never delay them, and the copy
+bounds stay 13 cycles in releases 1.4 and 2.2, and 14 cycles, or 25 behind a
+waiting lookup, in release 3.1.
+
+The outline, every pin with its layer, shape and order, and the M9 straps are
+those of the release replaced, and each LEF is byte for byte its
+predecessor's. Release 1.4's views are committed under ``views/eco3/``, and
+``make handoff`` gathers them into ``build/eco/later-change/handoff/``.
+Releases 2.2 and 3.1 keep the folders of releases 2.1 and 3.0, in which their
+Liberty views replace the earlier ones. A parent takes a new release by
+replacing the Liberty views, the GDS, the netlist and the SPEF, and changes
+nothing in its floorplan, grid or constraints. ``make check-parent`` passes
+for all three.
+
+What the parent must take into account:
+
+* Release 1.4 adds no register and moves no cell, so its scan chains are
+  release 1.3's. Releases 2.2 and 3.1 are synthesized and placed again, so
+  the chain lengths of releases 2.1 and 3.0 do not apply to them, and tester
+  patterns must be generated again from their netlists.
+* Power, leakage and static IR drop are given in the table below, with the
+  macros at the figures assumed for each release and the same pads. Release
+  3.1's power in the sustained workload is at 0.9 ns.
+* Release 2.2 has 82 spare groups of 1,366 cells and release 3.1 81 groups of
+  1,389 cells, listed in ``build/6400-spare/flow/reports/spares.txt`` and
+  ``build/7200/flow/reports/spares.txt``. A metal-only change follows section
+  Metal-only changes of release 2.1.
+* In release 3.1's ``ff`` and ``shift_ff`` views the early delay of
+  ``ahb_hrdata[1]`` is 236.99 ps, 3.00 ps below the routed database's 239.99
+  ps and outside the 1% or 1 ps that ``make check-liberty`` allows. Every
+  other figure of its views is within 1.74 ps.
+
+.. list-table:: Power of releases 1.4, 2.2 and 3.1, at TT unless named
+   :header-rows: 1
+   :widths: 10 22 18 14 16 20
+
+   * - Release
+     - Idle standard-cell power against full load
+     - Standard-cell leakage, SS and TT
+     - Leakage with macros
+     - Sustained workload, macros included
+     - Static IR drop at the worst rail
+   * - 1.4
+     - 6.87% (1.902 against 27.669 mW)
+     - 0.2907 and 0.0273 mW
+     - 2.347 mW
+     - 126.78 mW
+     - 1.33%
+   * - 2.2
+     - 9.24% (2.767 against 29.950 mW)
+     - 0.3452 and 0.0333 mW
+     - 2.353 mW
+     - 127.66 mW
+     - 1.31% (VSS), 1.21% (VDD)
+   * - 3.1
+     - 8.96% (2.626 against 29.319 mW)
+     - 0.3719 and 0.0351 mW
+     - 2.354 mW
+     - 140.56 mW
+     - 1.44% (VSS), 1.34% (VDD)
+
+Port margins, setup at SS and hold at FF, against the release replaced
+(``make check-liberty``, run later-1). Release 1.4 in function:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 12 15 15 14 14
+
+   * - Ports
+     - Dir
+     - Budget
+     - Setup 1.3
+     - Setup 1.4
+     - Hold 1.3
+     - Hold 1.4
+   * - DFI read data
+     - in
+     - 550 ps
+     - 92.2 ps
+     - 92.0 ps
+     - 26.4 ps
+     - 26.1 ps
+   * - ``lk_valid``, ``lk_data``
+     - in
+     - 400 ps
+     - 40.8 ps
+     - 40.3 ps
+     - 26.7 ps
+     - 26.4 ps
+   * - ``lk_ready``
+     - out
+     - 400 ps
+     - 93.3 ps
+     - 94.2 ps
+     - 78.9 ps
+     - 78.5 ps
+   * - read return
+     - out
+     - 450 ps
+     - 174.4 ps
+     - 174.3 ps
+     - 33.8 ps
+     - 33.5 ps
+   * - ``rr_ready``
+     - in
+     - 450 ps
+     - 67.2 ps
+     - 67.1 ps
+     - 47.1 ps
+     - 46.8 ps
+   * - AHB
+     - in
+     - 800 ps
+     - 637.7 ps
+     - 637.7 ps
+     - 17.5 ps
+     - 17.5 ps
+   * - AHB
+     - out
+     - 800 ps
+     - 148.6 ps
+     - 148.6 ps
+     - 101.9 ps
+     - 101.9 ps
+   * - ``irq``
+     - out
+     - 800 ps
+     - 778.9 ps
+     - 778.9 ps
+     - 130.0 ps
+     - 130.0 ps
+   * - ``mrst_n``
+     - in
+     - 500 ps
+     - 251.6 ps
+     - 251.3 ps
+     - 30.0 ps
+     - 29.8 ps
+   * - ``hrst_n``
+     - in
+     - 1000 ps
+     - 804.6 ps
+     - 804.6 ps
+     - 25.6 ps
+     - 25.6 ps
+
+Every margin of release 1.4 is within 1 ps of release 1.3's, since the ECO
+changes no port path. ``make eco-later-margins`` holds each group of both
+modes to its release 1.3 margin, or 30 ps where that is smaller, with 1 ps
+allowed for the coupling of the nets routed again. Without the allowance it
+fails on three hold margins: DFI read data 26.41 to 26.14 ps, lookup 26.65
+to 26.35 ps and ``mrst_n`` 30.02 to 29.78 ps. The least setup margin is 40.3 ps (lookup inputs), the
+least hold margin 17.5 ps (AHB inputs).
+
+Release 2.2 in function:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 12 15 15 14 14
+
+   * - Ports
+     - Dir
+     - Budget
+     - Setup 2.1
+     - Setup 2.2
+     - Hold 2.1
+     - Hold 2.2
+   * - DFI read data
+     - in
+     - 550 ps
+     - 131.6 ps
+     - 43.8 ps
+     - 27.1 ps
+     - 52.8 ps
+   * - ``lk_valid``, ``lk_data``
+     - in
+     - 400 ps
+     - 52.8 ps
+     - 40.2 ps
+     - 25.9 ps
+     - 38.7 ps
+   * - ``lk_ready``
+     - out
+     - 400 ps
+     - 79.5 ps
+     - 56.2 ps
+     - 131.9 ps
+     - 88.8 ps
+   * - read return
+     - out
+     - 450 ps
+     - 90.4 ps
+     - 160.4 ps
+     - 60.4 ps
+     - 23.3 ps
+   * - ``rr_ready``
+     - in
+     - 450 ps
+     - 64.2 ps
+     - 60.0 ps
+     - 54.8 ps
+     - 37.9 ps
+   * - AHB
+     - in
+     - 800 ps
+     - 677.0 ps
+     - 660.9 ps
+     - 17.7 ps
+     - 17.2 ps
+   * - AHB
+     - out
+     - 800 ps
+     - 44.4 ps
+     - 127.3 ps
+     - 112.7 ps
+     - 94.5 ps
+   * - ``irq``
+     - out
+     - 800 ps
+     - 779.1 ps
+     - 844.6 ps
+     - 132.7 ps
+     - 106.3 ps
+   * - ``mrst_n``
+     - in
+     - 500 ps
+     - 286.4 ps
+     - 171.4 ps
+     - 24.8 ps
+     - 65.2 ps
+   * - ``hrst_n``
+     - in
+     - 1000 ps
+     - 762.3 ps
+     - 795.5 ps
+     - 40.0 ps
+     - 32.9 ps
+
+The least setup margin is 40.2 ps (lookup inputs), the least hold margin
+17.2 ps (AHB inputs).
+
+Release 3.1 in function:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 12 15 15 14 14
+
+   * - Ports
+     - Dir
+     - Budget
+     - Setup 3.0
+     - Setup 3.1
+     - Hold 3.0
+     - Hold 3.1
+   * - DFI read data
+     - in
+     - 550 ps
+     - 39.8 ps
+     - 40.0 ps
+     - 31.1 ps
+     - 31.1 ps
+   * - ``lk_valid``, ``lk_data``
+     - in
+     - 400 ps
+     - 205.0 ps
+     - 190.4 ps
+     - 32.3 ps
+     - 34.7 ps
+   * - ``lk_ready``
+     - out
+     - 400 ps
+     - 165.3 ps
+     - 114.4 ps
+     - 83.3 ps
+     - 105.3 ps
+   * - read return
+     - out
+     - 450 ps
+     - 105.6 ps
+     - 131.7 ps
+     - 22.2 ps
+     - 24.4 ps
+   * - ``rr_ready``
+     - in
+     - 450 ps
+     - 56.8 ps
+     - 55.3 ps
+     - 32.4 ps
+     - 30.1 ps
+   * - AHB
+     - in
+     - 800 ps
+     - 583.3 ps
+     - 568.4 ps
+     - 32.2 ps
+     - 30.1 ps
+   * - AHB
+     - out
+     - 800 ps
+     - 55.7 ps
+     - 217.0 ps
+     - 127.9 ps
+     - 91.9 ps
+   * - ``irq``
+     - out
+     - 800 ps
+     - 719.8 ps
+     - 869.6 ps
+     - 151.0 ps
+     - 95.0 ps
+   * - ``mrst_n``
+     - in
+     - 500 ps
+     - 82.5 ps
+     - 90.7 ps
+     - 28.8 ps
+     - 25.0 ps
+   * - ``hrst_n``
+     - in
+     - 1000 ps
+     - 770.1 ps
+     - 793.6 ps
+     - 33.0 ps
+     - 29.5 ps
+
+The least setup margin is 40.0 ps (DFI read data), the least hold margin
+24.4 ps (read return). The shift-mode margins of releases 2.2 and 3.1 are
+not given here.
 
 Estimates
 =========

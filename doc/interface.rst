@@ -10,6 +10,12 @@ signals are high. The code, the data layout of ``dfi_rddata`` and ``rr_data``,
 the decoding and retry rules and the latency bounds are given in the
 Bracer-ECC specification.
 
+Releases 1.4, 2.2 and 3.1 behave at the ports as releases 1.3, 2.1 and 3.0
+with one exception. In them a history change queued after a lookup's
+acceptance stays out of the lookup's copy as section Where requests meet
+states, while in releases 1.3, 2.1 and 3.0 such a change can reach the copy
+of a lockstep lookup without merging into an earlier entry.
+
 
 Ports
 =====

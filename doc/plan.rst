@@ -2446,8 +2446,8 @@ release 2.1. While it is in the port register these are exactly the valid
 queue entries, so the change that arrives in that cycle is left out. A lookup
 in the skid entry keeps its set in ``skid_mask``. An entry queued later for
 its tables and region does not start its read-modify-write while the lookup is
-in the skid entry or waits in the lookup register, so that the change stays
-out of its copy. The
+in the skid entry or the lookup register, so that the change stays out of its
+copy. The
 update queue no longer holds the lookup register back. A lookup is accepted
 only while at most four entries are queued, one more can arrive in the cycle
 of its acceptance, and so it still waits for at most five changes and gets

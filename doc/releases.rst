@@ -4,14 +4,17 @@ Bracer-ECC releases
 
 ``bracer_ecc`` is released as routed ASAP7 layouts of one flat block, each
 with its own views and sign-off configuration. Release 1.0 is the layout of
-the frozen RTL, and releases 1.1 to 1.3 are ECOs on its routed database.
-Releases 2.0 and 2.1 are the four-lane derivative for DDR5-6400 channels, laid
-out again from the RTL in release 1.3's outline and pins. Release 1.3 is the
-hand-off for DDR5-5600 channels and release 2.1 the hand-off for DDR5-6400
-channels. Release 3.0, for DDR5-7200 channels, is in progress. The Bracer-ECC
-specification (section Releases) says how a release is made and what an ECO
-keeps. Every figure below names the run that measured it, and each run is
-recorded in ``runs/``.
+the frozen RTL, and releases 1.1 to 1.4 are ECOs on its routed database.
+Releases 2.0 to 2.2 are the four-lane derivative for DDR5-6400 channels, laid
+out again from the RTL in release 1.3's outline and pins, and releases 3.0 and
+3.1 are the four-lane block at 0.9 ns for DDR5-7200 channels in the same
+outline. The hand-offs are release 1.4 for DDR5-5600 channels, release 2.2 for
+DDR5-6400 and release 3.1 for DDR5-7200. They keep a history change queued
+after a lookup's acceptance out of that lookup's copy, and they replace
+releases 1.3, 2.1 and 3.0, which stay buildable at their own commits. The
+Bracer-ECC specification (section Releases) says how a release is made and
+what an ECO keeps. Every figure below names the run that measured it, and
+each run is recorded in ``runs/``.
 
 .. list-table:: Releases
    :header-rows: 1
@@ -41,11 +44,17 @@ recorded in ``runs/``.
      - ``signoff/bracer_ecc_eco1.toml``
      - 225ba8a, 62 minutes (run views-1)
    * - 1.3
-     - b629d50
+     - b629d50, replaced as the hand-off by 1.4 and buildable at this commit
      - DDR5-5600 (44.8 GB/s), 3
      - ``views/eco2/``
      - ``signoff/bracer_ecc_eco2.toml``
      - b629d50, 114 minutes (run power-1)
+   * - 1.4
+     - 8171e06
+     - DDR5-5600 (44.8 GB/s), 3
+     - ``views/eco3/``
+     - ``signoff/bracer_ecc_eco3.toml``
+     - 8171e06, run later-1
    * - 2.0
      - a3f1b49 (layout)
      - DDR5-6400 (51.2 GB/s), 4
@@ -53,17 +62,30 @@ recorded in ``runs/``.
      - ``signoff/bracer_ecc_6400.toml``
      - a1fe76b, 144 minutes (run derivative-1)
    * - 2.1
-     - c7639e9 (layout scripts at b79b0a3)
+     - c7639e9 (layout scripts at b79b0a3), replaced as the hand-off by 2.2
+       and buildable at this commit
+     - DDR5-6400 (51.2 GB/s), 4
+     - ``views/6400-spare/`` at c7639e9, Liberty written again by release 2.2
+     - ``signoff/bracer_ecc_6400_spare.toml``
+     - c7639e9, 184 minutes (run spare-1)
+   * - 2.2
+     - 8171e06
      - DDR5-6400 (51.2 GB/s), 4
      - ``views/6400-spare/``
      - ``signoff/bracer_ecc_6400_spare.toml``
-     - c7639e9, 184 minutes (run spare-1)
+     - 8171e06, run later-1
    * - 3.0
-     - in progress
+     - 84ba6c0, replaced as the hand-off by 3.1 and buildable at this commit
+     - DDR5-7200 (57.6 GB/s), 4
+     - ``views/7200/`` at 84ba6c0, Liberty written again by release 3.1
+     - ``signoff/bracer_ecc_7200.toml``
+     - 84ba6c0 (run grade-1)
+   * - 3.1
+     - 8171e06
      - DDR5-7200 (57.6 GB/s), 4
      - ``views/7200/``
      - ``signoff/bracer_ecc_7200.toml``
-     - not yet laid out or signed off
+     - 8171e06, run later-1
 
 
 Release 1.0
@@ -122,8 +144,9 @@ bracer_ecc: 30 passed``, ``SIGNOFF PASS bracer_ecc_eco1: 31 passed`` and
 ``SIGNOFF PASS bracer_ecc_eco2: 31 passed``, with every own check, view
 check, margin check and parent check passing on all three layouts, in 114
 minutes. ``signoff run signoff/bracer_ecc_eco2.toml --release`` on that build
-passed in 27 minutes (run power-1). Release 1.3 is signed off and is the
-hand-off for DDR5-5600 channels. Its views are in ``views/eco2/``.
+passed in 27 minutes (run power-1). Release 1.3 is signed off, and its views
+are in ``views/eco2/``. It was the hand-off for DDR5-5600 channels until
+release 1.4 replaced it.
 
 Targets of release 1.3
 ----------------------
@@ -241,6 +264,194 @@ eco-1 and views-1). Figures marked "sign-off" are recorded in
      - 100% and 100%
      - sign-off
 
+
+Release 1.4
+===========
+
+Release 1.4 is commit 8171e06. It is release 1.3's routed layout with one
+functional ECO (``eco/later-change/``, run later-1), which keeps a history
+change queued after a lookup's acceptance out of that lookup's copy. ``make
+eco-later`` (``flow/eco_later.mk``) applies the patches of ``eco/lost-irq/``
+and ``eco/later-change/`` to a copy of the RTL and bench, synthesizes the
+copy, runs ``flow/scripts/eco_later_change.tcl`` on release 1.3's routed
+database and writes the GDS and the views, all in ``build/eco/later-change/``.
+Its configuration is ``signoff/bracer_ecc_eco3.toml``, and its views are in
+``views/eco3/``.
+
+The Bracer-ECC specification (section Error history) lets a lookup's copy
+hold only the changes queued for its tables and region at its acceptance, and
+changes merged into them. Releases 1.3, 2.1 and 3.0 break this rule for a
+lockstep lookup, which waits for both tables of its rank. A change allocated
+after the acceptance formed its wait set (``same_region`` into
+``entry_wait``) from all three table bits, while the lookup's wait set
+matches tables by bits 1:0. A later change to the rank's other table, or to a
+table whose entries the lookup no longer waited for, could then start and be
+written before the lookup read. Release 3.0 fails this way only after the
+lookup has left the skid entry. In the failing sequence (lockstep,
+``conf_min`` 3, MARK0 on device 7 of table 0) lookup L of rank 0, region 1 is
+accepted at edge A while three changes to table 0 are queued. The corrected
+verdict of read R, formed at A + 2, queues a change of table 4, region 1 that
+raises its word from (3, 2) to (3, 3). That change was written at A + 5,
+before L read at A + 7, so L's first half was retried and corrected (status
+2) where the specification gives poisoned (status 3, counted in CNT_UE) with
+no retry. Its second half returned status 0.
+
+The mend (``eco/later-change/rtl.patch``) sets an entry's own wait bit
+``entry_wait[i][i]`` when the change is allocated while the lookup register
+holds a waiting lookup (``lookup_valid`` and not ``lookup_go``) of the same
+tables and region, with tables matched by bits 1:0 in lockstep. The bit stays
+set while the lookup waits and clears at its read, so the entry starts in the
+cycle after the read. Entries held this way never delay the lookup's own
+changes, and the copy bound stays 13 cycles.
+
+The ECO adds 62 cells and removes the 16 cells of the old own-bit logic. 44
+of the new cells form the condition from registers and an AO22 on the D input
+of each entry's own wait bit. The other 18 are BUFx2 cells beside the
+registers that lie more than 8 um from the new logic, so that those
+registers' other paths keep their slew. No start cell is moved or resized, no
+register is added and the clock tree is held. The ``[frozen]`` table keeps
+ports, pins, pin order, outline, placement and clock tree, with the 16
+removed cells excepted by name. The router routes 122 nets again with no
+violation, and sign-off counts 155 nets rerouted against release 1.3's
+layout. The final netlist is proved equal to the patched RTL in two steps,
+the synthesis netlist against the RTL and the final netlist against the
+synthesis netlist (``make eco-later-check-netlist``).
+
+Two earlier forms of the ECO missed setup at SS on the layout's timer. Setting
+a new entry's wait bits from ``lookup_mask`` and the next value of
+``entry_valid`` (64 AO21 cells) read -201.2 ps, because the D input of
+``entry_valid`` arrives late. The own-bit form read -118.3 ps without buffers
+and -3.8 ps with buffers beside registers more than 20 um away, since
+``chg_table[0]``, 20.0 um away and unbuffered, slowed its merge path by 38 ps.
+With buffers beside every register more than 8 um away it reads +2.4 ps,
+which is the figure of release 1.3's own database at the same worst path
+(lane 1, ``s4_lambda_second`` to ``s5_fail``).
+
+The bench run ``later_change`` (``eco/later-change/tb.patch``) repeats the
+failing sequence in eleven rounds, with L's acceptance swept from 4 cycles
+before to 5 cycles after R's verdict edge. Each round checks that L waited
+and judges L's first half by the rule of the Bracer-ECC interface (section
+Where requests meet): accepted at or before the verdict edge, it is poisoned
+with no retry and CNT_UE rises by one, and accepted two or more cycles after
+the return was first offered, it is retried and corrected with erasure.
+``make eco-later-bench`` requires the run to pass on release 1.4's RTL and to
+fail on the same RTL with the mend reversed. The bench patch is applied to
+the bench copies of releases 1.4, 2.2 and 3.1. The run is not in the sign-off
+bench lists, which hold at most 12 runs.
+
+``signoff run signoff/bracer_ecc_eco3.toml`` on the working build of commit
+8171e06 passed in 35 minutes (run later-1), with setup +31.2 ps in ``func``
+and +570.4 ps in ``shift`` at SS, hold +10.1 ps at FF and an IR drop of
+1.33%. A clean checkout of the same commit, with an empty HOME, rebuilt the
+final DEF, LEF, Liberty views and netlists of releases 1.4, 2.2 and 3.1 byte
+for byte, their GDS differing only in time stamps, and its own checks gave
+the figures below. The sign-off runs themselves were made on the working
+build. Release 1.4 is the hand-off for DDR5-5600 channels, and its views are
+in ``views/eco3/``.
+
+Targets of release 1.4
+----------------------
+
+Release 1.4 is held to release 1.3's targets (section Targets of release
+1.3). The table gives the figures of run later-1, with release 1.3's in
+parentheses where they differ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Measured
+     - Run
+   * - Later change kept out of a lockstep copy
+     - a lookup accepted at or before the verdict edge poisoned with no retry
+     - passes, and fails with the mend reversed
+     - ``make eco-later-bench``
+   * - Throughput
+     - at least 48.0 GB/s
+     - 48.00 GB/s in both workloads
+     - sign-off
+   * - First-pass latency, with a retry
+     - at most 10, at most 24 cycles
+     - 10, 21
+     - sign-off
+   * - Setup, every mode at SS with 5% OCV
+     - met
+     - func +31.2 ps (+35.3), shift +570.4 ps (+569.1)
+     - sign-off
+   * - Hold at SS and FF
+     - met
+     - FF +10.1 ps, SS +26.9 ps
+     - sign-off
+   * - Port budgets
+     - each group keeps release 1.3's margin, or 30 ps where that is
+       smaller, less 1 ps
+     - least setup margin 40.3 ps (lookup; 40.8), least hold 17.5 ps (AHB in)
+     - ``make eco-later-margins``, integration notes (Releases 1.4, 2.2 and 3.1)
+   * - Standard-cell leakage
+     - at least 40% below release 1.2's at SS, lower at TT
+     - SS 0.2907 mW, 68.1% below release 1.2's 0.910 mW; TT 0.0273 mW, and
+       2.347 mW with the macros
+     - ``make check-leakage``, sign-off
+   * - Static IR drop per rail
+     - at most 2%
+     - 1.33% (9.3 mV), 126.78 mW in the sustained workload
+     - sign-off
+   * - Flops behind clock gates
+     - at least 90%
+     - 98.38% (12,689 of 12,898)
+     - ``make check-gating``
+   * - Four-state control outputs after each reset
+     - never unknown
+     - none unknown
+     - ``make check-xprop``
+   * - Scan shift through all 16 chains
+     - every chain
+     - 16 of 16
+     - ``make check-scan``
+   * - SLVT share of instances
+     - at most 32%
+     - 0.18% (136 of 76,561)
+     - ``make check-vt``
+   * - Idle standard-cell power
+     - at most 15% of full load
+     - 6.87% (1.902 mW against 27.669 mW, TT; 6.88%)
+     - ``make check-idle-power``
+   * - Hand-off views against the layout
+     - LEF, Liberty, netlist, SPEF and SDC agree
+     - all agree; Liberty of both modes within 1.35 ps
+     - ``make eco-later-checks``
+   * - Views in a parent
+     - every pin reached, supplies joined, every timed pin with its arcs
+     - passes
+     - ``make check-parent``
+   * - ECO of release 1.4
+     - function mended; ports, pins, pin order, outline, placement and clock
+       tree kept
+     - 62 added, 16 removed, none moved or resized, no register added, 155
+       nets rerouted, 0 router violations
+     - sign-off (frozen, goals)
+   * - Netlist against the patched RTL
+     - equal
+     - equal in two steps
+     - ``make eco-later-check-netlist``
+   * - Size
+     - recorded
+     - 56,338 cells at synthesis, 71,295 at sign-off without fill and taps
+       (71,267), 53.9% utilization at sign-off
+     - sign-off
+   * - DRC and LVS
+     - clean
+     - clean
+     - sign-off
+   * - Mutants
+     - 26 of 30, 14 of 20 in control logic
+     - 90% caught, 95% in control logic
+     - sign-off
+   * - Coverage
+     - 90% of lines and branches
+     - 100% and 100%
+     - sign-off
 
 Release 2.0
 ===========
@@ -406,10 +617,11 @@ Release 2.1 is commit c7639e9. ``make signoff`` from a clean checkout of it
 view, drop-in, lane, spare, rate and parent check passing. ``signoff run
 signoff/bracer_ecc_6400_spare.toml --release`` on that clean build passed
 (``SIGNOFF PASS bracer_ecc_6400_spare: 30 passed``) in 17 minutes. Release
-2.1 is signed off and is the hand-off for DDR5-6400 channels. Its views are
-in ``views/6400-spare/``. The same release measured the derivative's rate
-claims (``make bench-6400-rate``) and corrected two of them (design review
-D-10 and D-11).
+2.1 is signed off, and its views are in ``views/6400-spare/`` at commit
+c7639e9. It was the hand-off for DDR5-6400 channels until release 2.2
+replaced it. Release 2.1 also measured the derivative's rate claims
+(``make bench-6400-rate``) and corrected two of them (design review D-10 and
+D-11).
 
 Targets of release 2.1
 ----------------------
@@ -514,23 +726,168 @@ Figures of run spare-1 (working build of commit b79b0a3), against
      - sign-off
 
 
+Release 2.2
+===========
+
+Release 2.2 is commit 8171e06. It is release 2.1's flow (``make spare`` in
+``build/6400-spare/``) run on release 2.0's RTL with
+``eco/later-change/rtl.patch``, the mend of release 1.4, applied in its own
+source copy ``build/6400-spare/src``. It keeps a history change queued after
+a lookup's acceptance out of that lookup's copy, as the Bracer-ECC
+specification (section Error history) requires and release 2.1 did not (see
+Release 1.4). Its design description is
+``derivative/6400-spare/design.json``, its configuration
+``signoff/bracer_ecc_6400_spare.toml``, and its views are in
+``views/6400-spare/``, where its Liberty views replace release 2.1's and the
+LEF is unchanged. The copy bound stays 13 cycles.
+
+The layout is made again from synthesis, with 59,854 cells at synthesis and
+47.5% starting utilization. It has 82 spare groups of 1,366 cells (192.7
+um2). The worst spare reach is 19.278 um (the ``hclk`` gate), against 20 um,
+and all 1,366 spares keep their master and place from placement to the final
+layout. ``make spare-later-bench`` runs ``later_change`` on release 2.2's RTL
+and on the same RTL with the mend reversed, where it fails with::
+
+    ERROR ... id 3318 return 0: data differs (status 2, expected status 3)
+
+Release 2.0 (``views/6400/``, ``signoff/bracer_ecc_6400.toml``) is unchanged
+and kept as built.
+
+``signoff run signoff/bracer_ecc_6400_spare.toml`` on the working build of
+commit 8171e06 passed in 42 minutes (run later-1), with setup +33.3 ps in
+``func`` and +525.9 ps in ``shift`` at SS, hold +8.1 ps at FF and an IR drop
+of 1.31%. The clean checkout of that commit rebuilt release 2.2's files byte
+for byte (see Release 1.4), and its own checks gave the figures below.
+Release 2.2 is the hand-off for DDR5-6400 channels.
+
+Targets of release 2.2
+----------------------
+
+Release 2.2 is held to release 2.1's limits and targets. The table gives the
+figures of run later-1, with release 2.1's in parentheses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Measured
+     - Run
+   * - Later change kept out of a lockstep copy
+     - a lookup accepted at or before the verdict edge poisoned with no retry
+     - passes, and fails with the mend reversed
+     - ``make spare-later-bench``
+   * - Throughput
+     - at least 64.0 GB/s
+     - 64.00 GB/s in both workloads
+     - sign-off
+   * - First-pass latency, with a retry
+     - at most 10, at most 24 cycles
+     - 9, 19
+     - sign-off
+   * - Setup, every mode at SS with 5% OCV and 30 ps
+     - met
+     - func +33.3 ps (+51.3), shift +525.9 ps (+510.4)
+     - sign-off
+   * - Hold at SS and FF with 8 ps
+     - met
+     - FF +8.1 ps (+10.4), SS +32.7 ps (+31.2)
+     - sign-off
+   * - Port budgets
+     - met in both modes
+     - least setup margin 40.2 ps (lookup; 44.4, AHB out), least hold 17.2 ps
+       (AHB in; 17.7)
+     - ``make check-liberty``, integration notes (Releases 1.4, 2.2 and 3.1)
+   * - Hand-off views against the layout
+     - every figure within 1% or 1 ps
+     - all agree; Liberty of both modes within 1.87 ps
+     - ``make spare-checks``
+   * - Drop-in, lanes, parent
+     - pins, layers, M9 straps equal to release 1.3's
+     - equal, LEF unchanged; lane and parent checks pass
+     - ``make check-dropin``, ``make check-lanes``, ``make check-parent``
+   * - Spare reach
+     - every type within 20 um of every core site outside the macros and halos
+     - at most 19.278 um (``hclk`` gate)
+     - ``make check-spares``
+   * - Spares kept
+     - every spare's master and place unchanged from placement to final
+     - 1,366 of 1,366 unchanged
+     - ``make check-spares``
+   * - Standard-cell leakage at SS
+     - at most 0.40 mW, spares counted
+     - 0.3452 mW (0.329); TT 0.0333 mW (0.032)
+     - ``make check-leakage``
+   * - Leakage at TT, macros included
+     - at most 2.40 mW
+     - 2.353 mW (2.351)
+     - sign-off (goals)
+   * - SLVT share of instances
+     - at most 32%
+     - 0.34% (276 of 81,119; 0.24%)
+     - ``make check-vt``
+   * - Flops behind clock gates
+     - at least 90%
+     - 98.44% (13,158 of 13,367)
+     - ``make check-gating``
+   * - Idle standard-cell power
+     - at most 15% of full load
+     - 9.24% (2.767 against 29.950 mW, TT; 8.12%)
+     - ``make check-idle-power``
+   * - Static IR drop per rail
+     - at most 2%
+     - 1.31% (VSS, 9.1 mV), 1.21% (VDD); 127.66 mW in the sustained workload
+     - sign-off
+   * - DRC and LVS
+     - clean
+     - clean, with the decap fill
+     - sign-off
+   * - Scan shift through all 16 chains
+     - every chain, spare flops in them
+     - 16 of 16
+     - ``make check-scan``
+   * - Four-state control outputs after each reset
+     - never unknown
+     - none unknown (on the RTL)
+     - ``make check-xprop``
+   * - Cells
+     - under the locked ceiling of 100,000
+     - 59,854 at synthesis, 61,202 in the synthesis netlist with the spares
+       (61,296), 75,853 at sign-off without fill and taps (77,500)
+     - sign-off
+   * - Outline
+     - release 1.3's, not sized again
+     - 47.5% starting utilization (47.6%), 56.2% at sign-off
+     - sign-off
+   * - Rate against retry share and history changes
+     - recorded beside the specification's bound
+     - every run passes; one table at a share of 0.125 gives 51.28 GB/s
+       against a bound of 51.22 GB/s
+     - ``make spare-rate``
+   * - Mutants, coverage
+     - 26 of 30, 14 of 20 in control; 90%
+     - 27 of 30, 19 of 20; 100% and 100%
+     - sign-off
+
 Release 3.0
 ===========
 
-Release 3.0 is the four-lane block of release 2.1 with ``mclk`` at 0.9 ns,
-for DDR5-7200 channels. It is built by ``make grade`` in ``build/7200/``, its
-configuration is ``signoff/bracer_ecc_7200.toml``, and its views are committed
-under ``views/7200/``. Its RTL is release 2.0's with registers at the ``mclk``
-ports (``derivative/7200/ports.patch``). Run grade-1 records its placement
-trials, its layouts and a sign-off run on the working build: SIGNOFF PASS,
-setup +26.2 ps at SS in ``func``, hold +9.5 ps at FF, standard-cell leakage
-0.365 mW at SS, 2.354 mW at TT with macros, IR drop 1.42% at VSS. The
-release commit, and the clean ``make signoff`` and ``--release`` made on it,
-are named in the README's table of products and in run grade-1. Its limits and own
-targets are release 2.1's except for those below. The clock, the rate and the macro power stand in its locked
-limits (``signoff/bracer_ecc_7200.limits.toml``), the leakage at TT in its
-configuration, and the standard-cell leakage at SS is the release's own
-target, as it is for release 2.1.
+Release 3.0 is the four-lane block of release 2.1 with ``mclk`` at 0.9 ns, for
+DDR5-7200 channels. It is built by ``make grade`` at commit 84ba6c0 in
+``build/7200/``, its configuration is ``signoff/bracer_ecc_7200.toml``, and
+its views are committed under ``views/7200/`` at that commit. Its RTL is
+release 2.0's with registers at the ``mclk`` ports
+(``derivative/7200/ports.patch``). Run grade-1 records its placement trials,
+its layouts and a sign-off run on the working build: SIGNOFF PASS, setup +26.2
+ps at SS in ``func``, hold +9.5 ps at FF, standard-cell leakage 0.365 mW at
+SS, 2.354 mW at TT with macros, IR drop 1.42% at VSS. The release commit, and
+the clean ``make signoff`` and ``--release`` made on it, are named in the
+README's table of products and in run grade-1. Its limits and own targets are
+release 2.1's except for those below. The clock, the rate and the macro power
+stand in its locked limits (``signoff/bracer_ecc_7200.limits.toml``), the
+leakage at TT in its configuration, and the standard-cell leakage at SS is the
+release's own target, as it is for release 2.1. Release 3.1 replaces it as the
+hand-off.
 
 .. list-table:: Limits of release 3.0 that differ from release 2.1's
    :header-rows: 1
@@ -554,6 +911,159 @@ target, as it is for release 2.1.
      - 1.5 and 1.2 mW
      - 1.67 and 1.34 mW
 
+
+Release 3.1
+===========
+
+Release 3.1 is commit 8171e06. It is release 3.0's flow (``make grade`` in
+``build/7200/``) with ``derivative/7200/later_change.patch`` added to release
+3.0's RTL patches, laid out again at 0.9 ns. Its configuration is
+``signoff/bracer_ecc_7200.toml``, and its views are in ``views/7200/``, where
+its Liberty views replace release 3.0's and the LEF is unchanged.
+
+Release 3.0 held a later change back while the lookup waited in the skid
+entry (``skid_later``), but not once it had moved to the lookup register, so
+its copy could hold such a change (see Release 1.4). The patch holds back
+every valid entry of the lookup register's tables and region that is outside
+its wait set (``lookup_mask``) while the lookup is in the lookup register, as
+the Bracer-ECC specification (section Error history) requires. The copy bounds
+stay 14 cycles, and 25 for a lookup accepted behind a waiting one.
+
+The layout is made again from synthesis, with 61,532 cells at synthesis and
+48.2% starting utilization. It has 81 spare groups of 1,389 cells (203.6
+um2). The worst spare reach is 18.684 um (``tiehi``) and that of the ``hclk``
+gate 14.931 um, against 20 um, and all 1,389 spares keep their master and
+place from placement to the final layout. ``make grade-later-bench`` runs
+``later_change`` at 0.9 ns on release 3.1's RTL and on the same RTL with the
+mend reversed.
+
+``signoff run signoff/bracer_ecc_7200.toml`` on the working build of commit
+8171e06 passed in 30 minutes (run later-1), with setup +29.2 ps in ``func``
+and +325.0 ps in ``shift`` at SS, hold +9.4 ps at FF, an IR drop of 1.44% at
+VSS and 140.56 mW in the sustained workload at 0.9 ns. The clean checkout of
+that commit rebuilt release 3.1's files byte for byte (see Release 1.4). Its
+own checks gave the figures below, except that ``make check-liberty`` fails
+on one figure of the ``ff`` and ``shift_ff`` views (``ahb_hrdata[1]`` early,
+236.99 ps against 239.99 ps in the database, 3.00 ps where 1% or 1 ps is
+allowed). The miss stands in ``signoff/pending``, and
+since ``grade-checks`` stops at that check, the remaining checks and the
+sign-off run were started on their own. Release 3.1 is the hand-off for
+DDR5-7200 channels.
+
+Targets of release 3.1
+----------------------
+
+Release 3.1 is held to release 3.0's limits and targets (section Release 3.0).
+The table gives the figures of run later-1, with release 3.0's in parentheses
+where run grade-1 gives them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Measured
+     - Run
+   * - Later change kept out of a lockstep copy
+     - a lookup accepted at or before the verdict edge poisoned with no retry
+     - passes at 0.9 ns, and fails with the mend reversed
+     - ``make grade-later-bench``
+   * - Throughput
+     - at least 71.1 GB/s
+     - 71.11 GB/s in both workloads
+     - sign-off
+   * - First-pass latency, with a retry
+     - at most 10, at most 24 cycles
+     - 9, 19
+     - sign-off
+   * - Rate at the longest DFI arrival time (64 cycles)
+     - at least 57.6 GB/s with clean reads
+     - 60.87 (normal), 59.94 (lockstep); every read retried 35.68 and 35.56
+     - ``make grade-arrival``
+   * - Copy margins
+     - each derived margin reached, none undercut
+     - passes with release 3.0's margins; latest copy through the skid entry
+       at A + 16
+     - ``make grade-late-copy``
+   * - Setup, every mode at SS with 5% OCV and 30 ps
+     - met
+     - func +29.2 ps (+26.2), shift +325.0 ps (+381.6)
+     - sign-off
+   * - Hold at SS and FF with 8 ps
+     - met
+     - FF +9.4 ps (+9.5), SS +26.8 ps (+29.7)
+     - sign-off
+   * - Port budgets
+     - met in both modes
+     - least setup margin 40.0 ps (DFI read data; 39.8), least hold 24.4 ps
+       (read return; 22.2)
+     - ``make check-liberty``, integration notes (Releases 1.4, 2.2 and 3.1)
+   * - Hand-off views against the layout
+     - every figure within 1% or 1 ps
+     - one figure 3.00 ps off (``ahb_hrdata[1]`` early, ``ff`` and
+       ``shift_ff``), every other within 1.74 ps
+     - ``make check-liberty``, ``signoff/pending``
+   * - Drop-in, lanes, parent
+     - pins, layers, M9 straps equal to release 1.3's
+     - equal, LEF unchanged; lane and parent checks pass
+     - ``make check-dropin``, ``make check-lanes``, ``make check-parent``
+   * - Spare reach
+     - every type within 20 um
+     - at most 18.684 um (``tiehi``), ``hclk`` gate 14.931 um
+     - ``make grade-check-spares``
+   * - Spares kept
+     - every spare's master and place unchanged from placement to final
+     - 1,389 of 1,389 unchanged
+     - ``make grade-check-spares``
+   * - Standard-cell leakage at SS
+     - at most 0.60 mW
+     - 0.3719 mW (0.365); TT 0.0351 mW (0.034)
+     - ``make check-leakage``
+   * - Leakage at TT, macros included
+     - at most 2.45 mW
+     - 2.354 mW (2.354)
+     - sign-off (goals)
+   * - SLVT share of instances
+     - at most 32%
+     - 0.03% (25 of 84,480)
+     - ``make check-vt``
+   * - Flops behind clock gates
+     - at least 90%
+     - 98.45% (13,248 of 13,457)
+     - ``make check-gating``
+   * - Idle standard-cell power
+     - at most 15% of full load
+     - 8.96% (2.626 against 29.319 mW, TT; 9.02%)
+     - ``make check-idle-power``
+   * - Static IR drop per rail
+     - at most 2%
+     - 1.44% (VSS, 10.1 mV), 1.34% (VDD); 1.42% and 1.32% in release 3.0
+     - sign-off
+   * - DRC and LVS
+     - clean
+     - clean, with the decap fill
+     - sign-off
+   * - Scan shift through all 16 chains
+     - every chain, spare flops in them
+     - 16 of 16
+     - ``make check-scan``
+   * - Four-state control outputs after each reset
+     - never unknown
+     - none unknown (on the RTL)
+     - ``make check-xprop``
+   * - Cells
+     - under the locked ceiling of 100,000
+     - 61,532 at synthesis, 62,903 in the synthesis netlist with the
+       spares (62,648), 79,214 at sign-off without fill and taps (78,637)
+     - sign-off
+   * - Outline
+     - release 1.3's, not sized again
+     - 48.2% starting utilization, 57.1% at sign-off
+     - sign-off
+   * - Mutants, coverage
+     - 26 of 30, 14 of 20 in control; 90%
+     - 28 of 30, 19 of 20; 100% and 100%
+     - sign-off
 
 Commands
 ========
@@ -595,6 +1105,27 @@ on that folder's layout, together with the release's own checks given below.
      - the own checks, leakage against release 1.2's, view checks, parent
        check, port margins against release 1.2's and the netlist's equivalence
        with release 1.2's, on release 1.3
+   * - ``make eco-later``
+     - the layout of release 1.4: the patches of ``eco/lost-irq/`` and
+       ``eco/later-change/`` applied to a copy, its synthesis, the ECO script
+       on release 1.3's routed database, the GDS and the views, in
+       ``build/eco/later-change/``
+   * - ``make eco-later-checks``
+     - the own checks, leakage against release 1.3's, view checks, parent
+       check, port margins against release 1.3's, the netlist's equivalence
+       with the patched RTL and the later-change run, on release 1.4
+   * - ``make eco-later-margins``
+     - every port group of both modes against release 1.3's margin, or 30 ps
+       where that is smaller, with 1 ps allowed
+   * - ``make eco-later-check-netlist``
+     - the synthesis netlist proved equal to the patched RTL, then the final
+       netlist proved equal to the synthesis netlist
+   * - ``make eco-later-bench``
+     - the run ``later_change`` on release 1.4's RTL, which must pass, and on
+       the same RTL with the mend reversed, which must fail
+   * - ``make eco-later-signoff``
+     - ``make eco-later-checks``, then the sign-off run of
+       ``signoff/bracer_ecc_eco3.toml``
    * - ``make bench-lanes4``
      - the bench against a four-lane copy of the RTL
    * - ``make derivative``
@@ -614,12 +1145,17 @@ on that folder's layout, together with the release's own checks given below.
      - the bench on a copy of release 2.0's RTL with the copy 13 cycles late
        and counters, plus a run that resets ``mclk`` in a late-copy hold
    * - ``make spare``
-     - release 2.1: release 2.0's patched RTL, the whole flow with the spare,
+     - release 2.2 (release 2.1 at commit c7639e9): release 2.0's patched RTL
+       with ``eco/later-change/rtl.patch``, the whole flow with the spare,
        port-buffer, repair, leakage and repair stages and decap fill, the GDS
        and the views, in ``build/6400-spare/``
    * - ``make spare-checks``
      - the own checks, view checks, parent, drop-in, lane and spare checks,
-       congestion map, slack histograms and the rate runs on release 2.1
+       congestion map, slack histograms, the rate runs and the later-change
+       run on release 2.2
+   * - ``make spare-later-bench``
+     - the run ``later_change`` on release 2.2's RTL and on the same RTL with
+       the mend reversed
    * - ``make check-spares``
      - every spare type's reach over the core sites of the placed and final
        layouts, and every spare unchanged between them
@@ -627,43 +1163,55 @@ on that folder's layout, together with the release's own checks given below.
      - the derivative's rate with a share of the reads retried and with a
        share of history changes, beside the specification's bound
    * - ``make grade``
-     - release 3.0: release 2.0's patched RTL, its own constraints at 0.9 ns
+     - release 3.1 (release 3.0 at commit 84ba6c0): release 2.0's patched RTL
+       with ``derivative/7200/ports.patch`` and
+       ``derivative/7200/later_change.patch``, its own constraints at 0.9 ns
        and release 2.1's flow with the spare groups and decap fill, the GDS
        and the views, in ``build/7200/``
    * - ``make grade-trial``
-     - release 3.0 at placement: worst setup at SS with every port group, the
+     - release 3.1 at placement: worst setup at SS with every port group, the
        stages of the worst paths, the Vt mix and a leakage estimate, in each
        mode, before the clock tree
+   * - ``make grade-later-bench``
+     - the run ``later_change`` at 0.9 ns on release 3.1's RTL and on the
+       same RTL with the mend reversed
 
 
 Open items
 ==========
 
-* Release 3.0's clean ``make signoff`` of all six configurations and its
-  ``--release`` stand in run grade-1 and the README, which alone change after
-  the release commit.
+* Release 3.1 misses ``make check-liberty`` on one figure. The early delay
+  of ``ahb_hrdata[1]`` is 236.99 ps in the ``ff`` and ``shift_ff`` views and
+  239.99 ps in the routed database, 3.00 ps apart where 1% or 1 ps is
+  allowed. Every other figure is within 1.74 ps. The miss is listed in
+  ``signoff/pending``.
+* Release 3.1's sign-off run is not reached by ``make signoff``, because
+  ``grade-checks`` stops at ``check-liberty``.
 * Release 3.0's locked bench reaches the lookup skid entry once and never
   holds a later history change back for it. Four mutants of the new port
   logic pass all twelve locked runs and are caught only by the project's own
   runs (``make grade-ports-bench``, ``make grade-ports-mutants``; design
   review, 3.0-j).
-* The up-to-25-cycle copy of a lookup accepted behind a waiting one is a
-  bound that no run reaches: the copy search of ``make grade-late-copy``
-  brought such copies to A + 16 at the latest (one cycle after the check),
-  and the locked bench's 29 races returned in 17 and 19 cycles. The admission
-  rule may bound it lower; that is not shown.
-* The copy margins of release 3.0 are measured only in simulation, over one
-  seed of the copy search, and each derived margin is reached by one to three
-  reads of some 900,000 (``make grade-late-copy``, design review 3.0-n).
-* In release 3.0 ``mrst_n`` reaches the ``lk_ready`` register through one
-  gate, the one ``mclk`` input with logic before its register (3.0-i).
+* The up-to-25-cycle copy of a lookup accepted behind a waiting one, in
+  releases 3.0 and 3.1, is a bound that no run reaches. On both releases the
+  copy search of ``make grade-late-copy`` brought such copies to A + 16 at
+  the latest (one cycle after the check), and on release 3.0 the locked
+  bench's 29 races returned in 17 and 19 cycles. The admission rule may
+  bound it lower; that is not shown.
+* The copy margins of release 3.0, which release 3.1 keeps, are measured
+  only in simulation, over one seed of the copy search, and on release 3.0
+  each derived margin is reached by one to three reads of some 900,000
+  (``make grade-late-copy``, design review 3.0-n).
+* In releases 3.0 and 3.1 ``mrst_n`` reaches the ``lk_ready`` register
+  through one gate, the one ``mclk`` input with logic before its register
+  (3.0-i).
 * The history model of release 3.0 leaves out regions sharing a table,
   lockstep lookups, the copy's fetch, the slot and configuration conditions
   of ``lk_ready``, resets of the port register and skid entry, and a change
   merging in the cycle its entry starts (model/murphi/README.rst).
-* Release 3.0 starts at 48.2% of the core (48.8% with the spares), and its
-  ``hclk`` spare gates are within 19.76 um of every ``hclk`` register, against
-  20 um.
+* Releases 3.0 and 3.1 start at 48.2% of the core, above the 46% that sized
+  the outline. Release 3.0's ``hclk`` spare gates were within 19.76 um of
+  every ``hclk`` register, against 20 um.
 * Release 3.0's rate runs at 0.9 ns use one seed each, and no change run is
   made at 64 cycles or in lockstep.
 * ``signoff run signoff/bracer_ecc_6400.toml --release`` (release 2.0) was run
@@ -685,11 +1233,12 @@ Open items
   every return queueing one), and on one table it holds up to a share of 0.125
   with no margin. The runs use one seed, and change runs in lockstep or at 64
   cycles were not made (run spare-1, D-10, D-11).
-* Release 2.1's spare flops are clocked in ``func`` (their gates' functional
-  enable is tied high, see above), which raises idle power from 5.60% to 8.12%
-  of full load. The ``hclk`` spares cover the register column and the region
+* The spare flops of releases 2.1 and 2.2 are clocked in ``func`` (their
+  gates' functional enable is tied high, see above), which raised idle power
+  from 5.60% of full load in release 2.0 to 8.12% in release 2.1 (9.24% in
+  release 2.2). The ``hclk`` spares cover the register column and the region
   where release 2.0 placed its ``hclk`` registers, and the reach check does not
-  trace this layout's ``hclk`` registers. No metal-only change has been made
+  trace these layouts' ``hclk`` registers. No metal-only change has been made
   with the spares, and the four-state check runs on the RTL, which has no
   spares.
 * The decap cells have no Liberty view in the kit, so their leakage and
@@ -704,10 +1253,11 @@ Open items
   check-late-copy-hold``) does, and checks that it is ignored.
 * The lanes are not fenced. Lane 2 centres 3.3 um inside its quarter in
   release 2.0 and 2.8 um in release 2.1.
-* Release 1.3 meets 48.0 GB/s with no margin, and its lockstep first pass sits
-  on its 10-cycle bound, because three lanes come nearest the planned instance
-  count (run lanes-3). Release 2.0 serves the faster channel.
-* Release 1.3's slot table has no copy-valid bit. The assertion
+* Releases 1.3 and 1.4 meet 48.0 GB/s with no margin, and their lockstep
+  first pass sits on its 10-cycle bound, because three lanes come nearest the
+  planned instance count (run lanes-3). Release 2.0 serves the faster
+  channel.
+* The slot table of releases 1.3 and 1.4 has no copy-valid bit. The assertion
   ``copy_before_fetch`` holds in every run, and the margin in the worst case
   is 1 cycle in normal mode and 3 in lockstep (design review, F1, M1 and T1).
   Release 2.0 adds the bit.

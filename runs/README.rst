@@ -319,3 +319,47 @@ figure is sign-off's count of cells without fill and taps.
      - 0
      - 11,518
      - 78,637 cells
+   * - `later-1 <later-1.rst>`_ (1.4, first form)
+     - be16383
+     - 3
+     - ECO on release 1.3's routed database, wait bits of a new entry from the lookup's mask and the next value of ``entry_valid``; layout timer -201.2 ps, so the own-bit form replaced it
+     - -201.2
+     - -10,871
+     - +10.4 (FF)
+     -
+     - 0
+     -
+     - 71,373 cells
+   * - `later-1 <later-1.rst>`_ (1.4)
+     - 8171e06
+     - 3
+     - release 1.4, the own-bit ECO with 18 buffers beside distant registers: 62 cells added, 16 removed; signoff run: SIGNOFF PASS bracer_ecc_eco3 (30)
+     - +31.2
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0
+     - 10,585
+     - 71,295 cells
+   * - `later-1 <later-1.rst>`_ (2.2)
+     - 8171e06
+     - 4
+     - release 2.2, release 2.1's flow on the mended RTL; signoff run: SIGNOFF PASS bracer_ecc_6400_spare (29)
+     - +33.3
+     - 0
+     - +8.1 (FF)
+     - 0
+     - 0
+     - 11,277
+     - 75,853 cells
+   * - `later-1 <later-1.rst>`_ (3.1)
+     - 8171e06
+     - 4
+     - release 3.1 at 0.9 ns, release 3.0's flow on the mended RTL; check-liberty fails on one figure (3.00 ps); signoff run: SIGNOFF PASS bracer_ecc_7200 (29)
+     - +29.2
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0
+     - 11,553
+     - 79,214 cells
